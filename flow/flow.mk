@@ -66,6 +66,16 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # Layout stages
 # ----------------------------------------------------------------------------
 
+# Inputs are named ahead of the rules, since a prerequisite list is expanded when its rule is made.
+# The top places the partition by its abstract and times it by its views
+EXTRA_mbf_top := build/mbf_beam/mbf_beam.lef $(foreach corner,slow typ fast,build/mbf_beam/mbf_beam_$(corner).lib)
+
+# Scripts that a stage of the top sources beside its own
+HELPERS_mbf_top_pdn   := $(addprefix $(FLOW_DIR)/mbf_top/,keepout_clear.tcl supply_taps.tcl)
+HELPERS_mbf_top_cts   := $(addprefix $(FLOW_DIR)/mbf_top/,scan_check.tcl insertion.tcl)
+HELPERS_mbf_top_grt   := $(addprefix $(FLOW_DIR)/mbf_top/,antenna_guard.tcl strap_clearance.tcl insertion.tcl)
+HELPERS_mbf_top_final := $(addprefix $(FLOW_DIR)/mbf_top/,scan_check.tcl insertion.tcl)
+
 # Each stage reads the database of the one before it and writes its own .odb, .def and .v.
 previous_floorplan = synth.v
 previous_pdn       = floorplan.odb
@@ -107,17 +117,9 @@ build/mbf_beam/final.gds: build/mbf_beam/final.odb $(FLOW_DIR)/common/gds_merge.
 flow-mbf_beam-gds: build/mbf_beam/final.gds
 .PHONY: flow-mbf_beam-gds
 
-# The top places the partition by its abstract
-EXTRA_mbf_top := build/mbf_beam/mbf_beam.lef
-
-# Scripts that a stage of the top sources beside its own
-HELPERS_mbf_top_pdn   := $(addprefix $(FLOW_DIR)/mbf_top/,keepout_clear.tcl supply_taps.tcl)
-HELPERS_mbf_top_cts   := $(addprefix $(FLOW_DIR)/mbf_top/,scan_check.tcl insertion.tcl)
-HELPERS_mbf_top_grt   := $(addprefix $(FLOW_DIR)/mbf_top/,antenna_guard.tcl strap_clearance.tcl insertion.tcl)
-HELPERS_mbf_top_final := $(addprefix $(FLOW_DIR)/mbf_top/,scan_check.tcl insertion.tcl)
-
 # One session a corner, from the routed partition unless ABSTRACT_STAGE names an earlier database
 ABSTRACT_STAGE ?= final
+build/mbf_beam/mbf_beam_slow.lib build/mbf_beam/mbf_beam_typ.lib build/mbf_beam/mbf_beam_fast.lib: build/mbf_beam/mbf_beam.lef ;
 build/mbf_beam/mbf_beam.lef: build/mbf_beam/$(ABSTRACT_STAGE).odb $(FLOW_DIR)/mbf_beam/abstract.tcl $(SDC_mbf_beam)
 	for corner in slow typ fast; do \
 	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=$$corner \

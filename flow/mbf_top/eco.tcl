@@ -18,7 +18,10 @@ if {[file exists $edits]} { source $edits }
 remove_fillers
 global_route -start_incremental
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-repair_timing -setup
+# Sign-off's extraction reads about 10% more capacitance on the long bank output nets than the flow's, which
+# left the bank read paths 80 ps worse there (run 022), so setup is repaired to a margin.
+set eco_setup_margin 0.15
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
