@@ -133,4 +133,9 @@ L4    The pin reset can release one edge      minor     Both resets are taken fr
 L5    An APB access that ends while the       minor     PSLVERR is high with PREADY while the   resets
       slave is still in its synchronized                slave is in reset.
       reset ends OKAY with no effect.
+L6    A core reset that interrupts a BIST     serious   GRIDS_LOST is also held on ``pclk``,    none yet
+      run leaves the grids undefined with               set while the run's synchronized busy
+      no status bit, because the core reset             is high and cleared only by
+      clears GRIDS_LOST.                                ``presetn`` or by software's clear
+                                                        outside a run.
 ====  ======================================  ========  ======================================  ================

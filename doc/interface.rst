@@ -287,12 +287,14 @@ Reset           Minimum length      Effect alone
 ``rst_n``       8 ``tck`` cycles    All core logic returns to its reset state. Grids
                 (400 ns)            keep their contents, unless a BIST run is
                                     abandoned (section 8), the line buffer is emptied,
-                                    settings return to their reset values, the BIST
-                                    status is cleared and a running BIST is abandoned.
-                                    While it is asserted and for the synchronizer
-                                    delay after, ``vid_ready``, every ``pos{b}_ready``
-                                    and every ``emit{b}_valid`` are low. The engine
-                                    then restarts (specification, section 5.5).
+                                    settings return to their reset values,
+                                    MBIST_STATUS is cleared and a running BIST is
+                                    abandoned. GRIDS_LOST keeps its APB flag
+                                    (section 8.1). While it is asserted and for the
+                                    synchronizer delay after, ``vid_ready``, every
+                                    ``pos{b}_ready`` and every ``emit{b}_valid`` are
+                                    low. The engine then restarts (specification,
+                                    section 5.5).
 ``presetn``     8 ``pclk`` cycles   The APB slave returns to idle. ``apb_pready`` and
                 (160 ns)            ``apb_pslverr`` are high from the assertion until
                                     the slave has left reset, two ``pclk`` edges after
@@ -303,6 +305,8 @@ Reset           Minimum length      Effect alone
                                     access in flight is abandoned, and its core-side
                                     action may or may not have taken effect.
                                     The core logic and the TAP are not affected.
+                                    The APB flag of GRIDS_LOST is cleared (section
+                                    8.1).
 ``test_rst_n``  8 ``tck`` cycles    The TAP goes to Test-Logic-Reset and its
                 (400 ns)            instruction register to IDCODE. A BIST run already
                                     started goes on, and its status can be read once
@@ -334,9 +338,9 @@ Offset    Name          Dom     Fields
 0x008     EMIT_EN       core    Read-write. [11:0] enables, bit 3b + c for beam b and
                                 colour c (0 red, 1 green, 2 blue), reset 0xFFF.
 0x00C     STATUS        core    [3:0] CAL_ERR per beam, write 1 to clear. [4]
-                                GRIDS_LOST, set at the end of a BIST run, write 1 to
-                                clear. [5] VSYNC, read only, 0 during a BIST run. Reset
-                                0.
+                                GRIDS_LOST, set by a BIST run and kept through a core
+                                reset (section 8.1), write 1 to clear. [5] VSYNC, read
+                                only, 0 during a BIST run. Reset 0.
 0x010     GRID_ADDR     core    Read-write. [8:0] NODE, [13:12] BEAM.
 0x014     GRID_LO       core    Read-write, node buffer bits 31:0.
 0x018     GRID_HI       core    Read-write, node buffer bits 63:32. A write then writes
@@ -422,16 +426,83 @@ then runs the steps below.
    and then 1.
 4. It holds the enables low for two cycles, drops ``A_BIST_EN`` and holds
    them low for two more cycles.
-5. It sets GRIDS_LOST and drops ``bist_hold`` in the same cycle, and the
-   engine restarts (specification, section 5.5).
+5. It drops ``bist_hold`` and busy, and the engine restarts (specification,
+   section 5.5).
 
 The guard cycles are one more than the SRAM's datasheet needs. A core reset
 abandons a run and stops every SRAM pin and ``A_BIST_EN`` at the same edge, so
-the guard cycles are not kept then. The reset also clears GRIDS_LOST, and the
-grids must be reloaded after it.
+the guard cycles are not kept then. A grid may then hold any mix of the test
+patterns, so GRIDS_LOST stays set through that reset and the grids must be
+reloaded after it.
 
 March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0),
 on all 64 bits with the full mask.
+
+8.1 Grids-lost status
+~~~~~~~~~~~~~~~~~~~~~
+
+GRIDS_LOST (STATUS bit 4) tells software that the grids may hold test patterns
+and must be reloaded. It is held as two flags, and a STATUS read returns 1 in
+bit 4 when either flag is set. Busy is the run's busy bit (MBIST_STATUS bit
+24), which rises in the first cycle of a run and falls at step 5 or at a core
+reset. The flags are listed below.
+
+=========  ======  ================================  ================================
+Flag       Domain  Set                               Cleared
+=========  ======  ================================  ================================
+APB flag   pclk    At every ``pclk`` edge at which   By ``presetn``, and by a STATUS
+                   busy, taken through a two-flop    write with bit 4 and byte strobe
+                   synchronizer, is high             0 set that ends with OKAY while
+                                                     the synchronized busy is low
+Core flag  clk     One cycle after busy falls at     By ``rst_n``, and by a STATUS
+                   step 5                            write with bit 4 and byte strobe
+                                                     0 set that reaches the core in
+                                                     any cycle but that one
+=========  ======  ================================  ================================
+
+The APB flag keeps the bit through a core reset. It is held on ``pclk``
+because software reads and clears the bit and reloads the grids through the
+APB, ``pclk`` runs freely and ``presetn`` is independent of ``rst_n``. The test
+domain would lose it to five ``tck`` edges with ``jtag_tms`` high, and
+``tck`` need not run in functional use, so a clear from the APB could not
+reach it. The core flag keeps the bit through an APB reset after a completed
+run. The hardware does not track which nodes have been written, so software
+clears the bit once it has reloaded every grid.
+
+The APB flag is set at most four ``pclk`` edges after busy rises. At the
+specification's clock periods that is before a read of MBIST_RUN or
+MBIST_STATUS can return busy 1, and the grids are first written more than
+10,000 core cycles later, in the third group of step 3. The outcomes seen at
+the APB are listed below.
+
+==================================  ================================================
+Case                                GRIDS_LOST and the STATUS access
+==================================  ================================================
+Read during a run                   1, once the APB flag is set.
+Read after a completed run          1, until it is cleared.
+Write of bit 4 during a run         No effect. The read after it returns 1, because
+                                    the APB flag is set again at every ``pclk`` edge
+                                    of the run.
+Write of bit 4 after a run          Both flags are cleared, and the read after it
+                                    returns 0. This holds for a write that starts
+                                    after a read of MBIST_STATUS has returned busy 0,
+                                    and after a core reset has abandoned a run.
+Access while ``rst_n`` is asserted  Ends with PSLVERR and reads 0 (section 5). The
+                                    APB flag does not change.
+Read after ``rst_n``                1 if the reset arrived while the APB flag was set,
+                                    which covers every run that had reached the
+                                    grids, else 0. It stays 1 until it is cleared.
+Read after ``presetn`` alone        1 if the core flag is set or a run is still in
+                                    progress at the release, else 0.
+==================================  ================================================
+
+A write that ends with PSLVERR never clears the APB flag, even if it reached
+the core. Each flag is cleared only by its own domain's reset and by the write
+of bit 4, so without a write the bit reads 0 again only in two cases. After a
+run that a core reset abandoned, it reads 0 once ``presetn`` has been asserted
+at or after that reset. After a completed run, it reads 0 once ``presetn`` and
+``rst_n`` have both been asserted at or after its end. Software that asserts
+``presetn`` after a BIST run must reload the grids.
 
 ----------------------
 9 Requests that meet
@@ -483,14 +554,18 @@ Emitter enables changed in mid-line               The change takes effect at the
                                                   later, because the next line's words are staged
                                                   with the enables in force at that moment.
 CAL_ERR cleared as a clamp sets it                The bit stays set, because a set wins over a clear.
-GRIDS_LOST cleared as a run sets it               The bit stays set, for the same reason.
+GRIDS_LOST cleared as a run sets it               The bit stays set, for the same reason (section
+                                                  8.1).
 Grid access during a BIST run                     A GRID_HI or GRID_READ write ends with PSLVERR and
                                                   has no effect.
 MBIST_RUN during a run                            The start is acknowledged and ignored, and the
                                                   running BIST goes on.
 MBIST_RUN before the last start was acknowledged  The Update-DR is ignored.
 Core reset during a BIST run                      The run is abandoned without guard cycles,
-                                                  GRIDS_LOST is cleared and the grids must be
-                                                  reloaded.
+                                                  GRIDS_LOST stays set (section 8.1) and the grids
+                                                  must be reloaded.
+APB reset during a BIST run                       The run goes on. The APB flag of GRIDS_LOST is
+                                                  set again from the release while the run lasts,
+                                                  and the core flag is set at its end.
 MBIST_RUN during a core reset                     The start is dropped and no run begins.
 ================================================  ====================================================

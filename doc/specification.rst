@@ -212,6 +212,7 @@ APB read data and error          ``clk``       ``pclk``      Held stable while t
 MBIST_RUN request                ``tck``       ``clk``       ``cdc_sync`` in ``mbist_ctrl``
 MBIST_RUN acknowledge            ``clk``       ``tck``       ``cdc_sync`` in ``tap_ctrl``
 BIST status, 26 bits             ``clk``       ``tck``       ``cdc_sync`` of each bit
+BIST busy                        ``clk``       ``pclk``      ``cdc_sync`` in ``apb_regs``
 ===============================  ============  ============  ==================================
 
 Each status bit changes at most twice in a run, and done is set several cycles
@@ -548,6 +549,17 @@ datasheet requires, and the functional logic stays idle during the run.
 Afterwards the line buffer is empty, the engine restarts (section 5.5), and
 GRIDS_LOST tells software to reload the grids. The sequence and status seen at
 the ports are given in section 8 of the interface specification.
+
+A core reset can abandon a run at any point and leave the grids with a mix of
+test patterns, while it clears every core register. GRIDS_LOST is therefore
+held twice. ``apb_regs`` keeps a flag on ``pclk`` that is set while the run's
+busy, synchronized to ``pclk``, is high, and only ``presetn`` and software's
+clear outside a run reset it. ``cfg_bridge`` keeps the core flag that the end
+of a run sets, which covers an APB reset after a completed run, and a read
+returns the OR of both. Busy rises in the first cycle of a run and reaches the
+flag within four ``pclk`` edges (80 ns), while the grids are first written
+after the two bank groups, more than 10,000 cycles (87 us) later. A reset that
+arrives before the flag is set has therefore left the grids intact.
 
 -----------------
 9 Test and scan
