@@ -108,7 +108,7 @@ check-floorplan-final:
 
 signoff:
 	@failed=""; \
-	for step in signoff-beam signoff-top $(OWN_CHECKS); do \
+	for step in signoff-beam signoff-top handoff $(OWN_CHECKS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

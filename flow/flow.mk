@@ -196,3 +196,28 @@ flow-mbf_top-congestion: $(FLOW_DIR)/mbf_top/congestion_map.py
 .PHONY: flow-ci flow-equiv flow-early-mbf_beam flow-early-mbf_top flow-pictures
 
 PYTHON ?= python3
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract, netlist, parasitics, a timing view a corner and the constraints of every mode and corner
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift bist
+
+define handoff_rules
+build/handoff/$(1)/$(1).lef: build/$(1)/final.odb build/$(1)/final.gds $(FLOW_DIR)/common/handoff.tcl $$(SDC_$(1))
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$$$corner HANDOFF_MODE=$$$$mode HANDOFF_DIR=$$(@D) \
+	  $$(call pnr_run,$(FLOW_DIR)/common/handoff.tcl,$$(@D)/handoff_$$$${corner}_$$$$mode.log) || exit 1; \
+	done; done
+	cp build/$(1)/final.gds $$(@D)/$(1).gds
+
+handoff-$(1): build/handoff/$(1)/$(1).lef
+.PHONY: handoff-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff: handoff-mbf_beam handoff-mbf_top
+.PHONY: handoff
