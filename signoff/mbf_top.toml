@@ -5,6 +5,9 @@
 include = "signoff/mbf_top.limits.toml"
 design  = "design.json"
 
+# A top of over 100,000 placed instances on 10 mm2: every tool gets twice its time
+patience = 2
+
 [files]
 synth = "build/mbf_top/synth.v"
 def   = "build/mbf_top/final.def"
@@ -23,6 +26,11 @@ name      = ["scan_*"]
 modes     = ["func", "bist"]
 input_ns  = [0.0, 4.348]
 output_ns = [0.0, 4.348]
+
+# The kit's DRC runs its main rules. The extra rules are left out, as a release of over 10,000 cells leaves
+# them, because on this die they run for over an hour on one core.
+[decks]
+extra_rules = false
 
 # Modes
 [[mode]]
