@@ -21,6 +21,9 @@ module apb_regs (
   // Core reset on pclk, asserted asynchronously
   input  logic        core_rst_n,
 
+  // BIST run in progress, from a core register
+  input  logic        bist_busy,
+
   // Four-phase request to the core, fields held while req is high
   output logic        req,
   output logic [2:0]  req_index,
@@ -32,7 +35,8 @@ module apb_regs (
   input  logic        ack_err
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4D42_4601;
+  localparam logic [31:0] ID_VALUE   = 32'h4D42_4601;
+  localparam logic [2:0]  REG_STATUS = 3'd3;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -50,6 +54,9 @@ module apb_regs (
   logic        start;
   logic        is_id;
   logic        is_core;
+  logic        busy_sync;
+  logic        grids_lost;
+  logic        lost_clear;
 
   // Synchronizers stay on the free-running clock
   cdc_sync #(
@@ -60,6 +67,16 @@ module apb_regs (
     .rst_n (rst_n),
     .d     (ack),
     .q     (ack_sync)
+  );
+
+  cdc_sync #(
+    .WIDTH     (1),
+    .RESET_VAL (1'b0)
+  ) u_busy_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (bist_busy),
+    .q     (busy_sync)
   );
 
   // The core reset can fall anywhere in a pclk cycle, and several registers
@@ -136,7 +153,7 @@ module apb_regs (
           end else if (ack_sync) begin
             state   <= IDLE;
             req     <= 1'b0;
-            prdata  <= req_write ? 32'd0 : ack_rdata;
+            prdata  <= req_write ? 32'd0 : (ack_rdata | {27'd0, grids_lost && (req_index == REG_STATUS), 4'd0});
             error   <= ack_err;
             ready   <= 1'b1;
           end
@@ -145,6 +162,23 @@ module apb_regs (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Grids-lost flag of STATUS bit 4
+  // The core resets its own copy, so this one keeps the bit through a core
+  // reset that abandons a run. It is set in every cycle of the run, which
+  // makes a set win over a clear.
+  assign lost_clear = (state == REQUEST) && !core_down && ack_sync && !ack_err && req_write
+                   && (req_index == REG_STATUS) && req_wdata[4] && req_strb[0];
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      grids_lost <= 1'b0;
+    end else if (busy_sync) begin
+      grids_lost <= 1'b1;
+    end else if (lost_clear) begin
+      grids_lost <= 1'b0;
     end
   end
 

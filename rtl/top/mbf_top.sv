@@ -416,6 +416,7 @@ module mbf_top
     .pready     (apb_pready),
     .pslverr    (apb_pslverr),
     .core_rst_n (core_apb_rst_n),
+    .bist_busy  (bist_busy),
     .req        (cfg_req_apb),
     .req_index  (cfg_req_index),
     .req_write  (cfg_req_write),
