@@ -30,8 +30,10 @@ the interface specification. The block releases each of them through its own
 synchronizer, so the release needs no timing relation to the clocks.
 ``test_rst_n`` is the power-on reset of the test domain and comes from the
 chip's reset controller, not from the test port's wires. The grids survive
-``rst_n``, so the chip may reset the core without reloading the calibration,
-unless the reset abandons a BIST run.
+``rst_n``, so the chip may reset the core without reloading the calibration.
+A reset that abandons a BIST run leaves STATUS bit 4 (grids lost) set, and
+the grids must then be reloaded. The bit is lost with ``presetn``, so software
+that resets the APB domain after a BIST run must reload the grids.
 
 -------------------------
 3 Port timing budgets
