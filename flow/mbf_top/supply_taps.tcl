@@ -31,7 +31,8 @@ proc outer_strap {block net layer edge low high} {
 set taps {}
 foreach {edge nets} $tap_places {
   foreach net $nets slot {1 2 3 4 5} {
-    set centre [expr {int($slot * $die_width / 6.0 * $dbu)}]
+    # Rounded to the 5 nm drawing grid, since a truncated sixth of the width fell 1 nm off it
+    set centre [expr {5 * round($slot * $die_width / 6.0 * $dbu / 5.0)}]
     set half   [expr {int($tap_length / 2.0 * $dbu)}]
     lassign [outer_strap $block $net $top $edge [expr {$centre - $half}] [expr {$centre + $half}]] low high
 
