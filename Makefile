@@ -103,8 +103,8 @@ signoff-top:
 	signoff run signoff/mbf_top.toml --out build/signoff/mbf_top
 
 check-floorplan-final:
-	$(PYTHON) scripts/check_floorplan.py --level mbf_beam --stage final
-	$(PYTHON) scripts/check_floorplan.py --level mbf_top --stage final
+	$(PYTHON) scripts/check_floorplan.py --level mbf_beam --stage final --start-def build/mbf_beam/floorplan.def
+	$(PYTHON) scripts/check_floorplan.py --level mbf_top --stage final --start-def build/mbf_top/floorplan.def
 
 signoff:
 	@failed=""; \

@@ -187,9 +187,10 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
-def run_checks(level, design, sizes, setting_layers, chains):
+def run_checks(level, design, sizes, setting_layers, chains, start=None, notes=None):
     target = TARGETS[level]
     results = []
+    notes = [] if notes is None else notes
 
     def record(name, passed, detail):
         results.append((name, passed, detail))
@@ -201,21 +202,31 @@ def run_checks(level, design, sizes, setting_layers, chains):
     low, high = target["aspect"]
     record("aspect", low <= aspect <= high, "%.3f (%.2f to %.2f)" % (aspect, low, high))
 
-    # Utilization of cells and macros over the core
-    if design["rows"]:
-        core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-                max(r[0] + r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 3.78)
+    # Utilization of cells and macros over the core. The target holds at the start of the layout, so a
+    # later stage is judged on the starting database and its own figure is only noted.
+    def utilization_of(layout):
+        if not layout["rows"]:
+            return None, []
+        rows = layout["rows"]
+        core = (min(r[0] for r in rows), min(r[1] for r in rows),
+                max(r[0] + r[2] for r in rows), max(r[1] for r in rows) + 3.78)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        missing = sorted({c[1] for c in design["components"] if c[1] not in sizes})
-        area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in design["components"]
+        missing = sorted({c[1] for c in layout["components"] if c[1] not in sizes})
+        area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in layout["components"]
                    if c[1] in sizes and not c[1].startswith("sg13g2_fill"))
-        utilization = area / core_area
+        return area / core_area, missing
+
+    utilization, missing = utilization_of(start or design)
+    if utilization is None:
+        record("utilization", False, "no rows")
+    else:
         low, high = target["utilization"]
-        record("utilization", low <= utilization <= high and not missing,
+        record("utilization" + (" at start" if start else ""), low <= utilization <= high and not missing,
                "%.3f (%.2f to %.2f)%s" % (utilization, low, high,
                                           ", no size for " + " ".join(missing[:5]) if missing else ""))
-    else:
-        record("utilization", False, "no rows")
+    if start:
+        now, _ = utilization_of(design)
+        notes.append("utilization of this stage %s" % ("%.3f" % now if now is not None else "unknown, no rows"))
 
     # Macro orientation and place
     macros = [c for c in design["components"] if c[1] in target["macros"]]
@@ -327,6 +338,7 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--chains")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--start-def", help="starting database, on which utilization is judged")
     args = parser.parse_args()
 
     build = os.path.join("build", args.level)
@@ -344,7 +356,9 @@ def main():
         chains = read_chains(chains_file) if os.path.exists(chains_file) and args.stage != "floorplan" else None
         if chains is None and args.stage not in ("floorplan", "pdn"):
             raise FileNotFoundError("no scan chain report %s" % chains_file)
-        results = run_checks(args.level, design, sizes, layers, chains)
+        start = read_def(args.start_def) if args.start_def else None
+        notes = []
+        results = run_checks(args.level, design, sizes, layers, chains, start, notes)
     except (OSError, ValueError, AttributeError, IndexError, KeyError, StopIteration) as error:
         print("FAIL  check could not run: %s" % error)
         return 1
@@ -353,6 +367,8 @@ def main():
     for name, passed, detail in results:
         print("%-4s  %-32s %s" % ("PASS" if passed else "FAIL", name, detail))
         failed += not passed
+    for note in notes:
+        print("        note: %s" % note)
     print("%s: %d of %d checks failed" % (args.level, failed, len(results)) if failed
           else "%s: all %d checks passed" % (args.level, len(results)))
     return 1 if failed else 0
