@@ -39,4 +39,22 @@ $(FILL_OUT)/mbf_top/filled.gds: $(FILL_IN)/mbf_top/final.gds $(FILL_IN)/mbf_top/
 fill-mbf_beam: $(FILL_OUT)/mbf_beam/filled.gds
 fill-mbf_top: $(FILL_OUT)/mbf_top/filled.gds
 
-.PHONY: fill-mbf_beam fill-mbf_top
+# ----------------------------------------------------------------------------
+# Bad case
+# ----------------------------------------------------------------------------
+
+# A die whose Metal2 is drawn too dense and whose Metal3 is blocked too widely must stop the fill
+FILL_BAD := $(FILL_OUT)/fill_bad
+fill-bad: $(FILL_SCRIPT) tests/cases/gen_bad_density.py
+	@mkdir -p $(FILL_BAD)
+	$(FILL_PYTHON) tests/cases/gen_bad_density.py $(FILL_BAD)
+	@if $(FILL_PYTHON) $(FILL_SCRIPT) --gds $(FILL_BAD)/bad_density.gds --def $(FILL_BAD)/bad_density.def \
+	      --layers Metal1 Metal2 Metal3 --out $(FILL_BAD)/filled.gds > $(FILL_BAD)/fill.log 2>&1; then \
+	  cat $(FILL_BAD)/fill.log; echo "fill passed a die that cannot meet the kit's density"; exit 1; fi
+	@for layer in Metal2 Metal3; do grep -q "outside the kit's range:.* $$layer [0-9.]*%" $(FILL_BAD)/fill.log \
+	    || { cat $(FILL_BAD)/fill.log; echo "fill did not name $$layer"; exit 1; }; done
+	@if grep -q "outside the kit's range:.* Metal1 " $(FILL_BAD)/fill.log; then \
+	  cat $(FILL_BAD)/fill.log; echo "fill failed Metal1, which the bad case leaves free"; exit 1; fi
+	@echo "fill-bad: the fill stops on Metal2 and Metal3 of the bad case"
+
+.PHONY: fill-mbf_beam fill-mbf_top fill-bad
