@@ -11,6 +11,7 @@ import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from itertools import zip_longest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -26,17 +27,24 @@ BENCH = [
     os.path.join(ROOT, "tests", "power", "sg13g2_slgcp_1.v"),
 ]
 CLOCKS = ("clk", "pclk", "tck")
+RESETS = ("rst_n", "presetn", "test_rst_n")
 
 SIMULATOR = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-INITIALDLY", "-Wno-ZERODLY", "-Wno-MULTIDRIVEN", "+define+FUNCTIONAL",
              "--x-assign", "unique", "--x-initial", "unique"]
 TRACE = ["--trace-saif", "--trace-underscore"]
 
-# Each run's window, by the figures that bound it
-WINDOWS = {
-    "workload": ("load_start_ns", "load_end_ns"),
-    "partial":  ("first_position_ns", "last_sample_ns"),
-    "idle":     ("idle_start_ns", "idle_end_ns"),
+# Runs of the testbench: plusargs, the emitter enables that the run must
+# leave in EMIT_EN, and the figures that bound its window, the bench's own
+# first. The bench ignores a plusarg that it does not know, so the enables
+# show that a pattern was run.
+RUNS = {
+    "workload":        (["+test=workload"], 0xFFF, [("load_start_ns", "load_end_ns")]),
+    "partial":         (["+test=partial"], 0x666, [("partial_start_ns", "partial_end_ns"),
+                                                   ("first_position_ns", "last_sample_ns")]),
+    "partial_beams23": (["+test=partial", "+pattern=beams23"], 0x03F, [("partial_start_ns", "partial_end_ns"),
+                                                                       ("first_position_ns", "last_sample_ns")]),
+    "idle":            (["+test=idle"], 0xFFF, [("idle_start_ns", "idle_end_ns")]),
 }
 
 
@@ -45,11 +53,15 @@ def parse_args():
     parser.add_argument("--top", default="build/mbf_top/final.v")
     parser.add_argument("--beam", default="build/mbf_beam/final.v")
     parser.add_argument("--out", default="build/power")
-    parser.add_argument("--runs", nargs="+", default=list(WINDOWS))
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--build-dir", help="folder of the simulator builds, --out unless given")
+    parser.add_argument("--runs", nargs="+", default=list(RUNS), choices=list(RUNS))
+    parser.add_argument("--stimulus-for", action="append", default=[], metavar="RUN=FILE",
+                        help="replay FILE in place of the RTL run's own port record")
+    parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for each gate-level run")
     parser.add_argument("--keep-going", action="store_true",
-                        help="keep the activity of runs whose ports differ from the RTL, marked, and fail at the end")
+                        help="go on past a run that fails, keep the activity of runs whose ports differ "
+                             "from the RTL, marked, and fail at the end")
     return parser.parse_args()
 
 
@@ -158,14 +170,23 @@ def top_ports(netlist):
     return ports
 
 
-def logger(ports, prefix, handle, when):
+# Time stamps in picoseconds. The simulator evaluates $realtime inside an
+# expression in whole time units (1 ns here), so it is copied into a real
+# first, or every change is cut to the nanosecond.
+STAMP_FUNCTION = """  function automatic longint stamp_ps();
+    real now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction"""
+
+
+def logger(ports, prefix, handle):
     lines = []
     for index, (direction, name, _) in enumerate(ports):
         wanted = direction == "input" if handle == "stimulus" else (direction == "output" and
                                                                    not name.startswith("scan_"))
         if wanted:
-            lines.append("  always @(%s%s) if (%s != 0) $fwrite(%s, \"%%0d %d %%h\\n\", %s, %s%s);" % (
-                prefix, name, handle, handle, index, when, prefix, name))
+            lines.append("  always @(%s%s) if (%s != 0) $fwrite(%s, \"%%0d %d %%h\\n\", stamp_ps(), %s%s);" % (
+                prefix, name, handle, handle, index, prefix, name))
     return "\n".join(lines)
 
 
@@ -185,18 +206,27 @@ def shift_data(ports, source, target):
     """
     clocks = {str(index) for index, (_, name, _) in enumerate(ports) if name in CLOCKS}
     events = []
+    edges = set()
     with open(source) as handle:
         for order, line in enumerate(handle):
             when, index, value = line.split()
+            if index in clocks:
+                edges.add(int(when))
             events.append((int(when) + (0 if index in clocks else 1), order, index, value))
     events.sort()
+
+    # A change moved onto another clock's edge would meet that edge in the
+    # wrong order, so such a record is refused.
+    for when, _, index, _ in events:
+        if index not in clocks and when in edges:
+            raise RunFailed("input %s changes 1 ps after a clock edge at %d ps, on another clock's edge" % (
+                ports[int(index)][1], when - 1))
     with open(target, "w") as handle:
         for when, _, index, value in events:
             handle.write("%d %s %s\n" % (when, index, value))
 
 
 def write_recorder(ports, path):
-    when = "longint'($realtime * 1000.0 + 0.5)"
     prefix = "power_dump.bench.dut."
     initial = "\n".join("    $fwrite(stimulus, \"0 %d %%h\\n\", %s%s);" % (index, prefix, name)
                         for index, (direction, name, _) in enumerate(ports) if direction == "input")
@@ -211,6 +241,8 @@ module power_record;
   integer stimulus  = 0;
   integer responses = 0;
   string  file;
+
+%s
 
   initial begin
     if ($value$plusargs("stimulus=%%s", file)) stimulus = $fopen(file, "w");
@@ -229,11 +261,10 @@ module power_record;
   end
 
 endmodule
-""" % (initial, logger(ports, prefix, "stimulus", when), logger(ports, prefix, "responses", when)))
+""" % (STAMP_FUNCTION, initial, logger(ports, prefix, "stimulus"), logger(ports, prefix, "responses")))
 
 
 def write_replay(ports, path):
-    when = "longint'($realtime * 1000.0 + 0.5)"
     declarations = []
     connections = []
     cases = []
@@ -317,18 +348,34 @@ module power_replay;
 
 %s
 
+%s
+
 endmodule
 """ % ("\n".join(declarations), ",\n".join(connections), "\n".join(cases),
-       logger(ports, "", "responses", when)))
+       STAMP_FUNCTION, logger(ports, "", "responses")))
 
 
-def compare_responses(ports, rtl, gate, start_ns, end_ns):
-    """First difference of the two response records inside the window, or None.
+def settled_ps(ports, stimulus):
+    """Time of the last change at a reset port, after which the netlists are known."""
+    resets = {str(index) for index, (_, name, _) in enumerate(ports) if name in RESETS}
+    last = None
+    with open(stimulus) as handle:
+        for line in handle:
+            when, index, _ = line.split()
+            if index in resets:
+                last = int(when)
+    if last is None:
+        raise RunFailed("no reset in %s" % stimulus)
+    return last
+
+
+def compare_responses(ports, rtl, gate, start_ps, end_ps):
+    """First difference of the two response records from start_ps to end_ps, and the changes compared.
 
     A netlist without delays can glitch within a time step, so each port's
     last value in a step is compared, and only where it changed. Data ports
-    are compared only while their valid or ready is high, because the
-    netlists' registers start at random values and the data is free before.
+    are compared only while their valid or ready is high, because data
+    registers without a reset start at random values in the netlists.
     """
     names = {str(index): name for index, (_, name, _) in enumerate(ports)}
     qualifier = {}
@@ -340,28 +387,39 @@ def compare_responses(ports, rtl, gate, start_ns, end_ns):
             qualifier[index] = "apb_pready"
     by_name = {name: index for index, name in names.items()}
 
+    # Qualifiers are followed from time 0, so one already high at the start counts.
     def changes(path):
         steps = {}
         with open(path) as handle:
             for line in handle:
                 fields = line.split()
-                if len(fields) == 3 and start_ns * 1000 <= int(fields[0]) <= end_ns * 1000:
+                if len(fields) == 3 and int(fields[0]) <= end_ps:
                     steps.setdefault(int(fields[0]), {})[fields[1]] = fields[2]
         value = {}
         for when in sorted(steps):
             changed = {index: level for index, level in steps[when].items() if value.get(index) != level}
             value.update(changed)
+            if when <= start_ps:
+                continue
             for index in sorted(set(changed) | set(qualifier)):
                 if index in qualifier:
                     gate_index = by_name.get(qualifier[index])
-                    if value.get(gate_index) in ("1", None) and (index in changed or gate_index in changed):
-                        yield "%d %s %s" % (when, index, value.get(index))
+                    if value.get(gate_index) == "1" and (index in changed or gate_index in changed):
+                        yield when, index, value.get(index)
                 elif index in changed:
-                    yield "%d %s %s" % (when, index, changed[index])
-    for number, (expected, found) in enumerate(zip_longest(changes(rtl), changes(gate))):
+                    yield when, index, changed[index]
+
+    def described(change):
+        return "none" if change is None else "%d ps %s %s" % (change[0], names[change[1]], change[2])
+
+    count = 0
+    for expected, found in zip_longest(changes(rtl), changes(gate)):
         if expected != found:
-            return "change %d: RTL %s, netlists %s" % (number, expected, found)
-    return None
+            return "change %d, RTL %s, netlists %s" % (count, described(expected), described(found)), count
+        count += 1
+    if count == 0:
+        return "no change at the ports from %d to %d ps" % (start_ps, end_ps), count
+    return None, count
 
 
 def without_fill(netlist, out):
@@ -426,86 +484,145 @@ def set_duration(path, open_ns, close_ns):
 # ----------------------------------------------------------------------------
 
 
+def rtl_run(binary, name, out):
+    """Window of one RTL run, with its port records written into out."""
+    log = os.path.join(out, "rtl_%s.log" % name)
+    plusargs, enables, bounds = RUNS[name]
+    seconds = run([binary] + plusargs + ["+stimulus=%s" % os.path.join(out, "%s.stimulus" % name),
+                  "+responses=%s" % os.path.join(out, "%s.rtl.responses" % name)], log, timeout=1800)
+    found = figures(log)
+    if "BENCH PASS" not in open(log).read():
+        raise RunFailed("RTL run %s did not pass, see %s" % (name, log))
+    if found.get("emit_en") != enables:
+        raise RunFailed("RTL run %s left EMIT_EN at %s, not %03X, so the bench did not run its pattern, see %s" % (
+            name, "%03X" % found["emit_en"] if "emit_en" in found else "no figure", enables, log))
+    window = next(((first, last) for first, last in bounds if first in found and last in found), None)
+    if window is None or found[window[1]] <= found[window[0]]:
+        raise RunFailed("RTL run %s gave no window (%s), see %s" % (
+            name, " or ".join("%s, %s" % pair for pair in bounds), log))
+    print("rtl %-15s window %d to %d ns from %s and %s (%.0f s)" % (
+        name, found[window[0]], found[window[1]], window[0], window[1], seconds))
+    return found[window[0]], found[window[1]]
+
+
+def replay_run(binary, ports, name, stimulus, window, out, timeout):
+    """Gate-level run of one record, traced over its window."""
+    saif = os.path.join(out, "%s.saif" % name)
+    if os.path.exists(saif):
+        os.remove(saif)
+    replayed = os.path.join(out, "%s.replay" % name)
+    shift_data(ports, stimulus, replayed)
+    return run([binary, "+verilator+rand+reset+2", "+stimulus=%s" % replayed,
+                "+responses=%s" % os.path.join(out, "%s.gate.responses" % name), "+activity=%s" % saif,
+                "+window_start_ns=%d" % window[0], "+window_end_ns=%d" % window[1]],
+               os.path.join(out, "gate_%s.log" % name), timeout=timeout)
+
+
+def judge_replay(ports, name, stimulus, window, seconds, out):
+    """Figures of one gate-level run, and its first difference from the RTL or None."""
+    start, end = window
+    saif = os.path.join(out, "%s.saif" % name)
+    log = os.path.join(out, "gate_%s.log" % name)
+    text = open(log).read()
+    opened = re.search(r"WINDOW open (\d+)", text)
+    closed = re.search(r"WINDOW close (\d+)", text)
+    if not opened or not closed or not os.path.exists(saif):
+        raise RunFailed("gate-level run %s wrote no window, see %s" % (name, log))
+    faults = errors(log)
+    if faults:
+        raise RunFailed("gate-level run %s reported %d errors, first: %s" % (name, len(faults), faults[0]))
+
+    # From the last reset change on, the netlists' state is known, so the
+    # ports are compared from there rather than from the window's opening.
+    settled = settled_ps(ports, stimulus)
+    if settled >= start * 1000:
+        raise RunFailed("run %s has a reset change at %d ps, inside its window" % (name, settled))
+    difference, compared = compare_responses(ports, os.path.join(out, "%s.rtl.responses" % name),
+                                             os.path.join(out, "%s.gate.responses" % name), settled, end * 1000)
+    set_duration(saif, int(opened.group(1)), int(closed.group(1)))
+    figure = {"saif": saif, "start_ns": start, "end_ns": end, "compared_from_ps": settled,
+              "changes_compared": compared, "seconds": round(seconds), "log": log}
+    print("gate %-15s window %d to %d ns, %.0f s, %s, %s" % (
+        name, start, end, seconds, "ports differ" if difference else
+        "%d changes at the ports as in the RTL from %d ps" % (compared, settled), saif))
+    return figure, difference
+
+
 def main():
     args = parse_args()
     for path in [args.top, args.beam, CELL_LIB] + SRAM_MODELS + BENCH:
         if not os.path.isfile(path):
             print("FAIL  activity: %s is missing" % path)
             return 1
+    builds = args.build_dir or args.out
     os.makedirs(args.out, exist_ok=True)
+    os.makedirs(builds, exist_ok=True)
     summary = {"top": args.top, "beam": args.beam, "runs": {},
                "md5": {path: digest(path) for path in (args.top, args.beam)}}
+    failed = {}
+
+    def failing(name, failure):
+        if not args.keep_going:
+            raise failure
+        print("FAIL  activity: %s" % failure)
+        failed[name] = str(failure)
 
     try:
+        stimuli = {name: os.path.join(args.out, "%s.stimulus" % name) for name in args.runs}
+        for item in args.stimulus_for:
+            name, _, path = item.partition("=")
+            if name not in stimuli or not os.path.isfile(path):
+                raise RunFailed("--stimulus-for %s names no run of --runs or no file" % item)
+            stimuli[name] = path
+
         ports = top_ports(args.top)
-        recorder = os.path.join(args.out, "power_record.sv")
-        replay = os.path.join(args.out, "power_replay.sv")
+        recorder = os.path.join(builds, "power_record.sv")
+        replay = os.path.join(builds, "power_replay.sv")
         write_recorder(ports, recorder)
         write_replay(ports, replay)
 
         # Windows and port records from the RTL, with the testbench's checks
         rtl = build("rtl", BENCH + [recorder] + SRAM_MODELS + rtl_files(),
-                    ["--top-module", "power_dump"], args.out, args.jobs)
+                    ["--top-module", "power_dump"], builds, args.jobs)
         windows = {}
         for name in args.runs:
-            log = os.path.join(args.out, "rtl_%s.log" % name)
-            stimulus = os.path.join(args.out, "%s.stimulus" % name)
-            seconds = run([rtl, "+test=%s" % name, "+stimulus=%s" % stimulus,
-                           "+responses=%s" % os.path.join(args.out, "%s.rtl.responses" % name)], log, timeout=1800)
-            found = figures(log)
-            first, last = WINDOWS[name]
-            if first not in found or last not in found or found[last] <= found[first]:
-                raise RunFailed("RTL run %s gave no window (%s, %s), see %s" % (name, first, last, log))
-            if "BENCH PASS" not in open(log).read():
-                raise RunFailed("RTL run %s did not pass, see %s" % (name, log))
-            windows[name] = (found[first], found[last])
-            print("rtl %-9s window %d to %d ns (%.0f s)" % (name, found[first], found[last], seconds))
+            try:
+                windows[name] = rtl_run(rtl, name, args.out)
+            except RunFailed as failure:
+                failing(name, failure)
 
-        # Activity of the final netlists under the replay
-        cells = cell_models(args.out)
-        netlists = [without_fill(args.top, args.out), without_fill(args.beam, args.out)]
+        # Activity of the final netlists under the replay, runs side by side
+        cells = cell_models(builds)
+        netlists = [without_fill(args.top, builds), without_fill(args.beam, builds)]
         gate = build("gate", [replay, BENCH[2], cells] + SRAM_MODELS + netlists,
-                     TRACE + ["--top-module", "power_replay"], args.out, args.jobs)
-        for name in args.runs:
-            start, end = windows[name]
-            saif = os.path.join(args.out, "%s.saif" % name)
-            log = os.path.join(args.out, "gate_%s.log" % name)
-            responses = os.path.join(args.out, "%s.gate.responses" % name)
-            if os.path.exists(saif):
-                os.remove(saif)
-            replayed = os.path.join(args.out, "%s.replay" % name)
-            shift_data(ports, os.path.join(args.out, "%s.stimulus" % name), replayed)
-            seconds = run([gate, "+verilator+rand+reset+2", "+stimulus=%s" % replayed,
-                           "+responses=%s" % responses, "+activity=%s" % saif,
-                           "+window_start_ns=%d" % start, "+window_end_ns=%d" % end], log, timeout=args.timeout)
-            text = open(log).read()
-            opened = re.search(r"WINDOW open (\d+)", text)
-            closed = re.search(r"WINDOW close (\d+)", text)
-            if not opened or not closed or not os.path.exists(saif):
-                raise RunFailed("gate-level run %s wrote no window, see %s" % (name, log))
-            faults = errors(log)
-            if faults:
-                raise RunFailed("gate-level run %s reported %d errors, first: %s" % (name, len(faults), faults[0]))
-            difference = compare_responses(ports, os.path.join(args.out, "%s.rtl.responses" % name), responses, start, end)
-            if difference and not args.keep_going:
-                raise RunFailed("gate-level run %s differs from the RTL at the ports, %s" % (name, difference))
+                     TRACE + ["--top-module", "power_replay"], builds, args.jobs)
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            durations = {name: pool.submit(replay_run, gate, ports, name, stimuli[name], windows[name],
+                                           args.out, args.timeout) for name in windows}
+        for name in windows:
+            try:
+                figure, difference = judge_replay(ports, name, stimuli[name], windows[name],
+                                                  durations[name].result(), args.out)
+            except RunFailed as failure:
+                failing(name, failure)
+                continue
+            summary["runs"][name] = figure
             if difference:
-                print("FAIL  activity: gate-level run %s differs from the RTL at the ports, %s" % (name, difference))
+                failing(name, RunFailed("gate-level run %s differs from the RTL at the ports, %s" % (
+                    name, difference)))
                 summary.setdefault("differences", {})[name] = difference
-            set_duration(saif, int(opened.group(1)), int(closed.group(1)))
-            summary["runs"][name] = {"saif": saif, "start_ns": start, "end_ns": end,
-                                     "seconds": round(seconds), "log": log}
-            print("gate %-9s window %d to %d ns, %.0f s, %s, %s" % (
-                name, start, end, seconds, "ports differ" if difference else "ports as in the RTL", saif))
+                failed.pop(name)
     except (RunFailed, ValueError) as failure:
         print("FAIL  activity: %s" % failure)
         return 1
 
+    if failed:
+        summary["failed"] = failed
     with open(os.path.join(args.out, "activity.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
-    if summary.get("differences"):
-        print("FAIL  activity: %d of %d gate-level runs differ from the RTL at the ports" % (
-            len(summary["differences"]), len(args.runs)))
+    if failed or summary.get("differences"):
+        print("FAIL  activity: %d of %d runs failed and %d differ from the RTL at the ports" % (
+            len(failed), len(args.runs), len(summary.get("differences", {}))))
         return 1
     print("PASS  activity: %d gate-level runs of %s and %s" % (len(args.runs), args.top, args.beam))
     return 0

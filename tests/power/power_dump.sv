@@ -25,9 +25,11 @@ module power_dump;
       last_sample_ns = longint'($time);
   end
 
+  // Enables as last written, which show the pattern that the run used
   final begin
     $display("FIGURE first_position_ns %0d", first_position_ns);
     $display("FIGURE last_sample_ns %0d", last_sample_ns);
+    $display("FIGURE emit_en %0d", bench.emit_en_now);
   end
 
 endmodule
