@@ -29,6 +29,8 @@ def parse_args():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-def", default="build/mbf_top/final.def")
     parser.add_argument("--beam-def", default="build/mbf_beam/final.def")
+    parser.add_argument("--beam-lef", default="build/mbf_beam/mbf_beam.lef")
+    parser.add_argument("--beam-lib", default="build/mbf_beam/mbf_beam_typ.lib")
     parser.add_argument("--power", default="build/power/power.json")
     parser.add_argument("--activity", default="build/power/activity.json")
     parser.add_argument("--out", default="build/power")
@@ -123,13 +125,14 @@ def write_sources(taps, folder):
 # ----------------------------------------------------------------------------
 
 
-def analyze(level, def_path, spef, saif, scope, sources, powers, out):
+def analyze(level, def_path, spef, saif, scope, sources, powers, out, views):
     log = os.path.join(out, "%s.ir.log" % level)
     environment = dict(os.environ, IR_LEVEL=level, IR_DEF=def_path, IR_SPEF=spef, IR_SAIF=saif,
+                       IR_BEAM_LEF=views[0], IR_BEAM_LIB=views[1],
                        IR_SCOPE=scope, IR_OUT=out, IR_SOURCES=sources,
                        IR_POWERS=" ".join("%s %.9f" % item for item in powers))
     with open(log, "w") as handle:
-        result = subprocess.run(["openroad", "-no_init", "-threads", "4", "-exit", IR_TCL],
+        result = subprocess.run(["openroad", "-no_init", "-threads", "3", "-exit", IR_TCL],
                                 stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=ROOT)
     if result.returncode != 0:
         raise CheckFailed("IR drop of %s: openroad exited %d, see %s" % (level, result.returncode, log))
@@ -168,8 +171,9 @@ def main():
                  for level in ("mbf_top", "mbf_beam")}
         if args.placement_wires:
             spefs["mbf_top"] = "placement"
-        for path in [args.beam_def, args.power, args.activity] + [spef for spef in spefs.values()
-                                                                   if spef != "placement"]:
+        views = (args.beam_lef, args.beam_lib)
+        wires = [spef for spef in spefs.values() if spef != "placement"]
+        for path in [args.beam_def, args.beam_lef, args.beam_lib, args.power, args.activity] + wires:
             if not os.path.isfile(path):
                 raise CheckFailed("%s is missing" % path)
         with open(args.power) as handle:
@@ -184,9 +188,9 @@ def main():
         beams = power["beams"]
         worst_beam = max(beams, key=lambda name: beams[name]["total"])
         beam_drops, beam_power = analyze("mbf_beam", args.beam_def, spefs["mbf_beam"], saif,
-                                         "%s/%s" % (BENCH_SCOPE, worst_beam), "", [], args.out)
+                                         "%s/%s" % (BENCH_SCOPE, worst_beam), "", [], args.out, views)
         top_drops, top_power = analyze("mbf_top", args.top_def, spefs["mbf_top"], saif, BENCH_SCOPE, sources,
-                                       [(name, beams[name]["total"]) for name in sorted(beams)], args.out)
+                                       [(name, beams[name]["total"]) for name in sorted(beams)], args.out, views)
     except CheckFailed as failure:
         print("FAIL  IR drop: %s" % failure)
         return 1

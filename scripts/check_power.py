@@ -11,16 +11,27 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from power_netlist import KINDS, CellLibrary, cell_units, read_verilog  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+SRAM_LIB = os.path.join(KIT, "sg13g2_sram", "lib", "RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib")
 REPORT_TCL = os.path.join(ROOT, "scripts", "power_report.tcl")
 BEAMS = ["u_beam0", "u_beam1", "u_beam2", "u_beam3"]
 BENCH_SCOPE = "power_replay/dut"
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SRAM_ENABLES = ("A_MEN", "A_BIST_MEN")
 
-# Limits as shares of full load
+# Limits as shares of full load. Beams 2 and 3 off in every colour is
+# reported beside the partial pattern, with no limit of its own.
 LIMITS = {"idle": 0.15, "partial": 0.65}
+RUNS = ("workload", "partial", "partial_beams23", "idle")
 MIN_ANNOTATED = 0.95
+
+# Clock branches of the partition, by the first gate above a register
+BEAM_BRANCHES = [(r"u_clk\.g_emit\[(\d)\]", "emitter %s"), (r"u_clk\.u_root_gate", "root")]
 
 
 def parse_args():
@@ -29,6 +40,8 @@ def parse_args():
     parser.add_argument("--beam-def", default="build/mbf_beam/final.def")
     parser.add_argument("--top-netlist", default="build/mbf_top/final.v")
     parser.add_argument("--beam-netlist", default="build/mbf_beam/final.v")
+    parser.add_argument("--beam-lef", default="build/mbf_beam/mbf_beam.lef")
+    parser.add_argument("--beam-lib", default="build/mbf_beam/mbf_beam_typ.lib")
     parser.add_argument("--activity", default="build/power/activity.json")
     parser.add_argument("--out", default="build/power")
     parser.add_argument("--reuse", action="store_true", help="judge the reports of an earlier run")
@@ -47,16 +60,17 @@ class CheckFailed(Exception):
 # ----------------------------------------------------------------------------
 
 
-def report_level(level, def_path, runs, scopes, out, reuse, placement=False):
+def report_level(level, def_path, runs, scopes, out, reuse, views, placement=False):
     log = os.path.join(out, "%s.power.log" % level)
     if not reuse:
         pairs = " ".join("%s %s" % (name, os.path.abspath(run["saif"])) for name, run in runs.items())
         environment = dict(os.environ, POWER_LEVEL=level, POWER_DEF=def_path, POWER_OUT=out,
+                           POWER_BEAM_LEF=views[0], POWER_BEAM_LIB=views[1],
                            POWER_SPEF=os.path.join(out, "%s.spef" % level),
                            POWER_RUNS=pairs, POWER_SCOPES=" ".join(scopes),
                            POWER_WIRES="placement" if placement else "extract")
         with open(log, "w") as handle:
-            result = subprocess.run(["openroad", "-no_init", "-threads", "4", "-exit", REPORT_TCL],
+            result = subprocess.run(["openroad", "-no_init", "-threads", "3", "-exit", REPORT_TCL],
                                     stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=ROOT)
         if result.returncode != 0:
             raise CheckFailed("power of %s: openroad exited %d, see %s" % (level, result.returncode, log))
@@ -92,6 +106,7 @@ def report_level(level, def_path, runs, scopes, out, reuse, placement=False):
                 raise CheckFailed("power of %s: no report %s" % (level, path))
             groups = read_power_report(path)
             groups["sram"] = read_instance_report(path.replace(".power.rpt", ".sram.rpt"))
+            groups["instances"] = read_cells_report(path.replace(".power.rpt", ".cells.rpt"))
             share = annotated.get((name, leaf), 0) / (pins - ties) if pins else 0.0
             figures[(name, leaf)] = dict(groups, annotated=share)
     return figures
@@ -128,6 +143,59 @@ def read_instance_report(path):
     if count == 0:
         raise CheckFailed("no SRAM in %s" % path)
     return total
+
+
+def read_cells_report(path):
+    """Total power of every instance of a report, by name."""
+    if not os.path.exists(path):
+        raise CheckFailed("no report %s" % path)
+    powers = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 5 and re.match(r"-?\d", fields[0]):
+                powers[fields[4].replace("\\", "")] = float(fields[3])
+    if not powers:
+        raise CheckFailed("no instance in %s" % path)
+    return powers
+
+
+# ----------------------------------------------------------------------------
+# Breakdown by unit, kind and clock branch
+# ----------------------------------------------------------------------------
+
+
+def attribute(instances, units):
+    """Watts by unit, by kind and by branch, from each instance's power."""
+    sums = {"unit": {}, "kind": {}, "branch": {}}
+    missing = 0
+    for name, watts in instances.items():
+        if name not in units:
+            missing += 1
+            continue
+        unit, kind, branch = units[name]
+        for axis, key in (("unit", unit), ("kind", kind), ("branch", branch)):
+            sums[axis][key] = sums[axis].get(key, 0.0) + watts
+    return sums, missing
+
+
+def breakdown_tables(title, columns, figures):
+    """Lines of one table for each axis: rows by key, a column for each (label, sums)."""
+    lines = []
+    for axis, heading in (("unit", "unit"), ("kind", "kind"), ("branch", "clock branch")):
+        keys = sorted({key for _, sums in figures for key in sums[axis]},
+                      key=lambda key: (KINDS.index(key) if axis == "kind" and key in KINDS else 0, key))
+        if axis == "branch" and keys == ["free"]:
+            continue
+        lines.append("%s by %s (mW)" % (title, heading))
+        lines.append("  %-16s" % heading + "".join("%12s" % label for label in columns))
+        for key in keys:
+            lines.append("  %-16s" % key + "".join("%12.3f" % (1e3 * sums[axis].get(key, 0.0))
+                                                   for _, sums in figures))
+        lines.append("  %-16s" % "total" + "".join("%12.3f" % (1e3 * sum(sums[axis].values()))
+                                                   for _, sums in figures))
+        lines.append("")
+    return lines
 
 
 # ----------------------------------------------------------------------------
@@ -186,7 +254,8 @@ def saif_toggles(saif, instances):
 def main():
     args = parse_args()
     try:
-        for path in (args.top_def, args.beam_def, args.top_netlist, args.beam_netlist, args.activity):
+        for path in (args.top_def, args.beam_def, args.top_netlist, args.beam_netlist, args.beam_lef,
+                     args.beam_lib, args.activity, CELL_LIB, SRAM_LIB):
             if not os.path.isfile(path):
                 raise CheckFailed("%s is missing" % path)
         with open(args.activity) as handle:
@@ -195,6 +264,14 @@ def main():
         for name in ("workload", "partial", "idle"):
             if name not in runs or not os.path.isfile(runs[name]["saif"]):
                 raise CheckFailed("no activity of the %s run in %s" % (name, args.activity))
+        unknown = sorted(set(runs) - set(RUNS))
+        if unknown:
+            raise CheckFailed("unknown run %s in %s" % (unknown[0], args.activity))
+        for name in runs:
+            if not os.path.isfile(runs[name]["saif"]):
+                raise CheckFailed("no activity file %s" % runs[name]["saif"])
+        names = [name for name in RUNS if name in runs]
+        views = (args.beam_lef, args.beam_lib)
         if os.path.abspath(activity["top"]) != os.path.abspath(args.top_netlist) or \
            os.path.abspath(activity["beam"]) != os.path.abspath(args.beam_netlist):
             raise CheckFailed("activity comes from %s and %s, not the netlists given" % (
@@ -205,9 +282,31 @@ def main():
                     raise CheckFailed("%s changed after its gate-level runs" % path)
 
         beam = report_level("mbf_beam", args.beam_def, runs, ["%s/%s" % (BENCH_SCOPE, name) for name in BEAMS],
-                            args.out, args.reuse)
-        top = report_level("mbf_top", args.top_def, runs, [BENCH_SCOPE], args.out, args.reuse,
+                            args.out, args.reuse, views)
+        top = report_level("mbf_top", args.top_def, runs, [BENCH_SCOPE], args.out, args.reuse, views,
                            args.placement_wires)
+
+        # Units of both levels, the partitions' instances of the top apart
+        library = CellLibrary()
+        library.read(CELL_LIB)
+        library.read(SRAM_LIB)
+        beam_module = read_verilog(args.beam_netlist)["mbf_beam"]
+        top_module = read_verilog(args.top_netlist)["mbf_top"]
+        library.add_module(beam_module)
+        beam_units = cell_units(beam_module, library, own="mbf_beam", branches=BEAM_BRANCHES)
+        top_units = cell_units(top_module, library, own="mbf_top")
+        for instance in top_module.instances:
+            if instance.cell == "mbf_beam":
+                top_units.pop(instance.name, None)
+        breakdown = {}
+        for key, groups in list(beam.items()) + list(top.items()):
+            units = beam_units if key[1] in BEAMS else top_units
+            instances = {name: watts for name, watts in groups["instances"].items()
+                         if name in units or not name.startswith(tuple(BEAMS))}
+            breakdown[key], missing = attribute(instances, units)
+            if missing:
+                raise CheckFailed("%d instances of the %s report of %s are not in the netlist" % (
+                    missing, key[0], key[1]))
 
         for key, groups in list(beam.items()) + list(top.items()):
             if groups["annotated"] < args.min_annotated:
@@ -216,7 +315,7 @@ def main():
 
         # Standard cells of the top and of the four partitions, macros apart
         chip = {}
-        for name in runs:
+        for name in names:
             cells = top[(name, "dut")]["cells"] + sum(beam[(name, leaf)]["cells"] for leaf in BEAMS)
             srams = top[(name, "dut")]["sram"] + sum(beam[(name, leaf)]["sram"] for leaf in BEAMS)
             chip[name] = {"cells": cells, "sram": srams,
@@ -248,22 +347,29 @@ def main():
     for name, difference in sorted(activity.get("differences", {}).items()):
         lines.append("ESTIMATE: the %s run's netlists differ from the RTL at the ports (%s)" % (name, difference))
     lines.append("")
-    lines.append("%-9s %12s %12s %12s %12s %12s %8s" % (
+    lines.append("%-15s %12s %12s %12s %12s %12s %8s" % (
         "run", "window ns", "cells mW", "top mW", "beams mW", "SRAMs mW", "share"))
-    for name in ("workload", "partial", "idle"):
+    for name in names:
         figure = chip[name]
         window = runs[name]["end_ns"] - runs[name]["start_ns"]
-        lines.append("%-9s %12d %12.3f %12.3f %12.3f %12.3f %7.1f%%" % (
+        lines.append("%-15s %12d %12.3f %12.3f %12.3f %12.3f %7.1f%%" % (
             name, window, 1e3 * figure["cells"], 1e3 * figure["top_cells"],
             1e3 * sum(item["cells"] for item in figure["beams"].values()), 1e3 * figure["sram"],
             100 * figure["cells"] / full))
     lines.append("")
-    lines.append("%-9s %s" % ("run", "  ".join("%s %7.3f mW" % (leaf, 1e3 * chip["workload"]["beams"][leaf]["cells"])
-                                                for leaf in BEAMS)))
-    for name in ("partial", "idle"):
-        lines.append("%-9s %s" % (name, "  ".join("%s %7.3f mW" % (leaf, 1e3 * chip[name]["beams"][leaf]["cells"])
-                                                   for leaf in BEAMS)))
+    lines.append("%-15s %s" % ("run", "".join("%12s" % leaf for leaf in BEAMS)))
+    for name in names:
+        lines.append("%-15s %s" % (name, "".join("%12.3f" % (1e3 * chip[name]["beams"][leaf]["cells"])
+                                                 for leaf in BEAMS)))
     lines.append("")
+
+    # Where the power goes, partition by partition and in the top
+    lines.append("The breakdowns hold the SRAMs' own power (SRAM pins), which the figures above leave out.")
+    lines.append("")
+    for name in names:
+        lines += breakdown_tables("partition, %s run," % name, BEAMS,
+                                  [(leaf, breakdown[(name, leaf)]) for leaf in BEAMS])
+    lines += breakdown_tables("top's own cells,", names, [(name, breakdown[(name, "dut")]) for name in names])
     lines.append("SRAM enable toggles in the idle window")
     for path in paths:
         lines.append("  %-60s %s" % (path, "  ".join("%s %d" % (pin, toggles[(path, pin)]) for pin in SRAM_ENABLES)))
@@ -274,6 +380,10 @@ def main():
         verdicts.append(("PASS" if share <= limit else "FAIL",
                          "%s power %.1f%% of full load (%.3f of %.3f mW), limit %.0f%%" % (
                              name, 100 * share, 1e3 * chip[name]["cells"], 1e3 * full, 100 * limit)))
+    for name, failure in sorted(activity.get("failed", {}).items()):
+        verdicts.append(("FAIL", "no activity of the %s run: %s" % (name, failure)))
+    if "partial_beams23" not in chip and "partial_beams23" not in activity.get("failed", {}):
+        verdicts.append(("FAIL", "no activity of the partial_beams23 run in %s" % args.activity))
     if activity.get("differences"):
         verdicts.append(("FAIL", "activity of %d runs is not the RTL's at the ports" % len(activity["differences"])))
     moving = sum(1 for value in toggles.values() if value)
@@ -285,6 +395,8 @@ def main():
         report.write("\n".join(lines) + "\n")
     with open(os.path.join(args.out, "power.json"), "w") as handle:
         json.dump(chip, handle, indent=2)
+    with open(os.path.join(args.out, "power_breakdown.json"), "w") as handle:
+        json.dump({"%s %s" % key: sums for key, sums in breakdown.items()}, handle, indent=2)
     print("\n".join(lines))
     for verdict, text in verdicts:
         print("%s  %s" % (verdict, text))

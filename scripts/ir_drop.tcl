@@ -31,8 +31,8 @@ read_lef $platform/lef/$sram.lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 if {$level eq "mbf_top"} {
-  read_lef build/mbf_beam/mbf_beam.lef
-  read_liberty build/mbf_beam/mbf_beam_typ.lib
+  read_lef $::env(IR_BEAM_LEF)
+  read_liberty $::env(IR_BEAM_LIB)
 }
 read_def $def
 read_sdc constraints/$level/func.sdc

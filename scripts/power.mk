@@ -7,12 +7,15 @@ POWER_TOP_V    ?= build/mbf_top/final.v
 POWER_BEAM_V   ?= build/mbf_beam/final.v
 POWER_TOP_DEF  ?= build/mbf_top/final.def
 POWER_BEAM_DEF ?= build/mbf_beam/final.def
+POWER_BEAM_LEF ?= build/mbf_beam/mbf_beam.lef
+POWER_BEAM_LIB ?= build/mbf_beam/mbf_beam_typ.lib
 TM2_LAYOUT     ?= build/mbf_top/final.def
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PYTHON         ?= python3
 
 POWER_NETLISTS := --top $(POWER_TOP_V) --beam $(POWER_BEAM_V)
-POWER_LAYOUTS  := --top-def $(POWER_TOP_DEF) --beam-def $(POWER_BEAM_DEF)
+POWER_LAYOUTS  := --top-def $(POWER_TOP_DEF) --beam-def $(POWER_BEAM_DEF) --beam-lef $(POWER_BEAM_LEF) \
+                  --beam-lib $(POWER_BEAM_LIB)
 POWER_SCRIPTS  := scripts/power_activity.py scripts/check_power.py scripts/power_report.tcl \
                   scripts/power_netlist.py tests/power/power_dump.sv \
                   tests/power/sg13g2_slgcp_1.v tb/mbf_tb.sv
@@ -23,16 +26,21 @@ POWER_SCRIPTS  := scripts/power_activity.py scripts/check_power.py scripts/power
 # Activity and power
 # ----------------------------------------------------------------------------
 
-# Gate-level runs of the final netlists, windowed by the RTL runs
+# Gate-level runs of the final netlists, windowed by the RTL runs. With
+# POWER_ACTIVITY_FLAGS=--keep-going the runs that can be made give their
+# activity when another fails or differs, and the power check then fails.
 $(POWER_DIR)/activity.json: $(POWER_TOP_V) $(POWER_BEAM_V) $(POWER_SCRIPTS)
 	@mkdir -p $(POWER_DIR) && rm -f $@
-	$(PYTHON) -u scripts/power_activity.py $(POWER_NETLISTS) --out $(POWER_DIR)
+	-$(PYTHON) -u scripts/power_activity.py $(POWER_NETLISTS) --out $(POWER_DIR) $(POWER_ACTIVITY_FLAGS) \
+	  > $(POWER_DIR)/activity.log 2>&1
+	@cat $(POWER_DIR)/activity.log
+	@test -f $@
 
 # The layouts are followed by their content, not as targets, so these checks
 # never start the layout flow.
 $(POWER_DIR)/layouts.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(POWER_TOP_DEF) $(POWER_BEAM_DEF) > $@.new || { rm -f $@.new; exit 1; }
+	@md5sum $(POWER_TOP_DEF) $(POWER_BEAM_DEF) $(POWER_BEAM_LEF) $(POWER_BEAM_LIB) > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Figures are kept whatever their verdict, since the IR-drop check needs them.
@@ -103,7 +111,14 @@ check-power-bad: $(POWER_DIR)/activity.json
 	 grep -q '^FAIL  SRAM enables toggling' $(POWER_BAD)/power.log || { cat $(POWER_BAD)/power.log; exit 1; }
 	$(PYTHON) tests/cases/gen_bad_taps.py $(POWER_TOP_DEF) $(POWER_BAD)/taps_top.def
 	@if $(PYTHON) scripts/check_ir.py --top-def $(POWER_BAD)/taps_top.def --beam-def $(POWER_BEAM_DEF) \
+	      --beam-lef $(POWER_BEAM_LEF) --beam-lib $(POWER_BEAM_LIB) \
 	      --power $(POWER_DIR)/power.json --activity $(POWER_DIR)/activity.json --out $(POWER_BAD) \
 	      > $(POWER_BAD)/ir.log 2>&1; then cat $(POWER_BAD)/ir.log; echo "IR check passed its bad case"; exit 1; fi
 	@grep -q '^FAIL  IR drop: VDD has 4 taps' $(POWER_BAD)/ir.log || { cat $(POWER_BAD)/ir.log; exit 1; }
-	@echo "power, IR-drop, gating and TM2 checks reject their bad cases"
+	$(PYTHON) tests/cases/gen_bad_replay.py $(POWER_DIR)/idle.stimulus $(POWER_BAD)/idle_ns.stimulus
+	@if $(PYTHON) -u scripts/power_activity.py $(POWER_NETLISTS) --out $(POWER_BAD)/replay --build-dir $(POWER_DIR) \
+	      --runs idle --stimulus-for idle=$(POWER_BAD)/idle_ns.stimulus > $(POWER_BAD)/replay.log 2>&1; then \
+	  cat $(POWER_BAD)/replay.log; echo "activity check passed its bad case"; exit 1; fi
+	@grep -q '^FAIL  activity: gate-level run idle differs from the RTL at the ports' $(POWER_BAD)/replay.log || \
+	 { cat $(POWER_BAD)/replay.log; exit 1; }
+	@echo "power, IR-drop, gating, TM2 and activity checks reject their bad cases"

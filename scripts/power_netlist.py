@@ -169,3 +169,131 @@ def read_verilog(path):
             pins[pin] = split_concat(net)
         module.instances.append(Instance(cell, name, pins))
     return modules
+
+
+# ----------------------------------------------------------------------------
+# Units and kinds of cells
+# ----------------------------------------------------------------------------
+
+KINDS = ("clock tree", "clock gates", "flops", "logic", "fill", "SRAM pins")
+
+
+def named_unit(name):
+    """Unit that a cell's own name gives (u_fetch, g_emitter[1]), or None."""
+    head = re.split(r"[./]", name.lstrip("\\"), maxsplit=1)
+    if len(head) == 2 and re.match(r"(u|g)_\w+(\[\d+\])?$", head[0]):
+        return head[0]
+    return None
+
+
+def cell_units(module, library, own="own", branches=None):
+    """Unit, kind and clock branch of each cell of a flat netlist, by instance name.
+
+    Registers keep their hierarchical names through the flow, but most other
+    cells do not. A cell of the clock tree takes the unit of every register it
+    clocks, or none where it clocks several. Any other cell takes the unit of
+    the nearest register that it feeds, failing that of the nearest register
+    that feeds it, and otherwise the level's own. A register's clock branch is
+    the label of the first gate above it that matches one of branches (pairs
+    of name pattern and label), or "free" where none does. Other cells take
+    the branch with the unit.
+    """
+    branches = branches or []
+    drivers = module.drivers(library)
+    loads = {}
+    for instance in module.instances:
+        for pin, nets in instance.pins.items():
+            if not library.is_output(instance.cell, pin):
+                for net in nets:
+                    loads.setdefault(net, []).append(instance)
+
+    def driver_of(net):
+        seen = set()
+        while net in module.assigns and net not in seen:
+            seen.add(net)
+            net = module.assigns[net]
+        found = drivers.get(net)
+        return found[0] if found else None
+
+    registers = library.flops | library.latches
+    kind = {}
+    unit = {}
+    for instance in module.instances:
+        if not instance.pins:
+            kind[instance.name] = "fill"
+            continue
+        if instance.cell in library.clock_gates:
+            kind[instance.name] = "clock gates"
+        elif instance.cell in registers:
+            kind[instance.name] = "flops"
+        elif instance.cell.startswith("RM_"):
+            kind[instance.name] = "SRAM pins"
+        else:
+            kind[instance.name] = "logic"
+        named = named_unit(instance.name)
+        if named:
+            unit[instance.name] = named
+
+    def branch_of(name):
+        for pattern, label in branches:
+            match = re.match(pattern, name)
+            if match:
+                return label % match.groups() if match.groups() else label
+        return None
+
+    # Clock tree: up from the clock pins of registers and SRAMs, through
+    # cells of one input and through clock gates by their clock pin
+    sinks = {}
+    branch = {}
+    for instance in module.instances:
+        if kind.get(instance.name) not in ("flops", "SRAM pins"):
+            continue
+        target = unit.get(instance.name, own)
+        found = None
+        path = []
+        for pin in library.clock_pins.get(instance.cell, ()):
+            for net in instance.pins.get(pin, []):
+                driver = driver_of(net)
+                while driver is not None and kind.get(driver.name) in ("logic", "clock tree", "clock gates"):
+                    sinks.setdefault(driver.name, set()).add(target)
+                    path.append(driver.name)
+                    if kind[driver.name] == "clock gates":
+                        found = found or branch_of(driver.name)
+                        inputs = [name for name in library.clock_pins.get(driver.cell, ()) if name in driver.pins]
+                    else:
+                        inputs = [name for name in library.inputs(driver.cell) if name in driver.pins]
+                        if len(inputs) != 1:
+                            break
+                        kind[driver.name] = "clock tree"
+                    if len(inputs) != 1:
+                        break
+                    driver = driver_of(driver.pins[inputs[0]][0])
+        branch[instance.name] = found or "free"
+        for name in path:
+            branch.setdefault(name, set()).add(branch[instance.name])
+    for name, targets in sinks.items():
+        if name not in unit:
+            unit[name] = next(iter(targets)) if len(targets) == 1 else "clock tree"
+        labels = branch[name]
+        branch[name] = next(iter(labels)) if len(labels) == 1 else "mixed"
+
+    # Other cells, nearest register downstream first, then upstream
+    by_name = {instance.name: instance for instance in module.instances if instance.name in kind}
+    for outward in (False, True):
+        frontier = [name for name in unit if kind[name] != "clock tree"]
+        while frontier:
+            following = []
+            for name in frontier:
+                instance = by_name[name]
+                for pin, nets in instance.pins.items():
+                    if library.is_output(instance.cell, pin) != outward:
+                        continue
+                    for net in nets:
+                        reached = loads.get(net, []) if outward else [driver_of(net)]
+                        for other in reached:
+                            if other is not None and other.name not in unit and kind.get(other.name) == "logic":
+                                unit[other.name] = unit[name]
+                                branch[other.name] = branch.get(name, "free")
+                                following.append(other.name)
+            frontier = following
+    return {name: (unit.get(name, own), kind[name], branch.get(name, "free")) for name in kind}

@@ -26,8 +26,8 @@ read_lef $platform/lef/$sram.lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 if {$level eq "mbf_top"} {
-  read_lef build/mbf_beam/mbf_beam.lef
-  read_liberty build/mbf_beam/mbf_beam_typ.lib
+  read_lef $::env(POWER_BEAM_LEF)
+  read_liberty $::env(POWER_BEAM_LIB)
 }
 read_def $def
 
@@ -81,5 +81,6 @@ foreach {run activity} $runs {
     report_power -digits 6 > $out_dir/${level}.${run}.${name}.power.rpt
     report_power -digits 6 -instances [get_cells -filter "ref_name == $sram" *] \
       > $out_dir/${level}.${run}.${name}.sram.rpt
+    report_power -digits 6 -instances [get_cells *] > $out_dir/${level}.${run}.${name}.cells.rpt
   }
 }
