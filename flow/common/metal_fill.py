@@ -219,9 +219,10 @@ def fill_cell(layout, layer, stage, index):
 def draw_fill(layout, layer, fillable, frame):
     """Boxes of each stage, each stage filling what the ones before left.
 
-    fill_region shifts its pattern once for each polygon it is given, so the region is first cut into
-    tiles of four pitches by lines as wide as the gap. Each piece of free area then gets its own shift,
-    and boxes in neighbouring tiles stay a gap apart.
+    fill_region shifts its pattern for each polygon it is given, so the region is first cut into tiles
+    of four pitches by lines as wide as the gap. Each piece of free area then gets its own shift, and
+    boxes in neighbouring tiles stay a gap apart. Each stage runs three times, on cuts moved by a third
+    of a tile, to reach the corners that the cuts took.
     """
     dbu, scratch, stages = layout.dbu, layout.create_cell(f"{layer.name}_scratch"), []
     grid, fill_layer = um(GRID_UM, dbu), layout.layer(layer.number, FILL_DATATYPE)
@@ -236,10 +237,17 @@ def draw_fill(layout, layer, fillable, frame):
                 cuts.insert(db.Box(x - gap, frame.bottom, x, frame.top))
             for y in range(frame.bottom + offset_y, frame.top, 4 * step_y):
                 cuts.insert(db.Box(frame.left, y - gap, frame.right, y))
-            scratch.fill_region(fillable - cuts, cell.cell_index(), box, db.Vector(step_x, 0), db.Vector(0, step_y), None, None, db.Vector(), None)
+            scratch.fill_region(fillable - cuts, cell.cell_index(), box, db.Vector(step_x, 0), db.Vector(0, step_y), None, None, db.Vector(gap, gap), None)
             placed = db.Region()
             placed.insert(scratch.begin_shapes_rec(fill_layer))
             scratch.clear_insts()
+            # Inside one polygon fill_region can still set two boxes closer than the gap, so such pairs
+            # are dropped here and their room goes to the next pass.
+            placed.merged_semantics = False
+            placed = placed.not_interacting(placed.space_check(gap).first_edges())
+            placed.merged_semantics = True
+            if placed.merged().count() != placed.count():
+                fail(f"{layer.name} fill boxes overlap in stage {index}")
             stages[-1] += placed
             fillable = (fillable - placed.sized(gap)).sized(-1).snapped(grid, grid)
         layout.delete_cell(cell.cell_index())
