@@ -10,7 +10,7 @@ import re
 # Registers whose reset pin is tied inactive, and the output each leaves unknown
 DEFECTS = [
     (r"\\u_tap\.state\[\d+\]\$\S*", 4, "jtag_tdo"),
-    (r"\\u_apb\.pslverr\$\S*", 1, "apb_pslverr"),
+    (r"\\u_apb\.error\$\S*", 1, "apb_pslverr"),
 ]
 
 
