@@ -187,12 +187,13 @@ def breakdown_tables(title, columns, figures):
                       key=lambda key: (KINDS.index(key) if axis == "kind" and key in KINDS else 0, key))
         if axis == "branch" and keys == ["free"]:
             continue
+        width = max([12] + [len(label) + 2 for label in columns])
         lines.append("%s by %s (mW)" % (title, heading))
-        lines.append("  %-16s" % heading + "".join("%12s" % label for label in columns))
+        lines.append("  %-16s" % heading + "".join("%*s" % (width, label) for label in columns))
         for key in keys:
-            lines.append("  %-16s" % key + "".join("%12.3f" % (1e3 * sums[axis].get(key, 0.0))
+            lines.append("  %-16s" % key + "".join("%*.3f" % (width, 1e3 * sums[axis].get(key, 0.0))
                                                    for _, sums in figures))
-        lines.append("  %-16s" % "total" + "".join("%12.3f" % (1e3 * sum(sums[axis].values()))
+        lines.append("  %-16s" % "total" + "".join("%*.3f" % (width, 1e3 * sum(sums[axis].values()))
                                                    for _, sums in figures))
         lines.append("")
     return lines

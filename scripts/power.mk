@@ -16,9 +16,8 @@ PYTHON         ?= python3
 POWER_NETLISTS := --top $(POWER_TOP_V) --beam $(POWER_BEAM_V)
 POWER_LAYOUTS  := --top-def $(POWER_TOP_DEF) --beam-def $(POWER_BEAM_DEF) --beam-lef $(POWER_BEAM_LEF) \
                   --beam-lib $(POWER_BEAM_LIB)
-POWER_SCRIPTS  := scripts/power_activity.py scripts/check_power.py scripts/power_report.tcl \
-                  scripts/power_netlist.py tests/power/power_dump.sv \
-                  tests/power/sg13g2_slgcp_1.v tb/mbf_tb.sv
+ACTIVITY_FILES := scripts/power_activity.py tests/power/power_dump.sv tests/power/sg13g2_slgcp_1.v tb/mbf_tb.sv
+POWER_SCRIPTS  := scripts/check_power.py scripts/power_report.tcl scripts/power_netlist.py
 
 .PHONY: check-power check-ir check-tm2 ir-map check-power-bad
 
@@ -29,7 +28,7 @@ POWER_SCRIPTS  := scripts/power_activity.py scripts/check_power.py scripts/power
 # Gate-level runs of the final netlists, windowed by the RTL runs. With
 # POWER_ACTIVITY_FLAGS=--keep-going the runs that can be made give their
 # activity when another fails or differs, and the power check then fails.
-$(POWER_DIR)/activity.json: $(POWER_TOP_V) $(POWER_BEAM_V) $(POWER_SCRIPTS)
+$(POWER_DIR)/activity.json: $(POWER_TOP_V) $(POWER_BEAM_V) $(ACTIVITY_FILES)
 	@mkdir -p $(POWER_DIR) && rm -f $@
 	-$(PYTHON) -u scripts/power_activity.py $(POWER_NETLISTS) --out $(POWER_DIR) $(POWER_ACTIVITY_FLAGS) \
 	  > $(POWER_DIR)/activity.log 2>&1
@@ -44,7 +43,7 @@ $(POWER_DIR)/layouts.md5: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Figures are kept whatever their verdict, since the IR-drop check needs them.
-$(POWER_DIR)/power.json: $(POWER_DIR)/activity.json $(POWER_DIR)/layouts.md5
+$(POWER_DIR)/power.json: $(POWER_DIR)/activity.json $(POWER_DIR)/layouts.md5 $(POWER_SCRIPTS)
 	@rm -f $@
 	-$(PYTHON) scripts/check_power.py $(POWER_LAYOUTS) --top-netlist $(POWER_TOP_V) \
 	  --beam-netlist $(POWER_BEAM_V) --activity $< --out $(POWER_DIR) > $(POWER_DIR)/power.log 2>&1
