@@ -1134,6 +1134,15 @@ module mbf_tb;
     wait_video_ahead();
   endtask
 
+  // EMIT_EN as the run leaves it, for the power runs
+  task automatic report_enables();
+    logic [31:0] data;
+    apb_read(A_EMIT_EN, data);
+    if (data[11:0] !== emit_en_now)
+      fail($sformatf("EMIT_EN reads %03h at the end of the run, expected %03h", data[11:0], emit_en_now));
+    $display("FIGURE emit_en %0d", data[11:0]);
+  endtask
+
   task automatic expect_cal_err(input logic [3:0] mask, input string what);
     apb_expect(A_STATUS, 32'h0000_000F, {28'd0, mask}, what);
   endtask
@@ -1165,14 +1174,27 @@ module mbf_tb;
     $display("FIGURE line_cycles %0d", worst);
     if (worst > 4300) $display("note: line_cycles %0d is above the 4300 of the specification", worst);
     expect_cal_err(exp0[FRAME_SAMPLES][3:0] | exp1[FRAME_SAMPLES][3:0], "CAL_ERR after the workload");
+    report_enables();
   endtask
 
-  // Red beams 0 and 1, green beams 1 and 2, blue beams 2 and 3 off.
+  // Red beams 0 and 1, green beams 1 and 2, blue beams 2 and 3 off, or
+  // with +pattern=beams23 beams 2 and 3 off in every colour.
   task automatic run_partial();
-    bring_up("w", 1, 12'h666, 3);
+    string       pattern = "plan";
+    logic [11:0] enables = 12'h666;
+    longint      start_ns;
+    if ($value$plusargs("pattern=%s", pattern)) begin end
+    if (pattern == "beams23") enables = 12'h03F;
+    else if (pattern != "plan") stop_failed($sformatf("unknown pattern %s", pattern));
+    $display("partial load, pattern %s, EMIT_EN %03h", pattern, enables);
+    bring_up("w", 1, enables, 3);
+    start_ns = longint'($time);
     run_sweeps(0, 3, SWEEP_GAP, 1'b0);
     run_sweeps(0, 1, SWEEP_GAP, 1'b0);
     drain("partial");
+    $display("FIGURE partial_start_ns %0d", start_ns);
+    $display("FIGURE partial_end_ns %0d", longint'($time));
+    report_enables();
   endtask
 
   // Retrace with no positions and no video, then traffic again.
@@ -1194,6 +1216,7 @@ module mbf_tb;
     wait_video_ahead();
     run_sweeps(0, 1, SWEEP_GAP, 1'b0);
     drain("after idle");
+    report_enables();
   endtask
 
   // Grid reads through APB, back to back, to the grid of the beam whose
