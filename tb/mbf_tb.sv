@@ -1932,6 +1932,11 @@ module mbf_tb;
         apb_xfer(1'b1, A_GRID_READ, 32'd0, 4'hF, rdata, err, lost);
         if (!err) fail("GRID_READ write during BIST ended without PSLVERR");
         apb_expect(A_GRID_ADDR, 32'h0000_31FF, data, "GRID_ADDR after grid accesses during BIST");
+
+        // GRIDS_LOST is set from the start of the run, and a clear has no effect in it
+        apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0010, "GRIDS_LOST during BIST");
+        apb_write(A_STATUS, 32'h0000_0010);
+        apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0010, "GRIDS_LOST after a clear during BIST");
       end
       begin
         tap_instruction(IR_STATUS);
@@ -1976,6 +1981,7 @@ module mbf_tb;
     apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0010, "GRIDS_LOST after BIST");
     apb_write(A_STATUS, 32'h0000_0010);
     apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0000, "GRIDS_LOST after clearing");
+    check_grids_zero("after BIST");
 
     // traffic after the restart, with grids reloaded
     video_after_reset(1);
@@ -1993,6 +1999,63 @@ module mbf_tb;
     bist_status(status);
     if (status[11:0] !== 12'h000 || status[25] !== 1'b0)
       fail($sformatf("BIST status %07h after a core reset, expected done bits clear", status));
+    bist_core_reset();
+  endtask
+
+  // March C- ends with w0 on every address, so after a whole run every node
+  // of every grid reads 0.
+  task automatic check_grids_zero(input string what);
+    int nodes [3] = '{0, 47, GRID_NODES - 1};
+    logic [63:0] value;
+    for (int b = 0; b < 4; b++) begin
+      foreach (nodes[i]) begin
+        if (grid[b * GRID_NODES + nodes[i]][59:0] === 60'd0)
+          fail($sformatf("bench: node %0d of beam %0d was loaded with 0", nodes[i], b));
+        grid_read(b, nodes[i], value);
+        if (value[59:0] !== 60'd0)
+          fail($sformatf("%s: node %0d of beam %0d reads %016h, expected 0", what, nodes[i], b, value));
+      end
+    end
+  endtask
+
+  // Core reset in a run
+  // Once MBIST_STATUS shows busy, a core reset abandons the run, clears
+  // MBIST_STATUS and leaves GRIDS_LOST set until software clears it. The
+  // engine then restarts on reloaded grids.
+  task automatic bist_core_reset();
+    logic [25:0] status;
+    logic [63:0] dout;
+    int polls = 0;
+    tap_instruction(IR_RUN);
+    tap_dr(1, 64'd1, dout);
+    tap_instruction(IR_STATUS);
+    do begin
+      bist_status(status);
+      polls++;
+    end while (status[24] !== 1'b1 && polls < 20);
+    if (status[24] !== 1'b1) fail("BIST started after the core reset never showed busy");
+    apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0010, "GRIDS_LOST in a run before a core reset");
+    wait_clk(2000);
+    assert_rst_n();
+    #(RST_MIN);
+    rst_n = 1'b1;
+    wait_clk(20);
+    bist_status(status);
+    if (status !== 26'd0) fail($sformatf("BIST status %07h after a core reset in a run, expected 0", status));
+    apb_expect(A_STATUS, 32'h0000_003F, 32'h0000_0010, "STATUS after a core reset in a BIST run");
+    // A run left going would be done by now.
+    wait_clk(16000);
+    bist_status(status);
+    if (status !== 26'd0) fail($sformatf("BIST status %07h after an abandoned run, expected 0", status));
+    apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0010, "GRIDS_LOST long after a core reset in a BIST run");
+    apb_write(A_STATUS, 32'h0000_0010);
+    apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0000, "GRIDS_LOST cleared after an abandoned run");
+
+    video_after_reset(0);
+    vid_hold_sof = 1'b1;
+    vid_on = 1'b1;
+    load_grids();
+    restart_traffic(1, "after a core reset in BIST");
   endtask
 
   // ==========================================================================
