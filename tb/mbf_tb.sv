@@ -21,6 +21,7 @@ module mbf_tb;
   localparam int SWEEP_GAP     = 64;
   localparam int PEND          = 512;
   localparam int SWEEPS        = 64;
+  localparam int FRAMES        = 40;
 
   // tall frame of the limits run
   localparam int TALL_HEIGHT   = 68;
@@ -300,7 +301,7 @@ module mbf_tb;
   bit          synced      [4];
   int          frame_index [4];
   logic [2:0]  line_en     [4];
-  int          frame_plan  [8];
+  int          frame_plan  [FRAMES];
   bit          vsync_known = 1'b0;
   int          next_line   = 0;
 
@@ -382,7 +383,7 @@ module mbf_tb;
       end
       return exp_tall[index][29:0];
     end
-    if (frame_index[b] >= 8 || frame_plan[frame_index[b]] < 0) begin
+    if (frame_index[b] >= FRAMES || frame_plan[frame_index[b]] < 0) begin
       fail($sformatf("beam %0d: no expected data for frame %0d", b, frame_index[b]));
       return '0;
     end
@@ -527,6 +528,7 @@ module mbf_tb;
   bit     cmd_sof;
   int     cmd_gap;
   bit     cmd_measure;
+  int     cmd_step;
 
   bit     eng_run = 1'b0;
   bit     eng_active [4];
@@ -549,6 +551,12 @@ module mbf_tb;
     word[23]    = (x == 0) && cmd_sof;
     word[31:24] = $urandom_range(255);
     return word;
+  endfunction
+
+  // A step above one skips positions, and the sweep still ends at x1.
+  function automatic int next_x(input int x);
+    if (x < cmd_x1 && x + cmd_step > cmd_x1) return cmd_x1;
+    return x + cmd_step;
   endfunction
 
   always @(posedge clk) begin : position_engine
@@ -586,7 +594,7 @@ module mbf_tb;
                                                          b, cmd_sweep_line + b, cycle - line_start[b]));
         if (eng_sweep >= 0 && sweep_first[eng_sweep] < 0) sweep_first[eng_sweep] = cycle;
         last_accept = cycle;
-        eng_x[b]++;
+        eng_x[b] = next_x(eng_x[b]);
         if (eng_x[b] > cmd_x1) eng_active[b] = 1'b0;
       end
       if (!pos_valid[b] || pos_ready[b]) begin
@@ -1076,12 +1084,14 @@ module mbf_tb;
     end
   endtask
 
-  // Positions of one sweep (lines 4s to 4s+3), x from x0 to x1.
-  task automatic sweep_start(input int s, input int x0, input int x1, input bit sof, input int gap, input bit measure);
+  // Positions of one sweep (lines 4s to 4s+3), x from x0 to x1 in steps.
+  task automatic sweep_start(input int s, input int x0, input int x1, input bit sof, input int gap, input bit measure,
+                             input int step = 1);
     sweep_wait();
     cmd_sweep_line = 4 * s;
     cmd_x0 = x0;
     cmd_x1 = x1;
+    cmd_step = step;
     cmd_sof = sof;
     cmd_gap = gap;
     cmd_measure = measure;
@@ -1124,7 +1134,7 @@ module mbf_tb;
   // Reset, settings, grids, video and restart: the common start of a run.
   task automatic bring_up(input string grid_name, input int shift, input logic [11:0] enables, input int frames);
     load_case(grid_name, shift, grid_name != "x");
-    for (int i = 0; i < 8; i++) frame_plan[i] = i % 2;
+    for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     power_up(1'b0);
     configure(enables);
     load_grids();
@@ -1216,7 +1226,27 @@ module mbf_tb;
     wait_video_ahead();
     run_sweeps(0, 1, SWEEP_GAP, 1'b0);
     drain("after idle");
+    other_orders();
     report_enables();
+  endtask
+
+  // Positions in orders other than the stated one, which must still give
+  // correct samples: every fourth and every seventh position of a line, and
+  // a jump to the last position of a grid cell followed by one to the middle
+  // of the next cell. The jumps come after a drain, and skip no more than
+  // the floor's margin covers on grid w, whose dx stays within 6 pixels.
+  task automatic other_orders();
+    for (int s = 2; s <= 3; s++) begin
+      sweep_start(s, 0, LINE - 1, 1'b0, SWEEP_GAP, 1'b0, 4);
+      drain("every fourth position");
+    end
+    sweep_start(0, 0, LINE - 1, 1'b1, SWEEP_GAP, 1'b0, 7);
+    drain("every seventh position");
+    sweep_start(1, 0, 99, 1'b0, SWEEP_GAP, 1'b0);
+    drain("start of line before the jump");
+    sweep_start(1, 703, 703, 1'b0, SWEEP_GAP, 1'b0);
+    sweep_start(1, 744, LINE - 1, 1'b0, 0, 1'b0);
+    drain("jump into a grid cell");
   endtask
 
   // Grid reads through APB, back to back, to the grid of the beam whose
@@ -1250,7 +1280,7 @@ module mbf_tb;
   task automatic run_latency();
     logic [11:0] single_en [3] = '{12'h492, 12'h249, 12'h924};
     load_case("l", 1, 1'b0);
-    for (int i = 0; i < 8; i++) frame_plan[i] = 0;
+    for (int i = 0; i < FRAMES; i++) frame_plan[i] = 0;
     power_up(1'b0);
     configure(12'hFFF);
     load_grids();
@@ -1436,7 +1466,7 @@ module mbf_tb;
   // on a grid of random nodes at grid shift 3.
   task automatic run_backpressure();
     load_case("r", 3, 1'b0);
-    for (int i = 0; i < 8; i++) frame_plan[i] = 0;
+    for (int i = 0; i < FRAMES; i++) frame_plan[i] = 0;
     power_up(1'b0);
     configure(12'hFFF);
     load_grids();
@@ -1453,7 +1483,27 @@ module mbf_tb;
     run_sweeps(0, 3, 0, 1'b0);
     run_sweeps(0, 0, 0, 1'b0);
     drain("backpressure");
+    short_frames(32);
     expect_cal_err(4'h0, "CAL_ERR on a legal random grid");
+  endtask
+
+  // Short frames
+  // Each ends the frame with the last positions of sweep 3 and starts the
+  // next one with sweep 0 up to x = 900. On grid r beam 0 red changes its
+  // row pair twice at x = 830 to 834 of line 0, so that spot is met under
+  // another pattern of back-pressure in every frame. Thirty-two frames of
+  // 16 rows take the global row count past 512. The bench drains before each
+  // jump, because the floor follows the last accepted position.
+  task automatic short_frames(input int count);
+    vid_gap_pct = 0;
+    for (int f = 0; f < count; f++) begin
+      for (int b = 0; b < 4; b++) ready_pct[b] = 40 + 15 * ((f + b) % 4);
+      video_add(0, 0, FRAME_BEATS);
+      sweep_start(3, LINE - 1, LINE - 1, 1'b0, SWEEP_GAP, 1'b0);
+      drain("line ends of a short frame");
+      sweep_start(0, 0, 900, 1'b1, SWEEP_GAP, 1'b0);
+      drain($sformatf("short frame %0d", f));
+    end
   endtask
 
   // Register map, strobes, errors, grid load with read-back and node wrap.
@@ -1550,7 +1600,7 @@ module mbf_tb;
     wait_clk(4);
 
     // a frame on the loaded grids, with nodes rewritten after the restart
-    for (int i = 0; i < 8; i++) frame_plan[i] = i % 2;
+    for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     video_frames(0, 2);
     vid_on = 1'b1;
     wait_vsync();
@@ -1677,7 +1727,7 @@ module mbf_tb;
     video_clear();
     video_add(2, 3 * ROW_BEATS + 17, FRAME_BEATS);
     video_frames(first_image, 3);
-    for (int i = 0; i < 8; i++) frame_plan[i] = (first_image + i) % 2;
+    for (int i = 0; i < FRAMES; i++) frame_plan[i] = (first_image + i) % 2;
   endtask
 
   task automatic run_resets();
@@ -1791,7 +1841,7 @@ module mbf_tb;
   task automatic run_reset_all();
     logic [63:0] dout;
     load_case("w", 1, 1'b1);
-    for (int i = 0; i < 8; i++) frame_plan[i] = i % 2;
+    for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     power_up(1'b1);
     configure(12'hFFF);
     load_grids();
@@ -1896,7 +1946,7 @@ module mbf_tb;
     check_tap();
 
     load_case("w", 1, 1'b1);
-    for (int i = 0; i < 8; i++) frame_plan[i] = i % 2;
+    for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     configure(12'hFFF);
     load_grids();
     video_frames(0, 3);
@@ -2062,7 +2112,7 @@ module mbf_tb;
   // Main
   // ==========================================================================
 
-  localparam real LIMIT_US = 3000.0;
+  localparam real LIMIT_US = 6000.0;
 
   initial begin : main
     $timeformat(-9, 1, "", 0);
@@ -2085,7 +2135,7 @@ module mbf_tb;
       eng_active[b] = 1'b0;
       eng_x[b] = 0;
     end
-    for (int i = 0; i < 8; i++) frame_plan[i] = i % 2;
+    for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     restart_expected();
 
     fork
