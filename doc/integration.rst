@@ -123,8 +123,9 @@ Pins are on Metal3 and Metal4.
 ------------------------------
 
 Supply enters the block on TopMetal2 at the five taps of each edge given in
-section 11 of the specification, on the outermost strap of each net at sixths
-of the die width (multiples of 613.28 um from the west edge). The chip's
+section 11 of the specification, on the outermost strap of each net beside
+the partitions (at 223.08, 446.16, 669.24, 3612.89 and 3844.87 um from the west
+edge, alternating between the rails). The chip's
 supply must meet every tap, and its own TopMetal2 near the block keeps to the
 kit's rule TM2.bR. The block routes up to TopMetal2 and its partitions up to
 TopMetal1.

@@ -758,15 +758,24 @@ TopMetal2   Straps              10.0 um   80.0 um   top       East to west over 
 Neighbouring TopMetal2 straps are 30 um apart, so every one keeps the 5 um
 that the kit's rule TM2.bR asks beside a line wider than 5 um that runs for
 over 50 um. Supply enters at five taps per rail on the outermost TopMetal2
-strap of each net, at sixths of the die width. The taps are listed below, west
-to east, so each rail has three taps on one edge and two on the other.
+strap of each net, beside the partitions of each edge. Over a partition the
+top owns no TopMetal1, so a tap placed there must first carry its current
+along one TopMetal2 strap to the pockets, and the taps at sixths of the die
+width gave the top 1.53% of drop at full load against its 1.2% (run 026). Each
+edge therefore has three taps in the span west of its partitions, at a quarter,
+half and three quarters of it, and two in the span east of them, at a third and
+two thirds, where the top's TopMetal1 straps run north to south. The taps are
+listed below, west to east, so each rail has three taps on one edge and two on
+the other.
 
-========  ========================================
-Edge      Taps
-========  ========================================
-north     VDD, VSS, VDD, VSS, VDD
-south     VSS, VDD, VSS, VDD, VSS
-========  ========================================
+========  ======  ========================================================
+Edge      Rails   Tap centres, x (um)
+========  ======  ========================================================
+north     VDD     223.08, 669.24, 3844.87
+north     VSS     446.16, 3612.89
+south     VSS     223.08, 669.24, 3844.87
+south     VDD     446.16, 3612.89
+========  ======  ========================================================
 
 The static IR-drop limit is 2% per rail at 1.25 times full-load power, which
 is 1.6% at the full-load workload because a static drop scales with current.

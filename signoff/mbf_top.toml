@@ -111,5 +111,5 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 mode        = "func"
 corner      = "typ_1p20V_25C"
 workload    = "test=workload"
-sources.VDD = [["TopMetal2", 679.36, 2471.34], ["TopMetal2", 2038.08, 2526.00], ["TopMetal2", 3396.80, 2526.00], ["TopMetal2", 1358.72, 18.00], ["TopMetal2", 2717.44, 18.00]]
-sources.VSS = [["TopMetal2", 1358.72, 2511.34], ["TopMetal2", 2717.44, 2511.34], ["TopMetal2", 679.36, 31.34], ["TopMetal2", 2038.08, 31.34], ["TopMetal2", 3396.80, 31.34]]
+sources.VDD = [["TopMetal2", 223.08, 2471.34], ["TopMetal2", 669.24, 2471.34], ["TopMetal2", 3844.87, 2471.34], ["TopMetal2", 446.16, 71.34], ["TopMetal2", 3612.89, 71.34]]
+sources.VSS = [["TopMetal2", 446.16, 2511.34], ["TopMetal2", 3612.89, 2511.34], ["TopMetal2", 223.08, 31.34], ["TopMetal2", 669.24, 31.34], ["TopMetal2", 3844.87, 31.34]]

@@ -9,6 +9,7 @@ source $flow_root/common/stage.tcl
 # Design
 set design      mbf_top
 set build_dir   build/$design
+if {[info exists ::env(FLOW_BUILD_DIR)]} { set build_dir $::env(FLOW_BUILD_DIR) }
 set constraints constraints/$design
 set netlist     $build_dir/synth.v
 set partition   mbf_beam
