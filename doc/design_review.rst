@@ -133,9 +133,16 @@ L4    The pin reset can release one edge      minor     Both resets are taken fr
 L5    An APB access that ends while the       minor     PSLVERR is high with PREADY while the   resets
       slave is still in its synchronized                slave is in reset.
       reset ends OKAY with no effect.
-L6    A core reset that interrupts a BIST     serious   GRIDS_LOST is also held on ``pclk``,    none yet
+L6    A core reset that interrupts a BIST     serious   GRIDS_LOST is also held on ``pclk``,    bist
       run leaves the grids undefined with               set while the run's synchronized busy
       no status bit, because the core reset             is high and cleared only by
       clears GRIDS_LOST.                                ``presetn`` or by software's clear
                                                         outside a run.
+L7    Positions that step 6 to 8 samples      minor     None in the design. The interface       idle (steps
+      at a time while earlier ones are in               specification allows a step of more     after a drain)
+      flight, on a grid whose dx reaches                than one sample only once the beam
+      -32 pixels, let the floor pass words              has drained, and the mirror's order
+      that those positions still wait for,              steps one sample at a time.
+      and the beam stops. The interface
+      specification had allowed any order.
 ====  ======================================  ========  ======================================  ================

@@ -165,8 +165,12 @@ Bits    Field   Meaning
 
 Within a line the positions come in the order x = 0 to 2047. Each line of a
 beam is the previous one plus 4, and a frame has H/4 sweeps. Throughput and
-latency are stated for this order. Any other order gives correct samples, only
-more slowly.
+latency are stated for this order. Other orders are allowed only within these
+rules: x increases within a line, and a position more than one sample after the
+one before it is sent only once every earlier position of the beam has left the
+emitter port. Such orders give correct samples, only more slowly. A larger step
+with positions in flight can take the floor past words that they still wait
+for, and the beam can then stop.
 
 2.3 Grid node
 ~~~~~~~~~~~~~
