@@ -871,9 +871,13 @@ workload          Full load on the worst-case grid (three beams reading     R1, 
                   activity feeds the full-load power run.
 partial           Red beams 0 and 1, green beams 1 and 2 and blue beams 2   R5
                   and 3 off. The activity feeds the partial-load power
-                  run.
-idle              Retrace with no positions and no video, then traffic      R5
-                  again. The activity feeds the idle power run.
+                  run. With ``+pattern=beams23`` beams 2 and 3 are off in
+                  every colour instead, for the power run reported beside
+                  it, which is not one of the twelve runs.
+idle              Retrace with no positions and no video, then traffic      R5, L7
+                  again, with every fourth and every seventh position of
+                  a line and a jump to a grid cell's last position after
+                  a drain. The activity feeds the idle power run.
 latency           Identical beams with dy in [0, 1) and video that never    S1, S2,
                   competes for a bank. Every position meets the fixed       cex_raise
                   latency, the first of each line and the first after each
@@ -890,8 +894,9 @@ enables           Each beam off and on in mid-line under full load, and     R6, 
                   stalls.
 backpressure      Random back-pressure, random gaps in positions and        S1, cex_merge
                   video, and no sweep gap, with two beams a sweep apart
-                  asking for rows R and R + 8 of one word in one cycle.
-                  Samples stay correct.
+                  asking for rows R and R + 8 of one word in one cycle,
+                  then 32 short frames that take the global row count
+                  past 512. Samples stay correct.
 grid              Register map, strobes, errors, and the grid load with     interface
                   read-back and node wrap.
 resets            Each reset alone in mid-traffic with the ports offered    S3, S5, R9
@@ -903,10 +908,12 @@ reset_all         Every reset at its minimum length, together, from a       R9,
                   random point and in each cycle of a transfer between      requirements
                   clocks.
 bist              BIST started under load while a read waits for video.     R7, S4, S5,
-                  The ports stay quiet during the run, every SRAM passes,   cex_bist
-                  GRIDS_LOST is set, and traffic resumes after the restart
-                  with the grids reloaded. A core reset then clears the
-                  status.
+                  The ports stay quiet during the run, every SRAM passes,   cex_bist, L6
+                  GRIDS_LOST is set, every grid reads 0 after the whole
+                  run, and traffic resumes after the restart with the
+                  grids reloaded. A clear during a run has no effect, and
+                  a core reset in a run abandons it, clears MBIST_STATUS
+                  and leaves GRIDS_LOST set until it is cleared.
 lane assertion    A lane never returns two words in one cycle.              R4, cex_head
 BIST assertions   At most four SRAM enables are active in any cycle, and    R7, R8
                   every enable is low for the guard cycles around a change
@@ -928,17 +935,21 @@ floorplan check   Outline derived from the first synthesis, and the placed  R11
                   design held to the floorplan targets.
 ================  ========================================================  ==============
 
-The rows ``four_state``, ``scan_shift``, ``bist_netlist``, ``bist_power``,
-``power`` and ``insertion`` are scripts of the final layout and are not
-written yet.
+The rows ``four_state``, ``scan_shift``, ``power`` and ``insertion`` are
+scripts of the final layout that ``make signoff`` runs, and ``bist_netlist`` is
+the bist run in the sign-off command's gate-level check. The ``bist_power`` row
+is not written yet.
 
 13.1 Mutation results
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's mutants check draws 30 mutants over all modules and 20
-more in control logic. The bench catches 27 of the first and 16 of the
-second. The survivors, and the reason why no short test at the ports reaches
-them, are listed below.
+more in control logic, for each level. At commit cb7344f the bench catches 27
+and 17 of the top's draws and 26 and 16 of the partition's, against bars of 85%
+and 70%. The partition's draws catch nine control mutants and three others
+only because their run stops, and the catch of the staging ``needed`` compare
+rests on the back-pressure of the run's seed. The top's survivors, and the
+reason why no short test at the ports reaches them, are listed below.
 
 ===================================  ==========================================================
 Survivor                             Reason
@@ -964,4 +975,29 @@ one valid bit inverted               one position every two cycles gives the sam
                                      belongs to beam 0.
 Grid output register's clock gate    The gate only opens more often, which costs power and
 enable stuck open                    changes no output.
+===================================  ==========================================================
+
+The partition's survivors are listed below. The last two are not told apart
+by any run, and no figure of the specification separates the first of them.
+
+===================================  ==========================================================
+Survivor                             Reason
+===================================  ==========================================================
+Pin-reset term of the grid load      The pin reset is low only while the core reset is low,
+stuck inactive                       which holds every reader of the grid load in reset, and
+                                     both release on the same edge.
+Fetch-busy term of the root gate     Every fetch state that no emitter's term covers holds only
+stuck at 0                           positions or prefetches with every enable off, which make
+                                     no request, sample or floor change.
+Next-line enables never reset        Written at the restart prefetch or a line end before
+                                     anything reads them.
+Position ready never reset           The top's position register is reset and holds its valid
+                                     low until two edges after the release.
+Extra grid fetch at column 31        Re-reads nodes that the cache already holds, which costs
+                                     grid SRAM power only.
+Root gate held open                  Costs power only.
+Fetch search skips a colour's own    Changes only the order of reads (4,124 line cycles against
+word two ahead                       4,147). Not told apart.
+Line end after a position of the     ``pos_in`` never reaches this branch in any run. Not told
+next line was taken                  apart.
 ===================================  ==========================================================
