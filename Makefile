@@ -9,6 +9,7 @@ PYTHON  ?= python3
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/fill.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/power.mk

@@ -18,3 +18,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 022,mbf_top,final,0.008,0.000,0.109,548,0,5804447
 024,mbf_beam,final,0.712,0.000,0.125,0,0,630708
 025,mbf_top,final,0.278,0.000,0.110,0,0,5801495
+028,mbf_beam,final,0.712,0.000,0.125,0,0,630708
+029,mbf_top,final,0.428,0.000,0.110,0,0,5797999
