@@ -36,9 +36,11 @@ R4    A lane with requests to two banks is    serious   Each lane has an in-orde
       writer conflict, and two words collide
       on the lane bus.
 R5    In the partial-load pattern every       serious   The per-emitter gates also stop that    partial, power
-      partition keeps an emitter, so all                emitter's offset lanes and pipeline
-      root gates stay open and partial power            fields. The hardest pattern is the one
-      reaches 75 to 80% of full load.                   measured.
+      partition keeps an emitter, so all                emitter's offset lanes and pipeline     (run 027:
+      root gates stay open and partial power            fields. The hardest pattern is the one  70.4%, open)
+      reaches 75 to 80% of full load.                   measured. It still misses 65%, since
+                                                        each root branch carries every
+                                                        position.
 R6    A beam switched off in mid-line drops   serious   Every partition's floor counts,         enables
       out of the writer's floor, and its                enabled or not. A partition with all
       queued reads return a newer row.                  emitters off still accepts positions,
