@@ -50,6 +50,17 @@ TopMetal2 spacing (TM2.bR)        0 places
 Floorplan, final stage            pass (start 0.584)
 ================================  ====================
 
+Clean rebuild
+=============
+
+``make signoff`` was then run from a clean clone of commit bec445a, with an empty build folder. It
+rebuilt both levels from the RTL in 67 minutes, signed both off (PASS, with the record check holding
+every figure within its margin of runs/signoff.csv), wrote the hand-off views and ran every own check and
+bad case. One step failed, the power check on partial load, at the same 70.4% as run 027::
+
+    FAIL  partial power 70.4% of full load (64.874 of 92.135 mW), limit 65%
+    SIGNOFF STEPS FAILED: check-power
+
 Not run or left out
 ===================
 
