@@ -88,8 +88,9 @@ output_ns = [0.0, 20.0]
 figure = "bench_line_cycles"
 max = 4300
 
-# outline of the top near 1.6:1 with the four partitions, the bank spine and the fuse keep-out
-# (4076.16 x 2547.72 um)
+# outline of the top near 1.6:1 with the four partitions, the bank spine and the fuse keep-out:
+# 4076.16 x 2547.72 um at release 1.0; with partitions 842.9 um tall at 53% and the same spine,
+# about 4149 x 2593 um (10,760,000 um2), with room for the site grid
 [[goal]]
 figure = "die_area_um2"
-max = 10400000
+max = 10800000
