@@ -24,6 +24,7 @@ TARGETS = {
     "mbf_beam": {
         "aspect": (1.40, 1.60),
         "utilization": (0.48, 0.62),
+        "synthesized_utilization": (0.52, 0.54),
         "routing_layers": "Metal1-TopMetal1",
         "sides": [
             (r"^(xb_|pos_|cfg_|row_floor|bist_|scan_|test_mode|clk$|rst_n$|pin_rst_n$)", "south"),
@@ -67,6 +68,20 @@ def read_lef_sizes(paths):
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_netlist_cells(path):
+    """Count of each cell master instantiated in a flat synthesized netlist."""
+    counts = {}
+    with open(path) as handle:
+        text = handle.read()
+    for master in re.findall(r"^\s*(\w+)\s+(?:#\(.*?\)\s*)?\\?[\w\[\].$]+\s*\(", text, re.M):
+        if master in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+            continue
+        counts[master] = counts.get(master, 0) + 1
+    if not counts:
+        raise ValueError("no cells in %s" % path)
+    return counts
 
 
 def statements(text, section):
@@ -187,7 +202,7 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
-def run_checks(level, design, sizes, setting_layers, chains, start=None, notes=None):
+def run_checks(level, design, sizes, setting_layers, chains, start=None, notes=None, synthesized=None):
     target = TARGETS[level]
     results = []
     notes = [] if notes is None else notes
@@ -227,6 +242,25 @@ def run_checks(level, design, sizes, setting_layers, chains, start=None, notes=N
     if start:
         now, _ = utilization_of(design)
         notes.append("utilization of this stage %s" % ("%.3f" % now if now is not None else "unknown, no rows"))
+
+    # Starting utilization as the outline is derived: the synthesized cells and SRAM, before scan and
+    # repair, over the core
+    if "synthesized_utilization" in target:
+        layout = start or design
+        missing = sorted(m for m in (synthesized or {}) if m not in sizes)
+        if not synthesized or missing or not layout["rows"]:
+            record("synthesized utilization", False,
+                   "no synthesized netlist" if not synthesized else
+                   "no rows" if not layout["rows"] else "no size for " + " ".join(missing[:5]))
+        else:
+            rows = layout["rows"]
+            core_area = ((max(r[0] + r[2] for r in rows) - min(r[0] for r in rows))
+                         * (max(r[1] for r in rows) + 3.78 - min(r[1] for r in rows)))
+            area = sum(count * sizes[m][0] * sizes[m][1] for m, count in synthesized.items())
+            low, high = target["synthesized_utilization"]
+            share = area / core_area
+            record("synthesized utilization", low <= share <= high,
+                   "%.3f (%.2f to %.2f), %.0f um2 over a core of %.0f um2" % (share, low, high, area, core_area))
 
     # Macro orientation and place
     macros = [c for c in design["components"] if c[1] in target["macros"]]
@@ -339,6 +373,7 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--start-def", help="starting database, on which utilization is judged")
+    parser.add_argument("--synth", help="synthesized netlist, for the starting utilization")
     args = parser.parse_args()
 
     build = os.path.join("build", args.level)
@@ -357,8 +392,10 @@ def main():
         if chains is None and args.stage not in ("floorplan", "pdn"):
             raise FileNotFoundError("no scan chain report %s" % chains_file)
         start = read_def(args.start_def) if args.start_def else None
+        synth_file = args.synth or os.path.join(build, "synth.v")
+        synthesized = read_netlist_cells(synth_file) if "synthesized_utilization" in TARGETS[args.level] else None
         notes = []
-        results = run_checks(args.level, design, sizes, layers, chains, start, notes)
+        results = run_checks(args.level, design, sizes, layers, chains, start, notes, synthesized)
     except (OSError, ValueError, AttributeError, IndexError, KeyError, StopIteration) as error:
         print("FAIL  check could not run: %s" % error)
         return 1

@@ -34,9 +34,11 @@ proc port_names {patterns} {
 
 # Each pin takes the middle of its own slot, so two groups that share an end of their spans never meet there
 proc spread_pins {patterns edge from to} {
-  global die_height pin_layer_ver site_width
+  global die_width die_height pin_layer_ver site_width
   set names [port_names $patterns]
-  set pitch [expr {double($to - $from) / [llength $names]}]
+  set from  [expr {$from * $die_width}]
+  set to    [expr {$to * $die_width}]
+  set pitch [expr {($to - $from) / [llength $names]}]
   set y     [expr {$edge eq "south" ? 0 : $die_height}]
   set index 0
   foreach name $names {
@@ -46,12 +48,13 @@ proc spread_pins {patterns edge from to} {
   }
 }
 
-spread_pins {cfg_* bist_* scan_en test_mode scan_in* scan_out*} south   10  443
-spread_pins {xb_req_*}                                           south  492  607
-spread_pins {row_floor*}                                         south  623  836
-spread_pins {xb_rsp0_* xb_rsp1_*}                                south  836 1058
-spread_pins {pos_*}                                              south 1058 1220
-spread_pins {smp_*}                                              north  834 1220
+# Spans are shares of the die width, so that they follow the outline
+spread_pins {cfg_* bist_* scan_en test_mode scan_in* scan_out*} south 0.008 0.360
+spread_pins {xb_req_*}                                           south 0.400 0.494
+spread_pins {row_floor*}                                         south 0.507 0.680
+spread_pins {xb_rsp0_* xb_rsp1_*}                                south 0.680 0.860
+spread_pins {pos_*}                                              south 0.860 0.992
+spread_pins {smp_*}                                              north 0.678 0.992
 
 # Clock and resets in the middle of the south edge
 set south_centre [expr {0.50 * $die_width}]

@@ -18,8 +18,8 @@ set extra_libs  {}
 # Outline
 set margin_x    10.08
 set margin_y    11.34
-set core_sites  2520
-set core_rows   211
+set core_sites  2589
+set core_rows   217
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]

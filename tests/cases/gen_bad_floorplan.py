@@ -6,7 +6,9 @@
 # Writes bad_top_floorplan.def, bad_top_setup.tcl, bad_top_chains.rpt and the outline of the partition
 # (bad_top_beam.lef) beside this file. The floorplan
 # check must fail on each of: a cell and a Metal3 strap in the fuse keep-out, a bank in R90, a video pin on
-# the east edge, routing to Metal5 only, and a chain of 640 flops.
+# the east edge, routing to Metal5 only, and a chain of 640 flops. bad_beam_floorplan.def is the partition's
+# outline of release 1.0, whose core was sized for 56% of the synthesized area: the check must fail its
+# starting utilization against 53%.
 
 import os
 
@@ -37,6 +39,16 @@ def write_def(path):
         handle.write("END DESIGN\n")
 
 
+def write_beam_def(path):
+    rows = ["ROW ROW_%d CoreSite 10080 %d %s DO 2520 BY 1 STEP 480 0 ;" % (k, 11340 + 3780 * k, "N" if k % 2 else "FS")
+            for k in (0, 210)]
+    with open(path, "w") as handle:
+        handle.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN mbf_beam ;\n")
+        handle.write("UNITS DISTANCE MICRONS %d ;\nDIEAREA ( 0 0 ) ( 1229760 820260 ) ;\n" % UNITS)
+        handle.write("\n".join(rows) + "\n")
+        handle.write("COMPONENTS 0 ;\nEND COMPONENTS\nPINS 0 ;\nEND PINS\nEND DESIGN\n")
+
+
 def write_settings(path):
     with open(path, "w") as handle:
         handle.write("set routing_layers Metal1-Metal5\n")
@@ -55,6 +67,7 @@ def write_beam_lef(path):
 
 if __name__ == "__main__":
     write_def(os.path.join(HERE, "bad_top_floorplan.def"))
+    write_beam_def(os.path.join(HERE, "bad_beam_floorplan.def"))
     write_settings(os.path.join(HERE, "bad_top_setup.tcl"))
     write_chains(os.path.join(HERE, "bad_top_chains.rpt"))
     write_beam_lef(os.path.join(HERE, "bad_top_beam.lef"))
