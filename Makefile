@@ -68,8 +68,8 @@ ci-early: build/mbf_beam/global.def build/mbf_top/synth.v
 	signoff run signoff/mbf_beam.toml --early build/mbf_beam/global.def --out $(SIGNOFF_CI)/beam-early
 	signoff run signoff/mbf_top.toml  --early build/mbf_top/synth.v     --out $(SIGNOFF_CI)/top-early
 
-# The floorplan check must reject the generated bad top floorplan
-ci-floorplan-bad:
+# The floorplan check must reject the generated bad top floorplan and the partition's old outline
+ci-floorplan-bad: build/mbf_beam/synth.v
 	$(PYTHON) tests/cases/gen_bad_floorplan.py
 	@if $(PYTHON) scripts/check_floorplan.py --level mbf_top --def tests/cases/bad_top_floorplan.def \
 	      --settings tests/cases/bad_top_setup.tcl --chains tests/cases/bad_top_chains.rpt \
@@ -80,6 +80,11 @@ ci-floorplan-bad:
 	@for check in "macro orientation" "keep-out free of cells" "keep-out free of Metal1 to Metal5" \
 	              "pin sides" "routing layers" "scan chains"; do \
 	  grep -q "^FAIL  $$check" build/floorplan-bad.log || { cat build/floorplan-bad.log; echo "not caught: $$check"; exit 1; }; done
+	@if $(PYTHON) scripts/check_floorplan.py --level mbf_beam --stage floorplan --def tests/cases/bad_beam_floorplan.def \
+	      --synth build/mbf_beam/synth.v > build/floorplan-bad-beam.log 2>&1; then \
+	  cat build/floorplan-bad-beam.log; echo "floorplan check passed a partition outline sized for 56%"; exit 1; fi
+	@grep -q "^FAIL  synthesized utilization  *0\.5[5-7]" build/floorplan-bad-beam.log || \
+	  { cat build/floorplan-bad-beam.log; echo "not caught: synthesized utilization of the release 1.0 outline"; exit 1; }
 	@echo "floorplan check rejects each defect of the bad case"
 
 # ----------------------------------------------------------------------------
@@ -87,8 +92,9 @@ ci-floorplan-bad:
 # ----------------------------------------------------------------------------
 
 # Every level from the checkout to GDS, the sign-off command on each, then the
-# project's own checks. Each step runs even after a failure, and the target
-# fails at the end if any did.
+# project's own checks. Each step runs even after a failure. The last lines
+# give each level's verdict, and the target passes only when both levels are
+# signed off and every step passed.
 OWN_CHECKS := check-scan check-four-state check-power check-ir check-tm2 check-flat check-insertion \
               check-floorplan-final check-bist-netlist check-power-bad check-scan-bad check-four-state-bad \
               check-flat-bad check-insertion-bad check-bist-netlist-bad ci-floorplan-bad
@@ -116,5 +122,13 @@ signoff:
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
-	echo "SIGNOFF STEPS PASSED"
+	open=""; \
+	for level in mbf_beam mbf_top; do \
+	  verdict=$$($(PYTHON) -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
+	            build/signoff/$$level/report.json 2>/dev/null || echo "no sign-off report"); \
+	  echo "$$level: $$verdict"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || open="$$open $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project steps failed:$$failed"; fi; \
+	if [ -n "$$failed$$open" ]; then echo "NOT SIGNED OFF:$$open$$failed"; exit 1; fi; \
+	echo "SIGNED OFF: both levels give SIGNOFF PASS and every project check passed"
