@@ -81,15 +81,24 @@ module mbf_top
   // Registers that reach SRAM pins take a reset that asserts only at a clock
   // edge, so no pin moves inside a cycle; all others reset asynchronously
   logic core_rst_n;
+  // Copies of the SRAM-pin reset by region of their loads
+  localparam int PIN_CONTROL = 0;
+  localparam int PIN_WRITER  = 1;
+  localparam int PIN_SCHED   = 2;
+  localparam int PIN_BANKS   = 3;
+  localparam int PIN_BEAMS   = PIN_BANKS + NUM_BANKS / 2;
+  localparam int PIN_COPIES  = PIN_BEAMS + NUM_BEAMS;
+
   // verilator lint_off SYNCASYNCNET
-  logic core_pin_rst_n;
+  logic [PIN_COPIES-1:0] core_pin_rst_n;
   // verilator lint_on SYNCASYNCNET
   logic apb_rst_n;
   logic tap_rst_n;
   logic core_apb_rst_n;
 
   rst_sync #(
-    .PIN_RESET (1'b1)
+    .PIN_RESET  (1'b1),
+    .PIN_COPIES (PIN_COPIES)
   ) u_core_rst (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -195,7 +204,7 @@ module mbf_top
   lb_writer u_writer (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .pin_rst_n      (core_pin_rst_n),
+    .pin_rst_n      (core_pin_rst_n[PIN_WRITER]),
     .scan_en        (scan_en),
     .vid_valid      (vid_valid),
     .vid_ready      (vid_ready),
@@ -218,7 +227,7 @@ module mbf_top
 
   lb_sched u_sched (
     .clk            (clk),
-    .rst_n          (core_pin_rst_n),
+    .rst_n          (core_pin_rst_n[PIN_SCHED]),
     .scan_en        (scan_en),
     .req_valid      (xb_req_valid),
     .req_row0       (xb_req_row0),
@@ -254,7 +263,7 @@ module mbf_top
 
   // One gate in front of the engines' own gates, so that between runs a
   // single gate is clocked. It opens for any engine's own enable.
-  assign engines_en = (bank_bist_start != '0) || (bank_bist_busy != '0) || !core_rst_n || !core_pin_rst_n;
+  assign engines_en = (bank_bist_start != '0) || (bank_bist_busy != '0) || !core_rst_n || !core_pin_rst_n[PIN_SCHED];
 
   clk_gate u_engines_gate (
     .clk     (clk),
@@ -298,7 +307,7 @@ module mbf_top
     );
 
     // The engine's clock runs in reset for its synchronous reset
-    assign engine_en = bank_bist_start[b] || bank_bist_busy[b] || !core_rst_n || !core_pin_rst_n;
+    assign engine_en = bank_bist_start[b] || bank_bist_busy[b] || !core_rst_n || !core_pin_rst_n[PIN_BANKS + b % 4];
 
     clk_gate u_engine_gate (
       .clk     (engines_clk),
@@ -309,7 +318,7 @@ module mbf_top
 
     mbist_engine u_engine (
       .clk       (engine_clk),
-      .rst_n     (core_pin_rst_n),
+      .rst_n     (core_pin_rst_n[PIN_BANKS + b % 4]),
       .start     (bank_bist_start[b]),
       .busy      (bank_bist_busy[b]),
       .done      (bank_bist_done[b]),
@@ -354,7 +363,7 @@ module mbf_top
 
   mbist_ctrl u_mbist (
     .clk            (clk),
-    .rst_n          (core_pin_rst_n),
+    .rst_n          (core_pin_rst_n[PIN_CONTROL]),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .run_req        (run_req),
@@ -447,7 +456,7 @@ module mbf_top
 
   cfg_bridge u_cfg (
     .clk            (clk),
-    .rst_n          (core_pin_rst_n),
+    .rst_n          (core_pin_rst_n[PIN_CONTROL]),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .req            (cfg_req_apb),
@@ -541,7 +550,7 @@ module mbf_top
     .cfg_emit_en    (cfg_emit_en[0]),
     .cfg_vsync      (vsync),
     .cfg_beam       (2'd0),
-    .pin_rst_n      (core_pin_rst_n),
+    .pin_rst_n      (core_pin_rst_n[PIN_BEAMS + 0]),
     .cfg_err_clr    (cfg_err_clr[0]),
     .cfg_cal_err    (cfg_cal_err[0]),
     .cfg_order_clr  (cfg_order_clr[0]),
@@ -587,7 +596,7 @@ module mbf_top
     .cfg_emit_en    (cfg_emit_en[1]),
     .cfg_vsync      (vsync),
     .cfg_beam       (2'd1),
-    .pin_rst_n      (core_pin_rst_n),
+    .pin_rst_n      (core_pin_rst_n[PIN_BEAMS + 1]),
     .cfg_err_clr    (cfg_err_clr[1]),
     .cfg_cal_err    (cfg_cal_err[1]),
     .cfg_order_clr  (cfg_order_clr[1]),
@@ -633,7 +642,7 @@ module mbf_top
     .cfg_emit_en    (cfg_emit_en[2]),
     .cfg_vsync      (vsync),
     .cfg_beam       (2'd2),
-    .pin_rst_n      (core_pin_rst_n),
+    .pin_rst_n      (core_pin_rst_n[PIN_BEAMS + 2]),
     .cfg_err_clr    (cfg_err_clr[2]),
     .cfg_cal_err    (cfg_cal_err[2]),
     .cfg_order_clr  (cfg_order_clr[2]),
@@ -679,7 +688,7 @@ module mbf_top
     .cfg_emit_en    (cfg_emit_en[3]),
     .cfg_vsync      (vsync),
     .cfg_beam       (2'd3),
-    .pin_rst_n      (core_pin_rst_n),
+    .pin_rst_n      (core_pin_rst_n[PIN_BEAMS + 3]),
     .cfg_err_clr    (cfg_err_clr[3]),
     .cfg_cal_err    (cfg_cal_err[3]),
     .cfg_order_clr  (cfg_order_clr[3]),
