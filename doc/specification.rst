@@ -176,6 +176,12 @@ a flop that clears asynchronously and takes that two-flop result, and the pin
 reset is a third flop without a clear that takes it too. The pin reset
 therefore asserts at the third clock edge of a reset and never between edges,
 so no SRAM pin moves inside a cycle, and both resets release on the same edge.
+The third flop has eleven copies, one for each region of its loads (the
+north-west pocket, the writer, the scheduler, the four bank columns and the
+four partitions), all loaded from the same two-flop result. A single flop
+drove the whole die through a chain of repair buffers and set the smallest
+setup margin of the design (run 035). The copies change no cycle of the
+reset sequence.
 The pin reset drives ``lb_writer`` (except ``vid_ready``), ``lb_sched``,
 ``mbist_ctrl``, ``cfg_bridge``, the ``mbist_engine`` instances, and the grid
 request of ``beam_cfg`` and the pins and fill state of ``grid_mem``. The clock
