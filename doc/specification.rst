@@ -642,48 +642,50 @@ buffer tree.
 10.1 Partition
 ~~~~~~~~~~~~~~
 
-The partition's outline is derived from its first synthesis, which gave 22,272
-cells and 503,593 um2 with the SRAM, before scan. That is 39% more cells than
-the estimate, with ``STAGE_WORDS`` already at its floor of 4. The outline is
-sized for 53% of that area over the core at 1.5:1, on the grid of the rows
-(0.48 um sites and 3.78 um rows), as listed below.
+The partition's outline is derived from its synthesis at release 1.0, which
+gave 24,588 cells and 540,109 um2 with the SRAM, before scan. The first
+synthesis had given 22,272 cells and 503,593 um2, 39% more cells than the
+estimate with ``STAGE_WORDS`` already at its floor of 4, and the stage gates,
+the floor stores of the order handling and the held inputs of the emitters
+added 2,300 cells after that. The outline is sized for 53% of the area over
+the core at 1.5:1, on the grid of the rows (0.48 um sites and 3.78 um rows), as
+listed below.
 
 ===========================  ====================  ========================================
 Quantity                     Value                 Derivation
 ===========================  ====================  ========================================
-Core                         1209.60 x 797.58 um   2520 sites by 211 rows
+Core                         1242.72 x 820.26 um   2589 sites by 217 rows
 Margins                      10.08 um, 11.34 um    21 sites and 3 rows, for pins with no
                                                    ring
-Die                          1229.76 x 820.26 um   Aspect 1.499
-Core area                    964,752 um2
-Utilization at floorplan     52.2%                 Synthesized area with the SRAM
-Utilization after scan       56.9%                 3,297 flops grow from 49 to 63.5 um2
-Utilization after placement  61.8%                 Repair buffers and sizing, 597,513 um2
+Die                          1262.88 x 842.94 um   Aspect 1.498, 1,064,532 um2
+Core area                    1,019,354 um2
+Utilization at floorplan     53.0%                 Synthesized cells and SRAM, 540,229 um2
+                                                   by the cells' LEF sizes
+Utilization after scan       58.4%                 Scan flops and ties
 ===========================  ====================  ========================================
 
-The figures above are those of the first synthesis, from which the outline was
-fixed. The partition as signed off (run 033) synthesizes to 24,588 cells and
-540,109 um2 with the SRAM, because the stage gates, the floor stores of the
-order handling and the held inputs of the emitters added 2,300 cells after
-the outline was fixed. That is 56.0% of the core at the floorplan, and the
-floorplan check reads 0.617 with the scan flops and ties, within its 0.48 to
-0.62. The die area is held by the specification, so the outline was kept.
+The floorplan check holds the synthesized area to 52% to 54% of the core, by
+the same measure, and the outline of release 1.0 (1229.76 x 820.26 um, 56.0%)
+is its bad case. The cells' LEF sizes give 120 um2 more than the synthesis
+report, a difference of 0.01 points.
 
 The SRAM (784.48 x 191.34 um) lies flush with the north-west corner of the
 core in R0, so its pins, all on its bottom edge, face the logic below it. A
 halo of 10 um around it is kept free of rows. The pins are on Metal4 and
-Metal3, at least two tracks apart, and are placed as listed below.
+Metal3, at least two tracks apart, and are placed as listed below, with each
+span given as a share of the die width.
 
 =============================================================  ========  ======================
 Pins                                                           Edge      Span
 =============================================================  ========  ======================
-``cfg_*``, ``bist_*``, ``scan_en``, ``test_mode``, ``scan_*``  south     10 to 443 um
-``xb_req_*``                                                   south     492 to 607 um
-``clk``, ``rst_n``                                             south     612.5 and 617.3 um
-``row_floor``                                                  south     623 to 836 um
-``xb_rsp0_*``, ``xb_rsp1_*``                                   south     836 to 1058 um
-``pos_*``                                                      south     1058 to 1220 um
-``smp_*``                                                      north     834 to 1220 um
+``cfg_*``, ``bist_*``, ``scan_en``, ``test_mode``, ``scan_*``  south     0.008 to 0.360
+``xb_req_*``                                                   south     0.400 to 0.494
+``clk``, ``rst_n``, ``pin_rst_n``                              south     0.5, less 2.4 um, plus
+                                                                         2.4 and 7.2 um
+``row_floor``                                                  south     0.507 to 0.680
+``xb_rsp0_*``, ``xb_rsp1_*``                                   south     0.680 to 0.860
+``pos_*``                                                      south     0.860 to 0.992
+``smp_*``                                                      north     0.678 to 0.992
 =============================================================  ========  ======================
 
 The south edge faces the spine, and in the mirrored partitions (MX) it turns
@@ -737,17 +739,17 @@ Bank gaps                   160, 520 and 160 um   859 nets at 37% of 840 um x 2.
 Spine width                 3977.92 um            Four banks of 784.48 um and the gaps
 Spine height                662.40 um             Two banks of 191.34 um and the lane channel
 Partition to spine          80.64 um              180 nets at 71% of 80.64 um x 3.15 tracks
-Stack height                2464.20 um            Two partitions, two gaps and the spine
+Stack height                2509.56 um            Two partitions, two gaps and the spine
 Strips above and below      30.60 and 30.24 um    Five rows beyond the halo of the partitions
 Channel between partitions  29.76 um              62 sites, within the limit of 30 um
-Core                        4056.00 x 2525.04 um  8450 sites by 668 rows, the stack and the
+Core                        4128.96 x 2570.40 um  8602 sites by 680 rows, the stack and the
                                                   strips in height
-Die                         4076.16 x 2547.72 um  Aspect 1.600, 10.385 mm2
-Keep-out                    679.36 x 636.93 um    A sixth of the width by a quarter of the
+Die                         4149.12 x 2593.08 um  Aspect 1.600, 10.759 mm2
+Keep-out                    691.52 x 648.27 um    A sixth of the width by a quarter of the
                                                   height
-North pair x                892.32 um             Five sixths of the width, less 15 um and
-                                                  the pair (2489.28 um)
-North-west pocket           882.2 x 850.9 um      APB slave, test access port and BIST
+North pair x                887.04 um             Five sixths of the width, less 15 um and
+                                                  the pair (2555.52 um)
+North-west pocket           877.0 x 873.5 um      APB slave, test access port and BIST
                                                   control, at least 540 um wide
 ==========================  ====================  ============================================
 
@@ -757,15 +759,15 @@ row share their x positions.
 ==================  ============  ======================  ==============================
 Block               Orientation   Lower left (um)         Position
 ==================  ============  ======================  ==============================
-Banks 0 to 3        R0            x 48.96, 993.44,        Upper row, pins down
-                                  2297.92 and 3242.40,
-                                  y 1413.54
-Banks 4 to 7        MX            y 942.48                Lower row, pins up
-``u_beam0``         R0            892.32, 1685.52         North-west
-``u_beam1``         R0            2151.84, 1685.52        North-east, west of the
+Banks 0 to 3        R0            x 85.44, 1029.92,       Upper row, pins down
+                                  2334.40 and 3278.88,
+                                  y 1436.22
+Banks 4 to 7        MX            y 965.16                Lower row, pins up
+``u_beam0``         R0            887.04, 1708.20         North-west
+``u_beam1``         R0            2179.68, 1708.20        North-east, west of the
                                                           keep-out
-``u_beam2``         MX            892.32, 41.58           South-west
-``u_beam3``         MX            2151.84, 41.58          South-east
+``u_beam2``         MX            887.04, 41.58           South-west
+``u_beam3``         MX            2179.68, 41.58          South-east
 ==================  ============  ======================  ==============================
 
 The keep-out is a placement blockage and an obstruction on Metal1 to Metal5.

@@ -20,8 +20,11 @@ if {[file exists $edits]} { source $edits }
 remove_fillers
 global_route -start_incremental
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# The floor's clock-gate enable, 40 gates deep, read +0.006 ns here on the outline of 53% (run 036), and flat
+# timing adds the top's clock to it. Setup is repaired to a margin, as in the top, and hold repair keeps it.
+set eco_setup_margin 0.3
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
