@@ -27,14 +27,21 @@ source $::env(TIMING_SESSION)
 # The SDC's port loads are timed wrongly until the top's parasitics are read again.
 if {$top_spef ne ""} { read_spef $top_spef }
 
-# Worst slack and violations of each check
+# Worst slack of each check and group
+# Every line of a group table must read as a group and its slack, so that the check can refuse a report
+# that it cannot read.
 set summary [open $out/summary.tsv w]
 foreach {kind flag} {setup max_delay hold min_delay recovery recovery removal removal} {
   with_output_to_variable text [list report_check_types -$flag -digits 4]
   set worst ""
   foreach line [split $text \n] {
-    if {[regexp {^\S.*\s(-?[0-9]+\.[0-9]+)$} $line -> slack]} {
+    set line [string trimright $line]
+    if {$line eq "" || [regexp {^Group\s+Slack$} $line] || [regexp {^-+$} $line] || $line eq "No paths found."} continue
+    if {[regexp {^(\S.*\S)\s+(-?[0-9]+\.[0-9]+)$} $line -> group slack]} {
+      puts $summary "group\t$kind\t$group\t$slack"
       if {$worst eq "" || $slack < $worst} { set worst $slack }
+    } else {
+      puts $summary "unparsed\t$kind\t$line"
     }
   }
   with_output_to_variable failing [list report_check_types -$flag -violators -format end -digits 4]
@@ -44,6 +51,45 @@ foreach {kind flag} {setup max_delay hold min_delay recovery recovery removal re
   puts $report $text
   puts $report $failing
   close $report
+}
+
+# Paths of a report as JSON, an empty list when the timer found none
+proc write_paths {file command} {
+  with_output_to_variable text $command
+  if {[string trim $text] eq "No paths found."} { set text "\{\"checks\": \[\]\}" }
+  set json [open $file w]
+  puts $json $text
+  close $json
+}
+
+# Worst path of every group
+foreach side {max min} {
+  write_paths $out/groups_$side.json [list report_checks -path_delay $side -group_path_count 1 \
+    -endpoint_path_count 1 -format json]
+  report_checks -path_delay $side -group_path_count 1 -endpoint_path_count 1 -fields {slew cap fanout} -digits 4 \
+    > $out/groups_$side.rpt
+}
+
+# Worst paths ending in each level
+# A level is either the top's own cells and output ports or the cells of its partitions. Five paths of each
+# group are kept, to distinct endpoints, so the five worst of the level are among them.
+foreach {level instances} $levels {
+  set ends {}
+  if {$instances eq ""} {
+    foreach cell [get_cells *] {
+      if {![get_property $cell is_hierarchical]} { lappend ends $cell }
+    }
+    lappend ends {*}[all_outputs]
+  } else {
+    foreach instance $instances { lappend ends {*}[get_cells $instance/*] }
+  }
+  puts $summary "level_ends\t$level\t[llength $ends]"
+  foreach side {max min} {
+    write_paths $out/level_${level}_$side.json [list report_checks -path_delay $side -to $ends \
+      -group_path_count $level_paths -endpoint_path_count 1 -sort_by_slack -format json]
+    report_checks -path_delay $side -to $ends -group_path_count $level_paths -endpoint_path_count 1 -sort_by_slack \
+      -fields {slew cap fanout} -digits 4 > $out/level_${level}_$side.rpt
+  }
 }
 
 # Parasitic annotation
