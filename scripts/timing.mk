@@ -17,10 +17,17 @@ TIMING_ARGS := --timer "$(PNR_TOOL)" --threads $(TOOL_THREADS)
 # ----------------------------------------------------------------------------
 
 # Top and partitions timed flat in every mode at both corners
+# FLAT_BUILD names another build folder whose sign-off layouts are timed instead, only read from there.
+FLAT_BUILD ?=
+FLAT_FILES := $(if $(FLAT_BUILD),--netlist $(FLAT_BUILD)/signoff/mbf_top/layout/final.v \
+                --spef-dir $(FLAT_BUILD)/signoff/mbf_top/parasitics \
+                --partition-netlist $(FLAT_BUILD)/signoff/mbf_beam/layout/final.v \
+                --partition-spef-dir $(FLAT_BUILD)/signoff/mbf_beam/parasitics)
+
 check-flat:
 	@mkdir -p $(TIMING_DIR)
-	set -o pipefail; $(PYTHON) scripts/check_flat_timing.py $(TIMING_ARGS) --level mbf_top \
-	  | tee $(TIMING_DIR)/flat_mbf_top.log
+	set -o pipefail; $(PYTHON) scripts/check_flat_timing.py $(TIMING_ARGS) --level mbf_top $(FLAT_FILES) \
+	  --out $(TIMING_DIR)/flat_mbf_top | tee $(TIMING_DIR)/flat_mbf_top.log
 
 # Insertion delay against the partition's share, then through the partitions from the top's clk port
 check-insertion:
@@ -42,9 +49,17 @@ BAD_TREE := $(TIMING_DIR)/bad/mbf_beam_weak_tree.v
 $(BAD_TREE): build/signoff/mbf_beam/layout/final.v tests/cases/gen_bad_clock_tree.py
 	$(PYTHON) tests/cases/gen_bad_clock_tree.py --netlist $< --out $@
 
-check-flat-bad: $(BAD_TREE)
-	@if $(PYTHON) scripts/check_flat_timing.py $(TIMING_ARGS) --level mbf_beam --netlist $(BAD_TREE) \
-	      --modes func --out $(TIMING_DIR)/bad/flat_mbf_beam > $(TIMING_DIR)/bad/flat.log 2>&1; then \
+# With FLAT_BUILD the weakened tree is made from that build's partition and timed on its parasitics.
+FLAT_BAD_TREE := $(if $(FLAT_BUILD),$(TIMING_DIR)/bad/flat_mbf_beam_weak_tree.v,$(BAD_TREE))
+FLAT_BAD_SPEF := $(if $(FLAT_BUILD),--spef-dir $(FLAT_BUILD)/signoff/mbf_beam/parasitics)
+
+$(TIMING_DIR)/bad/flat_mbf_beam_weak_tree.v: $(FLAT_BUILD)/signoff/mbf_beam/layout/final.v \
+                                             tests/cases/gen_bad_clock_tree.py
+	$(PYTHON) tests/cases/gen_bad_clock_tree.py --netlist $< --out $@
+
+check-flat-bad: $(FLAT_BAD_TREE)
+	@if $(PYTHON) scripts/check_flat_timing.py $(TIMING_ARGS) --level mbf_beam --netlist $(FLAT_BAD_TREE) \
+	      $(FLAT_BAD_SPEF) --modes func --out $(TIMING_DIR)/bad/flat_mbf_beam > $(TIMING_DIR)/bad/flat.log 2>&1; then \
 	  cat $(TIMING_DIR)/bad/flat.log; echo "flat timing passed a weakened clock tree"; exit 1; fi
 	@for item in "slow   setup" "slow   hold" "fast   hold"; do \
 	  grep -q "^FAIL  func   $$item" $(TIMING_DIR)/bad/flat.log || \
