@@ -21,6 +21,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+set_max_transition $data_slew_limit [current_design]
+set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival clk] \
+  [get_ports {vid_valid vid_sof vid_data[*] pos*_valid pos*_data[*] emit*_ready}]
 estimate_parasitics -placement
 
 # Timing repair

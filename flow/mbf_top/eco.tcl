@@ -8,6 +8,9 @@ load_stage route $timing_corners
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+set_max_transition $data_slew_limit [current_design]
+set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival clk] \
+  [get_ports {vid_valid vid_sof vid_data[*] pos*_valid pos*_data[*] emit*_ready}]
 set_thread_count 8
 
 # Edits of a change request, when one exists
@@ -20,8 +23,10 @@ global_route -start_incremental
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 # Sign-off times the slow corner on 1.12 times the nominal wire capacitance. That left the bank read paths
 # 80 ps worse there (run 022), and the writer's data to the far banks 0.5 ns worse after hold buffers had
-# taken its slack to zero (run 030). Setup is repaired to a margin, and hold repair keeps it.
-set eco_setup_margin 0.3
+# taken its slack to zero (run 030). Setup is repaired to a margin, and hold repair keeps it. At the outline of
+# 53% the writer's data and the scheduler's addresses to the end banks read 0.38 ns worse in flat timing than
+# here (run 036), so the margin covers that.
+set eco_setup_margin 0.5
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 

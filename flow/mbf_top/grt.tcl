@@ -8,6 +8,9 @@ load_stage cts $timing_corners
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+set_max_transition $data_slew_limit [current_design]
+set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival clk] \
+  [get_ports {vid_valid vid_sof vid_data[*] pos*_valid pos*_data[*] emit*_ready}]
 set_thread_count 8
 
 # Partition antennas and strap clearance
@@ -32,8 +35,11 @@ global_route -congestion_report_file $build_dir/grt.congestion.rpt
 # also keeps the SRAM data outputs under their 64 fF.
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin 20 -cap_margin 20
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Hold buffers put in here on a path that had setup room at this stage sat on the flat design's worst path
+# of release 1.0 (run 035), so hold repair keeps the same setup margin as setup repair.
+set grt_setup_margin 0.3
+repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage global
+set_max_transition $data_slew_limit [current_design]
 set_thread_count 4
 
 # Electrical repair

@@ -55,6 +55,17 @@ set route_adjustment(TopMetal2) 0.15
 set route_adjustment(Metal2)    0.35
 set route_adjustment(Metal3)    0.25
 
+# Slew held by electrical repair on data nets, below the kit's 2.5 ns. Long nets across the spine were
+# repaired with chains of the weakest buffer at 0.5 to 0.9 ns of slew, which sign-off's wire capacitance made
+# the worst paths of flat timing (runs 035 and 036).
+set data_slew_limit 0.6
+
+# Hold margin at the core clock's inputs. Flat timing measures the port budgets from the mean clock arrival
+# of every register, the partitions' included, which lies earlier than the top's own, so the top's inputs
+# read about 0.1 ns less hold there than in the top's own timing (run 036). A margin on every endpoint
+# doubled the hold buffers and cost the outputs their setup.
+set input_hold_margin 0.15
+
 # Timing corners from the clock tree on
 set timing_corners {slow fast}
 
