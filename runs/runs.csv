@@ -28,3 +28,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 032,mbf_top,final,0.117,0.000,0.108,0,0,5817070
 033,mbf_beam,final,0.503,0.000,0.108,0,0,668745
 033,mbf_top,final,0.117,0.000,0.108,0,0,5817070
+036,mbf_beam,final,0.148,0.000,0.117,0,0,670278
+036,mbf_top,final,0.209,0.000,0.109,0,0,6097377
