@@ -10,13 +10,12 @@ and the memory BIST control, and four placed copies of the hardened partition
 ``mbf_beam``, one per beam, each with its own calibration-grid SRAM. The chip
 sees only the ports of ``mbf_top``, which are defined in section 1.1 of the
 interface specification. These notes give what the chip must provide around
-the block at release 1.0 and what the block hands over.
+the block at release 1.1 and what the block hands over.
 
-Release 1.0 was built and checked from a clean clone in run 033. Every target
-of the specification holds there, partial-load power included. One item of
-the sign-off is open: the partition's mutant draw catches 24 of 30 against 26,
-which leaves both levels at SIGNOFF OPEN. The layouts carry no metal fill
-(section 9).
+Release 1.1 is built and checked from a clean clone in run 037, and the
+verdicts of its sign-off are given in the README. The figures in these notes
+are those of run 036 unless another run is named. The layouts carry no metal
+fill (section 9).
 
 -----------------------
 1 Placement and pins
@@ -31,13 +30,13 @@ derivation is given in section 10.2 of the specification.
 ==========================  ==================================================
 Quantity                    Value
 ==========================  ==================================================
-Die (outline)               4076.16 x 2547.72 um, 10,384,914 um2, aspect 1.600
-Core                        4056.00 x 2525.04 um, 8450 sites by 668 rows
+Die (outline)               4149.12 x 2593.08 um, 10,759,000 um2, aspect 1.600
+Core                        4128.96 x 2570.40 um, 8602 sites by 680 rows
 Core inset                  10.08 um west and east, 11.34 um south and north
 Orientation of the views    R0, with the fuse keep-out at the north-east corner
 Metal layers used           Metal1 to TopMetal2, Metal1 to Metal5 outside the
                             keep-out
-Partitions                  Four ``mbf_beam`` of 1229.76 x 820.26 um, the
+Partitions                  Four ``mbf_beam`` of 1262.88 x 842.94 um, the
                             north pair in R0 and the south pair in MX
 Line-buffer banks           Eight SRAMs in two rows across the middle of the
                             die
@@ -52,31 +51,32 @@ uses all metal layers up to TopMetal2, no chip wire can cross it.
 
 The 510 signal pins are placed in the groups listed below. Pins on the west
 and east edges are on Metal3 and those on the north and south edges on Metal4,
-at least two tracks apart. Spans are measured from the die's south-west
-corner. The exact pin positions are those of the hand-off LEF.
+at least two tracks apart. Spans are those of the pin centres, measured from
+the die's south-west corner. The exact pin positions are those of the hand-off
+LEF.
 
 =====  ===============================================  ====  ====================================
 Edge   Ports                                            Pins  Span (um)
 =====  ===============================================  ====  ====================================
-west   ``vid_*``                                        67    y 11.34 to 861.84, beside the south
+west   ``vid_*``                                        67    y 829.08 to 884.52, beside the south
                                                               partitions
-west   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,  84    y 1143.82 to 1403.54, beside the
+west   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,  84    y 1233.12 to 1302.84, beside the
        ``scan_in``, ``scan_out``                              lane channel of the spine
-west   ``apb_*``, ``pclk``, ``presetn``, ``jtag_*``,    95    y 1685.52 to 2536.38, the north-west
+west   ``apb_*``, ``pclk``, ``presetn``, ``jtag_*``,    95    y 1708.56 to 1787.52, the north-west
        ``tck``, ``test_rst_n``                                pocket
-east   ``pos0_*`` to ``pos3_*``                         136   y 11.34 to 1890.79, below the
+east   ``pos0_*`` to ``pos3_*``                         136   y 924.84 to 1038.24, below the
                                                               keep-out
-north  ``emit0_*``, ``emit1_*``                         64    x about 1712 to 2112 and 2972 to
-                                                              3372, over the sample pins of
-                                                              ``u_beam0`` and ``u_beam1``
-south  ``emit2_*``, ``emit3_*``                         64    x about 1712 to 2112 and 2972 to
-                                                              3372, under the sample pins of
-                                                              ``u_beam2`` and ``u_beam3``
+north  ``emit0_*``, ``emit1_*``                         64    x 1932.48 to 1962.24 and 3224.64
+                                                              to 3254.40, over the sample pins
+                                                              of ``u_beam0`` and ``u_beam1``
+south  ``emit2_*``, ``emit3_*``                         64    x 1920.96 to 1950.72 and 3214.08
+                                                              to 3243.84, under the sample pins
+                                                              of ``u_beam2`` and ``u_beam3``
 =====  ===============================================  ====  ====================================
 
-The emitter spans are the partition's sample pins of run 021 widened by 20 um,
-and ``vid_*``, ``pos*`` and each ``emit{b}_*`` group keep their bit order. The
-supply pins are the ten taps of section 2.1.
+The emitter pins lie within the span of the partition's sample pins widened
+by 20 um, and ``vid_*``, ``pos*`` and each ``emit{b}_*`` group keep their bit
+order. The supply pins are the ten taps of section 2.1.
 
 1.3 Fuse keep-out
 ~~~~~~~~~~~~~~~~~
@@ -88,8 +88,8 @@ listed below.
 ==========================  ==================================================
 Quantity                    Value
 ==========================  ==================================================
-x                           3396.80 to 4076.16 um (679.36 um)
-y                           1910.79 to 2547.72 um (636.93 um)
+x                           3457.60 to 4149.12 um (691.52 um)
+y                           1944.81 to 2593.08 um (648.27 um)
 Closed to                   Cells and Metal1 to Metal5
 Left to the block           TopMetal1 and TopMetal2
 Block shapes over it        TopMetal1 supply straps running north to south
@@ -101,10 +101,10 @@ Block shapes over it        TopMetal1 supply straps running north to south
 ==========================  ==================================================
 
 No row reaches into the keep-out, and the block's Metal1 to Metal5 supply
-shapes end at its edges. No pin lies on the north edge east of 3396.80 um or on
-the east edge above 1910.79 um, so the fuse bank can be reached from outside
-the block on Metal1 to Metal5. The floorplan check of the final layout found
-no cell and no Metal1 to Metal5 shape in the keep-out (run 033).
+shapes end at its edges. No pin lies on the north edge east of 3457.60 um or on
+the east edge above 1944.81 um, so the fuse bank can be reached from outside
+the block on Metal1 to Metal5. The final layout of run 036 has no cell and no
+Metal1 to Metal5 shape in the keep-out.
 
 Note that the hand-off LEF is written with the abstract's option that covers
 each layer used by the block over the whole outline, so it is not expected to
@@ -128,18 +128,19 @@ north to south.
 =====  ====  ========  =======================================
 Edge   Net   y (um)    x (um)
 =====  ====  ========  =======================================
-north  VDD   2471.34   223.08, 669.24, 3844.87
-north  VSS   2511.34   446.16, 3612.89
-south  VSS   31.34     223.08, 669.24, 3844.87
-south  VDD   71.34     446.16, 3612.89
+north  VDD   2551.34   221.76, 665.28, 3913.835
+north  VSS   2511.34   443.52, 3677.845
+south  VSS   31.34     221.76, 665.28, 3913.835
+south  VDD   71.34     443.52, 3677.845
 =====  ====  ========  =======================================
 
 The chip's supply must meet all ten taps. The IR analysis takes each tap as an
 ideal source at its centre, so a connection elsewhere along a strap, for
-example at its end, was not analysed. The VDD taps lie on the second strap
-from each edge, 40 um inside the outermost VSS strap, which a connection
-arriving on TopMetal2 across the block's edge must pass. No chip-level
-connection to the taps has been drawn or checked.
+example at its end, was not analysed. On the north edge the VSS taps lie on
+the second strap from the edge, 40 um inside the outermost VDD strap, and on
+the south edge the VDD taps lie 40 um inside the outermost VSS strap. A
+connection arriving on TopMetal2 across the block's edge must pass that outer
+strap. No chip-level connection to the taps has been drawn or checked.
 
 The block's TopMetal2 straps are 10 um wide at a pitch of 80 um per net and
 run over the whole die. The chip's own TopMetal2 beside the block must keep the
@@ -157,9 +158,9 @@ those of section 11 of the specification.
 ==========================================  ===============  ===============  ======  ========
 Figure                                      VDD              VSS              Limit   Run
 ==========================================  ===============  ===============  ======  ========
-Top, taps to partition pins and own cells   7.1 mV (0.59%)   8.1 mV (0.67%)   1.2%    033
-Partition, pins to cells                    0.09%            0.09%            0.4%    033
-Both levels at 1.25 times full load         0.84%            0.95%            2%      033
+Top, taps to partition pins and own cells   7.05 mV (0.59%)  6.38 mV (0.53%)  1.2%    036
+Partition, pins to cells                    0.11%            0.07%            0.4%    036
+Both levels at 1.25 times full load         0.87%            0.75%            2%      036
 ==========================================  ===============  ===============  ======  ========
 
 The sign-off command's own drop analysis passed at both levels in the same
@@ -205,7 +206,7 @@ own synchronizer. The bounds are 8.695 ns for ``rst_n``, 20 ns for
 shift.
 
 The chip's registers on these interfaces should see their clock edge close to
-the block's mean register arrival, which is about 3 ns after the ``clk`` port
+the block's mean register arrival, which is about 3.3 ns after the ``clk`` port
 at the slow corner (section 4.2). A chip clock that arrives earlier than that
 mean shortens the chip's share on the block's outputs and lengthens it on the
 block's inputs, and a later one does the opposite.
@@ -319,17 +320,17 @@ the periods above, so slower ``pclk`` or ``tck`` needs longer resets.
 
 The block's clock tree starts at its ``clk`` port. The insertion delay to any
 register is limited to 5.1 ns at the slow corner, and the figures of the
-signed-off layouts are listed below as the latest arrivals.
+final layouts are listed below as the latest arrivals.
 
 ====================================  ==============  ==============  ========
 Path                                  Limit or share  Slow corner     Run
 ====================================  ==============  ==============  ========
-``clk`` port to a flop of the top     5.1 ns          3.422 ns        033
-``clk`` port to a flop of a           5.1 ns          3.237 ns        033
+``clk`` port to a flop of the top     5.1 ns          3.670 ns        036
+``clk`` port to a flop of a           5.1 ns          3.329 ns        036
 partition
-Partition clock pin to its flops      2.2 ns          2.111 ns        033
-``clk`` port to partition clock pins  2.6 ns          not recorded
-Held for balancing                    0.3 ns
+Partition clock pin to its flops      2.2 ns          2.146 ns        036
+``clk`` port to partition clock pins  2.6 ns          1.349 ns        036
+Held for balancing                    0.3 ns          0.000 ns        036
 ====================================  ==============  ==============  ========
 
 The top's flops are balanced to the partitions' registers, because the
@@ -387,7 +388,7 @@ alone. A chain holds at most 600 flops and never mixes clock domains.
 ===========  ========  ===============================  ================================
 Scan ports   Clock     Logic                            Flops a chain
 ===========  ========  ===============================  ================================
-``[6:0]``    ``clk``   Top's own core logic             536, 534 on chain 6
+``[6:0]``    ``clk``   Top's own core logic             538, 532 on chain 6
 ``[7]``      ``pclk``  APB slave                        87
 ``[15:8]``   ``clk``   ``u_beam0``                      476, 475 on one chain
 ``[23:16]``  ``clk``   ``u_beam1``                      as ``u_beam0``
@@ -395,8 +396,7 @@ Scan ports   Clock     Logic                            Flops a chain
 ``[39:32]``  ``clk``   ``u_beam3``                      as ``u_beam0``
 ===========  ========  ===============================  ================================
 
-The lengths are the shift cycles that the scan check counted on the final
-netlists of run 033, where every chain passed its flush and random shift.
+The lengths are those of the final netlists of run 036.
 
 The scan controls are held as listed below in each mode.
 
@@ -416,7 +416,8 @@ capture      0          1            Tester clocks, resets taken from their port
 tester controls the resets, and ``scan_en`` opens all clock gates through their
 test enables. ``scan_out`` is tied low in the RTL and the chains are stitched by
 location after placement, so only the routed netlist has them. Shift through
-all chains passed on the final netlists of both levels (run 033). Capture is
+all chains on the final netlists of both levels is part of the sign-off of
+release 1.1, whose verdicts are given in the README. Capture is
 not one of the signed-off modes, and neither its timing nor the fault coverage
 has been analysed.
 
@@ -502,9 +503,10 @@ The start request from the TAP takes three core cycles, two of them in its
 synchronizer, to raise busy, and the TAP's own cycles to start the run and
 read the status come on top.
 The figure is computed from the RTL's sequence and is not taken from a
-recorded run. The power of a BIST run has not been measured. The plan limits
-it by testing four SRAMs at a time, which was estimated to stay within the
-grid's margin of 1.25 times full-load power (specification, section 8).
+recorded run. The plan limits the power of a BIST run by testing four SRAMs at
+a time. The run of section 8.3 draws 43.7% of the full-load power with the
+SRAMs, within the grid's margin of 1.25 times full-load power (specification,
+section 8).
 
 -------------------------------------
 8 Beam enables, idle and power
@@ -550,18 +552,18 @@ them. The share is that of the standard-cell power at full load.
 State               EMIT_EN  Top cells  Partitions  All cells   SRAMs      Share   Limit  Run
                              (mW)       (mW)        (mW)        (mW)
 ==================  =======  =========  ==========  ==========  =========  ======  =====  ===
-Full load           0xFFF    16.441     47.593      64.034      10.229     100%           033
-Partial load (R5)   0x666    10.882     30.322      41.204      3.961      64.3%   65%    033
-Beams 2 and 3 off   0x03F    11.054     24.763      35.817      4.547      55.9%   65%    033
-Idle                0xFFF    1.325      0.407       1.732       0.015      2.7%    15%    033
+Full load           0xFFF    17.797     47.884      65.680      10.229     100%           036
+Partial load (R5)   0x666    11.836     30.535      42.371      3.961      64.5%   65%    036
+Beams 2 and 3 off   0x03F    11.956     24.885      36.841      4.547      56.1%   65%    036
+Idle                0xFFF    1.470      0.392       1.862       0.015      2.8%    15%    036
 ==================  =======  =========  ==========  ==========  =========  ======  =====  ===
 
-A BIST run draws 19.021 mW in its standard cells and 13.910 mW in the SRAMs,
-44.3% of the full-load total with the SRAMs, and never enables more than four
-SRAMs in a cycle. In the same run 99.6% of the flops are behind clock gates
-and no SRAM enable moves in the idle window. A partition whose emitters are
-all off draws 0.41 mW, almost all of it the floor tracking on its free
-clock.
+A BIST run draws 19.298 mW in its standard cells and 13.910 mW in the SRAMs,
+43.7% of the full-load total with the SRAMs, and never enables more than four
+SRAMs in a cycle. In the same run 99.5% of the flops are behind clock gates
+and none of the 24 SRAM enables moves in the idle window. A partition whose
+emitters are all off draws 0.40 mW, almost all of it the floor tracking on its
+free clock.
 
 --------------------------
 9 Metal fill and density
@@ -570,10 +572,10 @@ clock.
 The block's GDS is handed over without fill on any layer. No requirement of
 the specification and no limit of the sign-off asks the block for density, and
 the chip's fill covers the block with the rest of the die. A trial fill of both
-levels (``make fill-mbf_beam fill-mbf_top``) gave the results listed below
-against the kit's density rules. The fill places nothing inside the fuse
-keep-out, neither metal nor Activ and GatPoly, because the fuse bank's devices
-and wiring go there.
+levels (``make fill-mbf_beam fill-mbf_top``) on earlier layouts gave the
+results listed below against the kit's density rules. The fill places nothing
+inside the fuse keep-out, neither metal nor Activ and GatPoly, because the fuse
+bank's devices and wiring go there.
 
 =============  ================================================  ==============================================
 Level          Result with the trial fill                        Reason
@@ -593,9 +595,9 @@ windows over it rests on the fuse bank and the chip's metal around it. Fill
 near the block's signal wires adds coupling that the block's timing has not
 seen. The trial fill kept 0.45 um from wires on Metal1 to Metal5 and 3.1 um on
 TopMetal1 and TopMetal2, and no timing run has been made with it (run 028).
-The margins that such coupling must fit are +0.117 ns of setup and +0.108 ns
-of hold in the top and +0.503 ns and +0.108 ns in the partition (run 033), and
-+0.002 ns of setup in flat timing of both levels.
+The margins that such coupling must fit are +0.209 ns of setup and +0.109 ns
+of hold in the top and +0.148 ns and +0.117 ns in the partition (run 036), and
++0.113 ns of setup and +0.101 ns of hold in flat timing of both levels.
 
 -------------------
 10 Hand-off views
@@ -626,9 +628,9 @@ SDC       LEVEL_MODE_CORNER.sdc              Constraints of ``func``, ``shift`` 
                                              nine files a level
 ========  =================================  ==============================================================
 
-Both layouts passed DRC and LVS in runs 028 and 029. The top's DRC ran the
-kit's main rules, as a release of its size does, and the extra rules were run
-on the partition only.
+Both layouts passed DRC and LVS with no markers in run 036. The top's DRC ran
+the kit's main rules, as a release of its size does, and the extra rules were
+run on the partition only.
 
 10.2 Reports
 ~~~~~~~~~~~~
@@ -651,5 +653,6 @@ Scan shift on the final netlists                ``make check-scan``     build/ch
 ==============================================  ======================  ============================================
 
 ``make ir-map`` runs the power and IR-drop checks first when their results
-are missing. In the clean rebuild of release 1.0 (run 033), ``make signoff``
-wrote the hand-off views and every project check passed.
+are missing. In the clean rebuild of release 1.1 (run 037), ``make signoff``
+writes the hand-off views, and the verdicts of release 1.1 are given in the
+README.
