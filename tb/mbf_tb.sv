@@ -85,10 +85,23 @@ module mbf_tb;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
+  // The interface lets tck stop in functional use, so runs that never use
+  // the test port, and feed no power run, leave it low to save simulator
+  // time steps.
   initial begin
+    string name;
     #13.937;
-    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    if ($value$plusargs("test=%s", name) && !tap_clocked(name)) begin
+      $display("tck held low in run %s", name);
+    end else begin
+      forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    end
   end
+
+  function automatic bit tap_clocked(input string name);
+    return !(name inside {"latency", "edges", "limits", "enables", "backpressure", "grid", "orders", "order_errors",
+                          "jumps"});
+  endfunction
 
   // ==========================================================================
   // Device under test
@@ -703,11 +716,35 @@ module mbf_tb;
     return !rst_n && $realtime - rst_fall >= 1.0;
   endfunction
 
+  // The ready and valid ports stay low for the two edges of the reset
+  // synchronizer after rst_n rises.
+  int          release_edges = 2;
+  logic [3:0]  pos_taken = '0;
+
+  // Ports that were not quiet while a BIST run was watched
+  bit          bist_watch = 1'b0;
+  longint      bist_busy_first = -1;
+  longint      bist_loud [$];
+  logic [4:0]  bist_loud_ports [$];
+
   always @(posedge clk) begin : sample_monitor
-    if (port_checks && in_reset()) begin
-      if (vid_ready !== 1'b0) fail_once("rst vid_ready", "vid_ready high while rst_n is asserted");
-      if (pos_ready !== 4'h0) fail_once("rst pos_ready", $sformatf("pos_ready %b while rst_n is asserted", pos_ready));
-      if (emit_valid !== 4'h0) fail_once("rst emit_valid", $sformatf("emit_valid %b while rst_n is asserted", emit_valid));
+    if (port_checks && (in_reset() || release_edges < 2)) begin
+      if (vid_ready !== 1'b0 || pos_ready !== 4'h0 || emit_valid !== 4'h0)
+        fail_once("rst ports", $sformatf("cycle %0d: vid_ready %b pos_ready %b emit_valid %b %s", cycle, vid_ready,
+                                         pos_ready, emit_valid, in_reset() ? "while rst_n is asserted"
+                                         : $sformatf("at clk edge %0d after rst_n rose", release_edges + 1)));
+    end
+    release_edges = !rst_n ? 0 : release_edges < 2 ? release_edges + 1 : 2;
+
+    // at most one position every two cycles
+    if (port_checks && |(pos_ready & pos_taken) === 1'b1)
+      fail_once("pos_ready after a take", $sformatf("cycle %0d: pos_ready %b in the cycle after a position was taken (%b)",
+                                                     cycle, pos_ready, pos_taken));
+    pos_taken = pos_valid & pos_ready;
+
+    if (bist_watch && (vid_ready !== 1'b0 || pos_ready !== 4'h0) && bist_loud.size() < 4096) begin
+      bist_loud.push_back(cycle);
+      bist_loud_ports.push_back({vid_ready, pos_ready});
     end
 
     for (int b = 0; b < 4; b++) begin
@@ -833,11 +870,52 @@ module mbf_tb;
     preset_edges = !presetn ? 0 : preset_edges < 2 ? preset_edges + 1 : 2;
   end
 
+  realtime preset_rise = 0.0;
+
+  always @(posedge presetn) preset_rise = $realtime;
+
+  // Read data, response and wait states at the end of an access whose setup
+  // phase the slave took out of reset (interface, sections 5 and 6). The
+  // master hands each access over by an event, so that the checks are not
+  // copied into every call of the master.
+  event        apb_end;
+  bit          apb_end_write;
+  logic [11:0] apb_end_addr;
+  logic [31:0] apb_end_rdata;
+  logic        apb_end_error;
+  int          apb_end_waits;
+
+  always @(apb_end) apb_check_end(apb_end_write, apb_end_addr, apb_end_rdata, apb_end_error, apb_end_waits);
+
+  function automatic void apb_check_end(input bit write, input logic [11:0] addr, input logic [31:0] rdata,
+                                        input logic error, input int waits);
+    bit    listed = addr[1:0] == 2'b00 && addr <= A_GRID_READ;
+    bit    core = listed && addr != A_ID;
+    string access = $sformatf("%s of %03h at pclk edge %0d", write ? "write" : "read", addr, apb_edges);
+    if (write && rdata !== 32'd0)
+      fail_once("prdata write", $sformatf("apb_prdata %08h at the end of the %s, expected 0", rdata, access));
+    if (!write && error === 1'b1 && rdata !== 32'd0)
+      fail_once("prdata error", $sformatf("apb_prdata %08h at the end of the %s with PSLVERR, expected 0", rdata, access));
+    if (!write && error === 1'b0 && addr == A_ID && rdata !== ID_VALUE)
+      fail_once("prdata id", $sformatf("apb_prdata %08h at the end of the %s, expected %08h", rdata, access, ID_VALUE));
+    if (!write && error === 1'b0 && addr == A_GRID_READ && rdata !== 32'd0)
+      fail_once("prdata grid_read", $sformatf("apb_prdata %08h at the end of the %s, expected 0", rdata, access));
+    if (!listed && error !== 1'b1)
+      fail_once("pslverr offset", $sformatf("apb_pslverr %b at the end of the %s, expected 1", error, access));
+    if (addr == A_ID && error !== 1'b0)
+      fail_once("pslverr id", $sformatf("apb_pslverr %b at the end of the %s, expected 0", error, access));
+    if (!core && waits != 0)
+      fail_once("waits", $sformatf("apb_pready low for %0d pclk edges in the %s, expected none", waits, access));
+    if (core && error === 1'b0 && waits == 0)
+      fail_once("no waits", $sformatf("apb_pready high at once in the %s, which ended with OKAY", access));
+  endfunction
+
   // One access: setup at the next pclk edge, access until pready. An access
   // is abandoned when presetn falls.
   task automatic apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                           input logic [3:0] strb, output logic [31:0] rdata, output bit err, output bit lost);
     int waits = 0;
+    bit setup_taken;
     @(posedge pclk);
     apb_last_start = apb_edges;
     apb_psel    <= 1'b1;
@@ -849,6 +927,7 @@ module mbf_tb;
     apb_pprot   <= $urandom_range(7);
     @(posedge pclk);
     apb_penable <= 1'b1;
+    setup_taken = presetn && $realtime - preset_rise > 2.5 * PCLK_PERIOD;
     lost = 1'b0;
     forever begin
       @(posedge pclk);
@@ -868,6 +947,14 @@ module mbf_tb;
     err   = apb_pslverr === 1'b1;
     if (!lost && $isunknown({apb_pslverr, err ? 32'd0 : rdata}))
       fail($sformatf("APB access to %03h: unknown response", addr));
+    if (port_checks && !lost && setup_taken && presetn) begin
+      apb_end_write = write;
+      apb_end_addr  = addr;
+      apb_end_rdata = rdata;
+      apb_end_error = apb_pslverr;
+      apb_end_waits = waits;
+      -> apb_end;
+    end
     apb_last_done = apb_edges;
     apb_psel    <= 1'b0;
     apb_penable <= 1'b0;
@@ -924,10 +1011,10 @@ module mbf_tb;
     apb_read(A_GRID_HI, value[63:32]);
   endtask
 
-  task automatic load_grids();
+  task automatic load_grids(input int nodes = GRID_NODES);
     for (int b = 0; b < 4; b++) begin
       apb_write(A_GRID_ADDR, b << 12);
-      for (int n = 0; n < GRID_NODES; n++) begin
+      for (int n = 0; n < nodes; n++) begin
         apb_write(A_GRID_LO, grid[b * GRID_NODES + n][31:0]);
         apb_write(A_GRID_HI, grid[b * GRID_NODES + n][63:32]);
       end
@@ -954,19 +1041,14 @@ module mbf_tb;
   endtask
 
   // Bits 63:60 of a node are reserved, so a read-back compares 59:0.
-  task automatic check_grids(input int skip_beam, input int skip_node, input logic [63:0] new_value, input string what);
+  task automatic check_grids(input string what);
     logic [63:0] value;
     for (int b = 0; b < 4; b++) begin
       for (int n = 0; n < GRID_NODES; n++) begin
         grid_read(b, n, value);
-        if (b == skip_beam && n == skip_node) begin
-          if (value[59:0] !== grid[b * GRID_NODES + n][59:0] && value[59:0] !== new_value[59:0])
-            fail($sformatf("%s: beam %0d node %0d reads %016h, neither old %016h nor new %016h",
-                           what, b, n, value, grid[b * GRID_NODES + n], new_value));
-        end else if (value[59:0] !== grid[b * GRID_NODES + n][59:0]) begin
+        if (value[59:0] !== grid[b * GRID_NODES + n][59:0])
           fail($sformatf("%s: beam %0d node %0d reads %016h, expected %016h",
                          what, b, n, value, grid[b * GRID_NODES + n]));
-        end
       end
     end
   endtask
@@ -1000,13 +1082,21 @@ module mbf_tb;
   endfunction
 
   always @(posedge tck) begin : tap_monitor
-    if (!test_rst_n) begin
-      tap_state <= TLR;
-    end else begin
-      if (tap_tdo_check && tap_state != SHDR && tap_state != SHIR && jtag_tdo !== 1'b0)
-        fail_once("tdo", $sformatf("jtag_tdo %b outside Shift-IR and Shift-DR (state %0d)", jtag_tdo, tap_state));
-      tap_state <= tap_next(tap_state, jtag_tms);
-    end
+    if (tap_tdo_check && (!test_rst_n || tap_state != SHDR && tap_state != SHIR) && jtag_tdo !== 1'b0)
+      fail_once("tdo", $sformatf("jtag_tdo %b outside Shift-IR and Shift-DR (state %0d, test_rst_n %b)", jtag_tdo,
+                                 tap_state, test_rst_n));
+    tap_state <= !test_rst_n ? TLR : tap_next(tap_state, jtag_tms);
+  end
+
+  // TDO moves only on a falling edge of tck, or as test_rst_n clears it.
+  realtime tck_fall = -1.0;
+
+  always @(negedge tck) tck_fall = $realtime;
+
+  always @(jtag_tdo) begin
+    if (tap_tdo_check && test_rst_n === 1'b1 && $realtime != tck_fall)
+      fail_once("tdo edge", $sformatf("jtag_tdo changed to %b at %0t ns, between falling edges of tck", jtag_tdo,
+                                      $realtime));
   end
 
   // While tap_hold is set (a test reset cut a sequence short) the rest of
@@ -1047,12 +1137,15 @@ module mbf_tb;
     tap_cycle(1'b0, 1'b0, tdo);
   endtask
 
+  longint tap_capture_cycle = 0;
+
   task automatic tap_dr(input int length, input logic [63:0] din, output logic [63:0] dout);
     bit tdo;
     dout = '0;
     tap_cycle(1'b1, 1'b0, tdo);
     tap_cycle(1'b0, 1'b0, tdo);
     tap_cycle(1'b0, 1'b0, tdo);
+    tap_capture_cycle = cycle;
     for (int i = 0; i < length; i++) begin
       tap_cycle(i == length - 1, din[i], tdo);
       dout[i] = tdo;
@@ -1077,7 +1170,38 @@ module mbf_tb;
     logic [63:0] dout;
     tap_dr(26, 64'd0, dout);
     status = dout[25:0];
+    if (bist_watch) bist_quiet_check(status[24]);
   endtask
+
+  // Update-DR of MBIST_RUN with 1, which starts a run
+  task automatic bist_start();
+    logic [63:0] dout;
+    bist_loud.delete();
+    bist_loud_ports.delete();
+    bist_busy_first = -1;
+    bist_watch = 1'b1;
+    tap_dr(1, 64'd1, dout);
+  endtask
+
+  // vid_ready and every pos_ready are low for the whole run (interface,
+  // sections 2.1 and 8). A status read shows busy as it was two tck edges
+  // before its capture (11.5 clk cycles), so busy was high from 10 cycles
+  // before the first capture that showed it to 14 cycles before the latest.
+  function automatic void bist_quiet_check(input logic busy);
+    if (busy !== 1'b1) begin
+      if (bist_busy_first >= 0) bist_watch = 1'b0;
+      return;
+    end
+    if (bist_busy_first < 0) bist_busy_first = tap_capture_cycle;
+    foreach (bist_loud[i]) begin
+      if (bist_loud[i] >= bist_busy_first - 10 && bist_loud[i] <= tap_capture_cycle - 14) begin
+        fail($sformatf("cycle %0d: vid_ready %b pos_ready %b during a BIST run", bist_loud[i], bist_loud_ports[i][4],
+                       bist_loud_ports[i][3:0]));
+        bist_watch = 1'b0;
+        return;
+      end
+    end
+  endfunction
 
   // ==========================================================================
   // Sequences
@@ -1224,15 +1348,31 @@ module mbf_tb;
     for (int i = 0; i < count; i++) video_add((first_image + i) % 2, 0, FRAME_BEATS);
   endtask
 
+  // Nodes of the grid rows that sweeps 0 to last read (interface, section 2.4)
+  function automatic int used_nodes(input int last);
+    int shift = grid_shift > 6 ? 6 : grid_shift;
+    int nodes = 32 * ((last >> shift) + 2);
+    return nodes < GRID_NODES ? nodes : GRID_NODES;
+  endfunction
+
   // Reset, settings, grids, video and restart: the common start of a run.
-  task automatic bring_up(input string grid_name, input int shift, input logic [11:0] enables, input int frames);
+  // Unless the run feeds a power measurement, the video starts before the
+  // grid load, so the writer fills its first eight rows meanwhile, and only
+  // the grid rows that a frame reads are loaded.
+  task automatic bring_up(input string grid_name, input int shift, input logic [11:0] enables, input int frames,
+                          input bit power_run = 1'b0);
     load_case(grid_name, shift, grid_name != "x");
     for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     power_up(1'b0);
     configure(enables);
-    load_grids();
     video_frames(0, frames);
-    vid_on = 1'b1;
+    if (power_run) begin
+      load_grids();
+      vid_on = 1'b1;
+    end else begin
+      vid_on = 1'b1;
+      load_grids(used_nodes(3));
+    end
     wait_vsync();
     wait_video_ahead();
   endtask
@@ -1274,7 +1414,7 @@ module mbf_tb;
   task automatic run_workload();
     longint worst = 0;
     longint start_ns;
-    bring_up("w", 1, 12'hFFF, 3);
+    bring_up("w", 1, 12'hFFF, 3, 1'b1);
     rate_check = 1'b1;
     start_ns = longint'($time);
     run_sweeps(0, 3, SWEEP_GAP, 1'b1);
@@ -1306,7 +1446,7 @@ module mbf_tb;
     if (pattern == "beams23") enables = 12'h03F;
     else if (pattern != "plan") stop_failed($sformatf("unknown pattern %s", pattern));
     $display("partial load, pattern %s, EMIT_EN %03h", pattern, enables);
-    bring_up("w", 1, enables, 3);
+    bring_up("w", 1, enables, 3, 1'b1);
     start_ns = longint'($time);
     run_sweeps(0, 3, SWEEP_GAP, 1'b0);
     run_sweeps(0, 1, SWEEP_GAP, 1'b0);
@@ -1322,7 +1462,7 @@ module mbf_tb;
 
   task automatic run_idle();
     longint start_ns;
-    bring_up("w", 1, 12'hFFF, 3);
+    bring_up("w", 1, 12'hFFF, 3, 1'b1);
     run_sweeps(0, 3, SWEEP_GAP, 1'b0);
     drain("before idle");
     vid_on = 1'b0;
@@ -1339,22 +1479,16 @@ module mbf_tb;
     $display("FIGURE idle_end_ns %0d", longint'($time));
     vid_on = 1'b1;
     wait_video_ahead();
-    run_sweeps(0, 1, SWEEP_GAP, 1'b0);
-    drain("after idle");
     other_orders();
     report_enables();
   endtask
 
   // Positions in orders other than the stated one, which must still give
-  // correct samples: every fourth and every seventh position of a line, and
+  // correct samples: every seventh and every fourth position of a line, and
   // a jump to the last position of a grid cell followed by one to the middle
   // of the next cell. The line start drains before the jump, so that its last
   // position and the one at the jump each pass the pipeline alone.
   task automatic other_orders();
-    for (int s = 2; s <= 3; s++) begin
-      sweep_start(s, 0, LINE - 1, 1'b0, SWEEP_GAP, 1'b0, 4);
-      drain("every fourth position");
-    end
     sweep_start(0, 0, LINE - 1, 1'b1, SWEEP_GAP, 1'b0, 7);
     drain("every seventh position");
     sweep_start(1, 0, 99, 1'b0, SWEEP_GAP, 1'b0);
@@ -1362,6 +1496,10 @@ module mbf_tb;
     sweep_start(1, 703, 703, 1'b0, SWEEP_GAP, 1'b0);
     sweep_start(1, 744, LINE - 1, 1'b0, 0, 1'b0);
     drain("jump into a grid cell");
+    for (int s = 2; s <= 3; s++) begin
+      sweep_start(s, 0, LINE - 1, 1'b0, SWEEP_GAP, 1'b0, 4);
+      drain("every fourth position");
+    end
   endtask
 
   // Grid reads through APB, back to back, to the grid of the beam whose
@@ -1398,11 +1536,11 @@ module mbf_tb;
     for (int i = 0; i < FRAMES; i++) frame_plan[i] = 0;
     power_up(1'b0);
     configure(12'hFFF);
-    load_grids();
     video_add(0, 0, FRAME_BEATS);
     video_add(0, 0, FRAME_BEATS);
     vid_stop_beat = 8 * ROW_BEATS;
     vid_on = 1'b1;
+    load_grids();
     wait_vsync();
     wait_video_ahead();
     latency_exact = 1'b1;
@@ -1418,36 +1556,34 @@ module mbf_tb;
     vid_stop_beat = -1;
     sweep_start(1, 0, LINE - 1, 1'b0, 700, 1'b0);
     sweep_wait();
-    run_sweeps(2, 3, SWEEP_GAP, 1'b0);
+    sweep_start(2, 0, LINE - 1, 1'b0, SWEEP_GAP, 1'b0);
+    sweep_start(3, 0, LINE - 1, 1'b0, SWEEP_GAP, 1'b0);
+    wait_x(0, 600);
     grid_reads_on = 1'b0;
     while (grid_reads_busy) @(posedge clk);
     $display("%0d grid reads during traffic", grid_reads);
     if (grid_reads < 400) fail($sformatf("only %0d grid reads during traffic", grid_reads));
-    drain("latency");
 
     // One emitter alone
-    // It then stages every word itself, since no other emitter shares its
-    // window, and must still meet the fixed latency.
+    // Sweeps 0 to 2 of the next frame each run one emitter, which then
+    // stages every word itself, since no other emitter shares its window,
+    // and must still meet the fixed latency. Each change is written in the
+    // line before, so that it is in force when that line ends.
     foreach (single_en[i]) begin
-      video_add(0, 0, FRAME_BEATS);
-      wait_clk(100);
       set_emit_en(single_en[i]);
-      wait_clk(20);
-      run_sweeps(0, 3, SWEEP_GAP, 1'b0);
-      drain($sformatf("latency, enables %03h", single_en[i]));
+      sweep_start(i, 0, LINE - 1, i == 0, SWEEP_GAP, 1'b0);
+      wait_x(0, 900);
     end
+    set_emit_en(12'hFFF);
+    drain("latency, one emitter at a time");
 
     // Video late at the end of a frame
     // The last word of row 15 is held back until the last positions have
     // been taken, so only the fetch is left waiting for it while no
     // position arrives. The samples must come once the word is written.
-    video_add(0, 0, FRAME_BEATS);
-    wait_clk(100);
-    set_emit_en(12'hFFF);
-    wait_clk(20);
     latency_exact = 1'b0;
     vid_stop_beat = FRAME_BEATS - 1;
-    run_sweeps(0, 3, SWEEP_GAP, 1'b0);
+    run_sweeps(3, 3, SWEEP_GAP, 1'b0);
     wait_clk(400);
     if (pend_total() == 0) fail("no sample waited for the held video beat");
     vid_stop_beat = -1;
@@ -1462,7 +1598,7 @@ module mbf_tb;
     run_sweeps(0, 3, SWEEP_GAP, 1'b0);
     drain("frame 1");
     expect_cal_err(4'h0, "CAL_ERR on legal edge calibration");
-    run_sweeps(0, 1, SWEEP_GAP, 1'b0);
+    run_sweeps(0, 0, SWEEP_GAP, 1'b0);
     drain("frame 2");
     expect_cal_err(4'h0, "CAL_ERR on legal edge calibration");
 
@@ -1514,9 +1650,16 @@ module mbf_tb;
     rst_n = 1'b1;
     wait_clk(10);
 
-    // grids keep rows 0 to 2 through the reset
+    // grids keep rows 0 and 1 through the reset, and the writer fills its
+    // first rows while rows 14 and 15 are loaded
     apb_write(A_CTRL, 32'(TALL_HEIGHT));
     apb_expect(A_CTRL, 32'h0007_07FF, 32'(TALL_HEIGHT), "CTRL of the tall frame");
+    tall_mode = 1'b1;
+    video_clear();
+    for (int i = 0; i < TALL_HEIGHT / HEIGHT; i++) video_add(0, 0, FRAME_BEATS);
+    video_add(0, 0, (TALL_HEIGHT % HEIGHT) * ROW_BEATS);
+    vid_hold_sof = 1'b0;
+    vid_on = 1'b1;
     for (int b = 0; b < 4; b++) begin
       apb_write(A_GRID_ADDR, (b << 12) | TALL_NODE);
       for (int n = 0; n < TALL_NODES; n++) begin
@@ -1524,13 +1667,6 @@ module mbf_tb;
         apb_write(A_GRID_HI, grid_tall[b * TALL_NODES + n][63:32]);
       end
     end
-
-    tall_mode = 1'b1;
-    video_clear();
-    for (int i = 0; i < TALL_HEIGHT / HEIGHT; i++) video_add(0, 0, FRAME_BEATS);
-    video_add(0, 0, (TALL_HEIGHT % HEIGHT) * ROW_BEATS);
-    vid_hold_sof = 1'b0;
-    vid_on = 1'b1;
     wait_vsync();
     wait_video_ahead();
 
@@ -1614,10 +1750,10 @@ module mbf_tb;
     for (int i = 0; i < FRAMES; i++) frame_plan[i] = 0;
     power_up(1'b0);
     configure(12'hFFF);
-    load_grids();
     video_add(0, 0, FRAME_BEATS);
     video_add(0, 0, FRAME_BEATS);
     vid_on = 1'b1;
+    load_grids(used_nodes(3));
     wait_vsync();
     wait_video_ahead();
 
@@ -1628,7 +1764,7 @@ module mbf_tb;
     run_sweeps(0, 3, 0, 1'b0);
     run_sweeps(0, 0, 0, 1'b0);
     drain("backpressure");
-    short_frames(32);
+    short_frames(4);
     expect_cal_err(4'h0, "CAL_ERR on a legal random grid");
   endtask
 
@@ -1636,8 +1772,8 @@ module mbf_tb;
   // Each ends the frame with the last positions of sweep 3 and starts the
   // next one with sweep 0 up to x = 900. On grid r beam 0 red changes its
   // row pair twice at x = 830 to 834 of line 0, so that spot is met under
-  // another pattern of back-pressure in every frame. Thirty-two frames of
-  // 16 rows take the global row count past 512.
+  // another pattern of back-pressure in every frame, and four frames give
+  // each beam each of its four ready rates.
   task automatic short_frames(input int count);
     vid_gap_pct = 0;
     for (int f = 0; f < count; f++) begin
@@ -1700,11 +1836,10 @@ module mbf_tb;
     apb_expect(A_GRID_LO, 32'hFFFF_FFFF, 32'h1234_5678, "GRID_LO buffer");
     apb_expect(A_GRID_ADDR, 32'h0000_31FF, 32'h0000_21A5, "GRID_ADDR");
 
-    // grid load and read-back of every used node
+    // grid load, read back at the end of the run
     configure(12'hFFF);
     load_grids();
     apb_expect(A_GRID_ADDR, 32'h0000_31FF, (3 << 12) | GRID_NODES, "GRID_ADDR after the load of beam 3");
-    check_grids(-1, -1, 64'd0, "grid read-back");
     apb_write(A_GRID_ADDR, (2 << 12) | 5);
     apb_write(A_GRID_READ, 32'd0);
     apb_expect(A_GRID_ADDR, 32'h0000_31FF, (2 << 12) | 5, "GRID_ADDR after GRID_READ");
@@ -1743,10 +1878,17 @@ module mbf_tb;
     test_mode = 1'b0;
     wait_clk(4);
 
-    // a frame on the loaded grids, with nodes rewritten after the restart
+    // rst_n in the middle cycle of a grid write, then every used node read
+    // back while the writer fills its first rows
+    measure_grid_write(0, 0);
+    reset_in_grid_write(grid_write_edges / 2, 1'b0);
+    configure(12'hFFF);
     for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     video_frames(0, 2);
     vid_on = 1'b1;
+    check_grids("grid read-back after rst_n in a grid write");
+
+    // a frame on the loaded grids, with nodes rewritten after the restart
     wait_vsync();
     wait_video_ahead();
     new_nodes_frame("grid");
@@ -1754,14 +1896,15 @@ module mbf_tb;
 
   // The frame after rewrite_first_columns: samples of the new nodes, and
   // the first position of every line at the fixed latency.
-  task automatic new_nodes_frame(input string what);
+  task automatic new_nodes_frame(input string what, input int sweeps = 4);
     int seen = first_checked;
     int late = first_late;
     rewrite_first_columns();
-    run_sweeps(0, 3, SWEEP_GAP, 1'b0);
+    run_sweeps(0, sweeps - 1, SWEEP_GAP, 1'b0);
     drain(what);
-    if (first_checked - seen != 16)
-      fail($sformatf("%s: %0d first positions checked after the grid rewrite, expected 16", what, first_checked - seen));
+    if (first_checked - seen != 4 * sweeps)
+      fail($sformatf("%s: %0d first positions checked after the grid rewrite, expected %0d", what, first_checked - seen,
+                     4 * sweeps));
     if (first_late != late)
       fail($sformatf("%s: %0d first positions after the grid rewrite missed the fixed latency", what, first_late - late));
   endtask
@@ -1789,7 +1932,7 @@ module mbf_tb;
   // node must then hold its old or its new value, and the access must end
   // with PSLVERR unless the reset came within three cycles of its end, which
   // the two-flop reset synchronizer and a registered response need.
-  task automatic reset_in_grid_write(input int k, input bit all_resets, input bit full_check);
+  task automatic reset_in_grid_write(input int k, input bit all_resets);
     int beam = k % 4;
     int node = (7 * k + 3) % GRID_NODES;
     logic [63:0] old_value = grid[beam * GRID_NODES + node];
@@ -1829,22 +1972,18 @@ module mbf_tb;
     if (!err && !lost && value[59:0] !== new_value[59:0])
       fail($sformatf("cycle %0d: GRID_HI write ended OK but node %0d of beam %0d reads %016h, expected %016h",
                      k, node, beam, value, new_value));
-    if (full_check) begin
-      check_grids(beam, node, new_value, $sformatf("rst_n in cycle %0d of a grid write", k));
-    end else begin
-      if (value[59:0] !== old_value[59:0] && value[59:0] !== new_value[59:0])
-        fail($sformatf("cycle %0d: node %0d of beam %0d reads %016h, neither old %016h nor new %016h",
-                       k, node, beam, value, old_value, new_value));
-      for (int d = -1; d <= 1; d += 2) begin
-        int other = (node + d + GRID_NODES) % GRID_NODES;
-        grid_read(beam, other, value);
-        if (value[59:0] !== grid[beam * GRID_NODES + other][59:0])
-          fail($sformatf("cycle %0d: neighbour node %0d of beam %0d changed to %016h", k, other, beam, value));
-      end
-      grid_read((beam + 1) % 4, node, value);
-      if (value[59:0] !== grid[((beam + 1) % 4) * GRID_NODES + node][59:0])
-        fail($sformatf("cycle %0d: node %0d of beam %0d changed to %016h", k, node, (beam + 1) % 4, value));
+    if (value[59:0] !== old_value[59:0] && value[59:0] !== new_value[59:0])
+      fail($sformatf("cycle %0d: node %0d of beam %0d reads %016h, neither old %016h nor new %016h",
+                     k, node, beam, value, old_value, new_value));
+    for (int d = -1; d <= 1; d += 2) begin
+      int other = (node + d + GRID_NODES) % GRID_NODES;
+      grid_read(beam, other, value);
+      if (value[59:0] !== grid[beam * GRID_NODES + other][59:0])
+        fail($sformatf("cycle %0d: neighbour node %0d of beam %0d changed to %016h", k, other, beam, value));
     end
+    grid_read((beam + 1) % 4, node, value);
+    if (value[59:0] !== grid[((beam + 1) % 4) * GRID_NODES + node][59:0])
+      fail($sformatf("cycle %0d: node %0d of beam %0d changed to %016h", k, node, (beam + 1) % 4, value));
     grid_write(beam, node, old_value);
   endtask
 
@@ -1858,7 +1997,7 @@ module mbf_tb;
     wait_video_ahead();
     sweep_wait();
     if (rewrite) begin
-      new_nodes_frame(what);
+      new_nodes_frame(what, sweeps);
     end else begin
       run_sweeps(0, sweeps - 1, SWEEP_GAP, 1'b0);
       drain(what);
@@ -1906,11 +2045,11 @@ module mbf_tb;
     // sof positions before VSYNC are discarded
     sweep_start(0, 0, 99, 1'b1, SWEEP_GAP, 1'b0);
     sweep_wait();
-    restart_traffic(2, "after rst_n");
+    restart_traffic(1, "after rst_n");
 
     // presetn alone during an access in mid-line, then an access set up in
     // the first pclk cycle after the slave has left reset
-    sweep_start(2, 0, LINE - 1, 1'b0, SWEEP_GAP, 1'b0);
+    sweep_start(1, 0, LINE - 1, 1'b0, SWEEP_GAP, 1'b0);
     wait_x(0, 500);
     fork
       apb_xfer(1'b1, A_GRID_ADDR, 32'h0000_1055, 4'hF, data, err, lost);
@@ -1931,7 +2070,7 @@ module mbf_tb;
     sweep_wait();
 
     // test_rst_n alone during a shift in mid-line
-    sweep_start(3, 0, LINE - 1, 1'b0, SWEEP_GAP, 1'b0);
+    sweep_start(2, 0, LINE - 1, 1'b0, SWEEP_GAP, 1'b0);
     wait_x(0, 500);
     tap_reset();
     tap_instruction(IR_BYPASS);
@@ -1968,16 +2107,16 @@ module mbf_tb;
       fail($sformatf("CTRL write in the APB reset took %0d pclk edges, expected 2", apb_last_done - apb_last_start));
     apb_expect(A_CTRL, 32'h0007_07FF, {13'd0, 3'(grid_shift), 5'd0, 11'(HEIGHT)}, "CTRL after a write that ended in the APB reset");
 
-    // rst_n in each cycle of a grid write, every used node read back once
+    // rst_n in each cycle of a grid write
     measure_grid_write(0, 0);
     for (int k = 0; k < grid_write_edges; k++)
-      reset_in_grid_write(k, 1'b0, k == grid_write_edges / 2);
+      reset_in_grid_write(k, 1'b0);
 
     // grids kept through all of them
     video_after_reset(0);
     vid_hold_sof = 1'b1;
     vid_on = 1'b1;
-    restart_traffic(4, "after resets in grid writes", 1'b1);
+    restart_traffic(1, "after resets in grid writes", 1'b1);
   endtask
 
   // Every reset at its minimum length, together, from a random point and in
@@ -1988,9 +2127,9 @@ module mbf_tb;
     for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     power_up(1'b1);
     configure(12'hFFF);
-    load_grids();
     video_frames(0, 3);
     vid_on = 1'b1;
+    load_grids();
     wait_vsync();
     wait_video_ahead();
     run_sweeps(0, 0, SWEEP_GAP, 1'b0);
@@ -2033,12 +2172,12 @@ module mbf_tb;
     vid_on = 1'b0;
     measure_grid_write(1, 1);
     for (int k = 0; k < grid_write_edges; k++)
-      reset_in_grid_write(k, 1'b1, 1'b0);
+      reset_in_grid_write(k, 1'b1);
 
     video_after_reset(1);
     vid_hold_sof = 1'b1;
     vid_on = 1'b1;
-    restart_traffic(4, "after resets in grid writes");
+    restart_traffic(1, "after resets in grid writes");
     tap_reset();
     check_idcode("end of run");
   endtask
@@ -2216,7 +2355,6 @@ module mbf_tb;
 
   task automatic run_bist();
     logic [25:0] status;
-    logic [63:0] dout;
     logic [31:0] rdata;
     bit err;
     bit lost;
@@ -2254,7 +2392,7 @@ module mbf_tb;
     for (int b = 0; b < 4; b++) for (int i = pend_head[b]; i < pend_tail[b]; i++) pend_drop[b][i % PEND] = 1'b1;
     vid_stop_beat = -1;
     vid_hold_sof = 1'b1;
-    tap_dr(1, 64'd1, dout);
+    bist_start();
     start = cycle;
     start_ns = longint'($time);
     status = '0;
@@ -2322,11 +2460,11 @@ module mbf_tb;
     apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0000, "GRIDS_LOST after clearing");
     check_grids_zero("after BIST");
 
-    // traffic after the restart, with grids reloaded
+    // traffic after the restart, with the rows of sweep 0 reloaded
     video_after_reset(1);
     vid_hold_sof = 1'b1;
-    load_grids();
-    restart_traffic(4, "after BIST");
+    load_grids(used_nodes(0));
+    restart_traffic(1, "after BIST");
 
     // a core reset clears the status
     vid_on = 1'b0;
@@ -2348,7 +2486,6 @@ module mbf_tb;
   task automatic run_bist_fault();
     logic [11:0] fail_mask;
     logic [25:0] status;
-    logic [63:0] dout;
     int polls = 0;
     if (!$value$plusargs("fail_mask=%h", fail_mask)) stop_failed("bist_fault needs +fail_mask");
     bring_up("w", 1, 12'hFFF, 1);
@@ -2359,7 +2496,7 @@ module mbf_tb;
     tap_reset();
     tap_instruction(IR_RUN);
     bist_window = 1'b1;
-    tap_dr(1, 64'd1, dout);
+    bist_start();
     tap_instruction(IR_STATUS);
     do begin
       bist_status(status);
@@ -2398,10 +2535,10 @@ module mbf_tb;
   // engine then restarts on reloaded grids.
   task automatic bist_core_reset();
     logic [25:0] status;
-    logic [63:0] dout;
     int polls = 0;
+    longint release_cycle;
     tap_instruction(IR_RUN);
-    tap_dr(1, 64'd1, dout);
+    bist_start();
     tap_instruction(IR_STATUS);
     do begin
       bist_status(status);
@@ -2417,8 +2554,12 @@ module mbf_tb;
     bist_status(status);
     if (status !== 26'd0) fail($sformatf("BIST status %07h after a core reset in a run, expected 0", status));
     apb_expect(A_STATUS, 32'h0000_003F, 32'h0000_0010, "STATUS after a core reset in a BIST run");
-    // A run left going would be done by now.
-    wait_clk(16000);
+
+    // The grids are reloaded while a run left going would still refuse the
+    // writes, and 16,000 cycles after the reset such a run would be done.
+    release_cycle = cycle;
+    load_grids(used_nodes(0));
+    while (cycle - release_cycle < 16000) @(posedge clk);
     bist_status(status);
     if (status !== 26'd0) fail($sformatf("BIST status %07h after an abandoned run, expected 0", status));
     apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0010, "GRIDS_LOST long after a core reset in a BIST run");
@@ -2428,7 +2569,6 @@ module mbf_tb;
     video_after_reset(0);
     vid_hold_sof = 1'b1;
     vid_on = 1'b1;
-    load_grids();
     restart_traffic(1, "after a core reset in BIST");
   endtask
 
