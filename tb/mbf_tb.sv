@@ -1993,6 +1993,11 @@ module mbf_tb;
     wait_clk(10);
     configure(12'hFFF);
     vid_hold_sof = 1'b0;
+    resume_traffic(sweeps, what, rewrite);
+  endtask
+
+  // The same once the settings are written and the video runs
+  task automatic resume_traffic(input int sweeps, input string what, input bit rewrite = 1'b0);
     wait_vsync();
     wait_video_ahead();
     sweep_wait();
@@ -2004,11 +2009,11 @@ module mbf_tb;
     end
   endtask
 
-  // Video: the rest of the interrupted frame as random beats, then frames
-  // from image first.
+  // Video: the last rows of the interrupted frame as random beats, then
+  // frames from image first.
   task automatic video_after_reset(input int first_image);
     video_clear();
-    video_add(2, 3 * ROW_BEATS + 17, FRAME_BEATS);
+    video_add(2, FRAME_BEATS - 2 * ROW_BEATS + 17, FRAME_BEATS);
     video_frames(first_image, 3);
     for (int i = 0; i < FRAMES; i++) frame_plan[i] = (first_image + i) % 2;
   endtask
@@ -2460,11 +2465,12 @@ module mbf_tb;
     apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0000, "GRIDS_LOST after clearing");
     check_grids_zero("after BIST");
 
-    // traffic after the restart, with the rows of sweep 0 reloaded
+    // traffic after the restart, with the rows of sweep 0 reloaded while
+    // the writer takes the new frame
     video_after_reset(1);
-    vid_hold_sof = 1'b1;
+    vid_hold_sof = 1'b0;
     load_grids(used_nodes(0));
-    restart_traffic(1, "after BIST");
+    resume_traffic(1, "after BIST");
 
     // a core reset clears the status
     vid_on = 1'b0;
@@ -2558,6 +2564,10 @@ module mbf_tb;
     // The grids are reloaded while a run left going would still refuse the
     // writes, and 16,000 cycles after the reset such a run would be done.
     release_cycle = cycle;
+    configure(12'hFFF);
+    video_after_reset(0);
+    vid_hold_sof = 1'b0;
+    vid_on = 1'b1;
     load_grids(used_nodes(0));
     while (cycle - release_cycle < 16000) @(posedge clk);
     bist_status(status);
@@ -2565,11 +2575,7 @@ module mbf_tb;
     apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0010, "GRIDS_LOST long after a core reset in a BIST run");
     apb_write(A_STATUS, 32'h0000_0010);
     apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0000, "GRIDS_LOST cleared after an abandoned run");
-
-    video_after_reset(0);
-    vid_hold_sof = 1'b1;
-    vid_on = 1'b1;
-    restart_traffic(1, "after a core reset in BIST");
+    resume_traffic(1, "after a core reset in BIST");
   endtask
 
   // ==========================================================================
