@@ -1106,9 +1106,10 @@ request and TDO flops.
 --------------
 
 The tests are listed below. The testbench runs (``+test=NAME``) are
-self-checking. They compare every sample with the reference model and check
-that no sample is owed at the end. The other rows are assertions bound to the
-RTL and the runs of the flow. Each row gives the finding of the design review
+self-checking. They compare every sample with the reference model, check that
+no sample is owed at the end and check the ports in every cycle as given in
+section 13.2. The other rows are assertions bound to the RTL and the runs of
+the flow. Each row gives the finding of the design review
 (R1 to R12), the case of the second review (S1 to S5), the fault found in the
 review of the implementation (L1 to L7), the counterexample of the protocol
 models (cex_NAME) or the requirement that it covers.
@@ -1130,25 +1131,33 @@ partial           Red beams 0 and 1, green beams 1 and 2 and blue beams 2   R5
                   every colour instead, for the power run reported beside
                   it and for the root gate check of the second testbench,
                   which makes that run.
-idle              Retrace with no positions and no video, then traffic      R5
-                  again, with every fourth and every seventh position of
-                  a line and a jump to a grid cell's last position with
-                  the positions before it in flight. The activity feeds
-                  the idle power run.
+idle              A frame, then retrace with no positions and no video,     R5
+                  then traffic again in other orders: every seventh
+                  position of a line, a jump to a grid cell's last
+                  position with the positions before it in flight, and
+                  every fourth position. The first position of each beam
+                  after the retrace meets the fixed latency. The activity
+                  feeds the idle power run.
 latency           Identical beams with dy in [0, 1) and video that never    S1, S2,
                   competes for a bank. Every position meets the fixed       cex_raise
                   latency, the first of each line and the first after each
-                  sweep gap included.
+                  sweep gap included, with grid reads through APB during
+                  the first frame. In the second frame sweeps 0 to 2 each
+                  run one emitter alone, which stages every word itself,
+                  and sweep 3 waits for the last video beat of the frame,
+                  held back until its positions have been taken.
 edges             dy at -1 and +1 row and dx at -32 and +32 pixels on the   R2,
                   first and last lines and across the frame boundary,       cex_margin,
                   under full load. The edge rows are replicated and no      section 13.1
                   calibration error is set. Then the first position of a
-                  frame is taken alone, a write clears ORDER_ERR while
-                  its sof word is still on the port, and the rest of the
-                  line follows. The frame base advances once and the
-                  line's samples are correct.
+                  frame is taken alone, a write clears ORDER_ERR while its
+                  sof word is still on the port, and the rest of the line
+                  follows. The frame base advances once and the line's
+                  samples are correct.
 limits            dy beyond one row sets CAL_ERR, and a dx spread above 4   R1, R2
-                  pixels still gives correct samples.
+                  pixels still gives correct samples. Then a frame of 68
+                  lines at grid shift 0 reads grid rows 14 and 15 and,
+                  from line 64 on, row 16 clamped to row 15.
 enables           Each beam off and on in mid-line under full load, and     R6, cex_floor,
                   off at a line start while the last reads of the line      L3
                   before are queued. Then two sweeps run without a gap
@@ -1157,17 +1166,23 @@ enables           Each beam off and on in mid-line under full load, and     R6, 
                   line 11 leave the lookup back to back after a stall.
                   Every sample is correct and no line stalls.
 backpressure      Random back-pressure, random gaps in positions and        S1, cex_merge
-                  video, and no sweep gap, with two beams a sweep apart
-                  asking for rows R and R + 8 of one word in one cycle,
-                  then 32 short frames that take the global row count
-                  past 512. Samples stay correct.
-grid              Register map, strobes, errors, and the grid load with     interface
-                  read-back and node wrap.
+                  video, and no sweep gap, over a frame and a sweep, with
+                  two beams a sweep apart asking for rows R and R + 8 of
+                  one word in one cycle. Then four short frames meet beam
+                  0 red's double row-pair change at x = 830 to 834 once at
+                  each of beam 0's ready rates. Samples stay correct.
+grid              Register map, strobes, errors, the grid load, node wrap   interface, S3
+                  and grid access in test mode. Then rst_n is asserted in
+                  the middle cycle of a grid write, every used node of
+                  every grid is read back, and a frame runs on the loaded
+                  grids with nodes rewritten after the restart.
 resets            Each reset alone in mid-traffic with the ports offered    S3, S5, R9
                   in the first cycle after it, sof positions before VSYNC
                   discarded, and a core reset in each cycle of a grid
-                  write with every node of every grid read back. The
-                  samples of the next frame are checked.
+                  write, after which the node written, its neighbours and
+                  the same node of the next beam are read back. A sweep is
+                  checked after each restart, on rewritten grid columns
+                  after the last.
 reset_all         Every reset at its minimum length, together, from a       R9,
                   random point and in each cycle of a transfer between      requirements
                   clocks.
@@ -1177,7 +1192,10 @@ bist              BIST started under load while a read waits for video.     R7, 
                   run, and traffic resumes after the restart with the
                   grids reloaded. A clear during a run has no effect, and
                   a core reset in a run abandons it, clears MBIST_STATUS
-                  and leaves GRIDS_LOST set until it is cleared.
+                  and leaves GRIDS_LOST set until it is cleared. The grids
+                  are reloaded in the 16,000 cycles after that reset,
+                  whose writes a run left going would refuse, and no
+                  status bit is set by their end.
 bist_fault        BIST through the test port with SRAM faults planted by    R7
                   the second testbench. Stuck-at bits at low and high
                   addresses of banks and grids in all three groups, and a
@@ -1462,3 +1480,112 @@ C      Stage 0 enables of the delay line    As for the top's stage 0 enable of b
        loaded from the lookup in every      only while the stage holds a position.
        cycle
 =====  ===================================  ==========================================================
+
+13.2 Port checks
+~~~~~~~~~~~~~~~~
+
+Every run of the testbench checks the ports below in every cycle in which the
+interface specification gives their value. The first miss of each kind is
+reported with the port, its value and the cycle or edge, and fails the run.
+
+==========================  ==================================================  =========
+Port                        Value checked                                       Interface
+==========================  ==================================================  =========
+``vid_ready``,              Low while ``rst_n`` is asserted and at the first    5
+``pos{b}_ready``,           two ``clk`` edges after it rises
+``emit{b}_valid``
+``pos{b}_ready``            Low in the cycle after a position is taken          4
+``vid_ready``,              Low through a BIST run                              2.1, 8
+``pos{b}_ready``
+``emit{b}_valid``,          Held while a sample waits for ``emit{b}_ready``,    1.1, 2.5
+``emit{b}_data``            and given only for a position owed a sample
+``apb_pready``,             High while ``presetn`` is asserted and at the two   5
+``apb_pslverr``             ``pclk`` edges after it rises
+``apb_prdata``              0 at the end of every write, of every read that     6, 8.1
+                            ends with PSLVERR and of every read of GRID_READ,
+                            and 0x4D42_4601 at the end of every read of ID
+``apb_pslverr``             1 at the end of every access outside the register   6
+                            map, 0 at the end of every access to ID
+``apb_pready``              High in the first access cycle of every access to   6
+                            ID or outside the register map, and low in it for
+                            every core register access that ends with OKAY
+``jtag_tdo``                Low outside Shift-IR and Shift-DR and while         1.1, 7
+                            ``test_rst_n`` is asserted, and changing only at
+                            falling edges of ``tck``
+==========================  ==================================================  =========
+
+The APB rows apply to accesses whose setup phase the slave takes out of reset,
+more than 2.5 ``pclk`` periods after ``presetn`` rises. Busy is not seen at the
+ports, so the BIST window is bounded by the status reads of the run. A read
+captures busy as it was two ``tck`` edges before, 11.5 ``clk`` cycles at the
+clock periods of section 3.1, so the ports are checked from 10 cycles before
+the capture of the first read that shows busy to 14 cycles before that of the
+last. The quiet stretch of at least 15,360 cycles that the bist run requires
+covers the cycles around them.
+
+The interface gives no value for ``emit{b}_data`` while ``emit{b}_valid`` is
+low, for ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` outside an access,
+or for ``emit{b}_valid`` during a BIST run, and the testbench checks none of
+them. ``scan_out`` is tied low in the RTL but stitched in the final netlist,
+which the gate-level check runs the testbench on, so it is not checked either.
+
+13.3 Run lengths
+~~~~~~~~~~~~~~~~
+
+Simulator time goes to the time steps of the three clocks, at each of which
+every clock gate of the design is evaluated, and less than 1% of it to the
+testbench. The runs are therefore kept as short as their purpose allows.
+Outside the power runs the video starts before the grid load, so the writer
+fills its first eight rows meanwhile, and only the grid rows that the run's
+frames read are loaded. Runs that neither use the test port nor feed a power
+run hold ``tck`` low, as the interface allows in functional use, which saves a
+tenth of the time steps. These are latency, edges, limits, enables,
+backpressure and grid, and the second testbench's orders, order_errors and
+jumps. The power runs keep the windows that the power scripts read, at the
+same times as at release 1.0.
+
+The simulated time of each run and what its length is for are listed below.
+
+================  =========  ============================================================
+Run               Time (us)  Length
+================  =========  ============================================================
+workload          457        The grid load and two frames at full load, which are the
+                             full-load power window (291 us).
+partial           383        The grid load and six sweeps, which are the partial-load
+                             power window (217 us).
+idle              457        A frame before the 3,000-cycle retrace window of the idle
+                             power run, and a frame of the other orders after it.
+latency           429        Two frames, the first with grid reads and the 700-cycle
+                             sweep gap, the second with one emitter alone in each of
+                             three sweeps and the held video beat in the last.
+edges             355        A frame and a sweep for the first and last lines and one
+                             frame boundary at full load, and a sweep from the lone
+                             first position.
+limits            636        A frame of grid x, then the tall frame, whose 68 rows of
+                             video (34,816 beats) take most of the run, because the
+                             writer takes at most one beat a cycle.
+enables           532        Eleven sweeps, five with a change in mid-line, two for a
+                             change in the sweep gap, two for emitters switched on in
+                             the gap and two for the stall.
+backpressure      685        A frame and a sweep at ready rates down to 30%, then four
+                             short frames of 8,192 video beats each, one for each ready
+                             rate of beam 0.
+grid              538        The grid load and the read-back of 384 nodes, about 2,300
+                             APB accesses, and a frame on rewritten grid columns.
+resets            477        A sweep for each reset alone and each restart, and eight
+                             grid writes, each cut by ``rst_n``.
+reset_all         490        A sweep for each of three restarts, and eight grid writes,
+                             each cut by all three resets.
+bist              729        The BIST run (15,870 cycles), which is the BIST power
+                             window, the 16,000 cycles after a core reset in a second
+                             run, and a reload and a sweep after each restart.
+================  =========  ============================================================
+
+The twelve runs take 6.17 ms of simulated time together, against 9.35 ms at
+release 1.0, and the sign-off command's bench check ran them in 37 s.
+
+The backpressure run no longer takes the global row count past 512, as the 32
+short frames of release 1.0 did. The writer takes at most one beat a cycle, so
+512 rows need 262,144 beats, 2.3 ms of simulated time and about a third of the
+40 s that the bench check allows for all twelve runs. The row count now
+reaches 96.
