@@ -1356,17 +1356,18 @@ module mbf_tb;
   endfunction
 
   // Reset, settings, grids, video and restart: the common start of a run.
-  // Unless the run feeds a power measurement, the video starts before the
-  // grid load, so the writer fills its first eight rows meanwhile, and only
-  // the grid rows that a frame reads are loaded.
+  // The video starts before the grid load, so the writer fills its first
+  // eight rows meanwhile, and only the grid rows that a frame reads are
+  // loaded. The full- and partial-load power runs load the grids first, so
+  // that their windows stay as they were measured at release 1.0.
   task automatic bring_up(input string grid_name, input int shift, input logic [11:0] enables, input int frames,
-                          input bit power_run = 1'b0);
+                          input bit grids_first = 1'b0);
     load_case(grid_name, shift, grid_name != "x");
     for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     power_up(1'b0);
     configure(enables);
     video_frames(0, frames);
-    if (power_run) begin
+    if (grids_first) begin
       load_grids();
       vid_on = 1'b1;
     end else begin
@@ -1462,7 +1463,7 @@ module mbf_tb;
 
   task automatic run_idle();
     longint start_ns;
-    bring_up("w", 1, 12'hFFF, 3, 1'b1);
+    bring_up("w", 1, 12'hFFF, 3);
     run_sweeps(0, 3, SWEEP_GAP, 1'b0);
     drain("before idle");
     vid_on = 1'b0;
@@ -2377,12 +2378,12 @@ module mbf_tb;
     load_case("w", 1, 1'b1);
     for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     configure(12'hFFF);
-    load_grids();
     video_frames(0, 3);
 
     // video stops in the middle of row 8, which beam 3 reads in sweep 1
     vid_stop_beat = 8 * ROW_BEATS + 300;
     vid_on = 1'b1;
+    load_grids();
     wait_vsync();
     wait_video_ahead();
     run_sweeps(0, 0, SWEEP_GAP, 1'b0);
