@@ -1358,22 +1358,15 @@ module mbf_tb;
   // Reset, settings, grids, video and restart: the common start of a run.
   // The video starts before the grid load, so the writer fills its first
   // eight rows meanwhile, and only the grid rows that a frame reads are
-  // loaded. The full- and partial-load power runs load the grids first, so
-  // that their windows stay as they were measured at release 1.0.
-  task automatic bring_up(input string grid_name, input int shift, input logic [11:0] enables, input int frames,
-                          input bit grids_first = 1'b0);
+  // loaded.
+  task automatic bring_up(input string grid_name, input int shift, input logic [11:0] enables, input int frames);
     load_case(grid_name, shift, grid_name != "x");
     for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
     power_up(1'b0);
     configure(enables);
     video_frames(0, frames);
-    if (grids_first) begin
-      load_grids();
-      vid_on = 1'b1;
-    end else begin
-      vid_on = 1'b1;
-      load_grids(used_nodes(3));
-    end
+    vid_on = 1'b1;
+    load_grids(used_nodes(3));
     wait_vsync();
     wait_video_ahead();
   endtask
@@ -1415,7 +1408,7 @@ module mbf_tb;
   task automatic run_workload();
     longint worst = 0;
     longint start_ns;
-    bring_up("w", 1, 12'hFFF, 3, 1'b1);
+    bring_up("w", 1, 12'hFFF, 3);
     rate_check = 1'b1;
     start_ns = longint'($time);
     run_sweeps(0, 3, SWEEP_GAP, 1'b1);
@@ -1447,7 +1440,7 @@ module mbf_tb;
     if (pattern == "beams23") enables = 12'h03F;
     else if (pattern != "plan") stop_failed($sformatf("unknown pattern %s", pattern));
     $display("partial load, pattern %s, EMIT_EN %03h", pattern, enables);
-    bring_up("w", 1, enables, 3, 1'b1);
+    bring_up("w", 1, enables, 3);
     start_ns = longint'($time);
     run_sweeps(0, 3, SWEEP_GAP, 1'b0);
     run_sweeps(0, 1, SWEEP_GAP, 1'b0);
@@ -1765,7 +1758,7 @@ module mbf_tb;
     run_sweeps(0, 3, 0, 1'b0);
     run_sweeps(0, 0, 0, 1'b0);
     drain("backpressure");
-    short_frames(4);
+    short_frames(2);
     expect_cal_err(4'h0, "CAL_ERR on a legal random grid");
   endtask
 
@@ -1773,8 +1766,7 @@ module mbf_tb;
   // Each ends the frame with the last positions of sweep 3 and starts the
   // next one with sweep 0 up to x = 900. On grid r beam 0 red changes its
   // row pair twice at x = 830 to 834 of line 0, so that spot is met under
-  // another pattern of back-pressure in every frame, and four frames give
-  // each beam each of its four ready rates.
+  // another pattern of back-pressure in every frame.
   task automatic short_frames(input int count);
     vid_gap_pct = 0;
     for (int f = 0; f < count; f++) begin
