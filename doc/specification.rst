@@ -1363,6 +1363,35 @@ terms that the oldest position in flight already covers, and a staging window
 compare that costs extra reads only. Of the seven survivors before the new
 checks, they caught one, the inverted test enable of a delay-line gate.
 
+More patience does not decide them. The mutants check gave the same verdicts
+with ``patience`` at 4 and 8 as without it, because its prover stops each proof
+at a fixed conflict limit and CPU time, so the partition's configuration keeps
+no patience. Each survivor was also proved from reset at the partition's ports
+by the project's own equivalence job (``tools/mutant_equiv.sh``, run 034),
+with the results below.
+
+========  ==========================================  ==================================
+Mutant    Change                                      Equivalence from reset
+========  ==========================================  ==================================
+11        Pin-reset term of the root gate stuck at 0  Equivalent when ``pin_rst_n`` is
+                                                      low only while ``rst_n`` is low,
+                                                      as the top's ``rst_sync`` drives
+                                                      them. A difference otherwise.
+10        Fetch-busy term of the root gate stuck      No answer in 31 minutes
+          at 0
+14        Delay stage 3 term of the blue emitter's    No answer in 40 minutes
+          work stuck at 0
+2         Green staging entry 3 never counted in the  No answer in 20 minutes
+          read-ahead window
+23        Lower lane's reads counted as returned      ``row_floor`` differs
+          in every cycle
+28        One row bit of owed read 1 inverted in the  ``row_floor`` differs
+          floor's compare of reads
+========  ==========================================  ==================================
+
+Survivor 11 is therefore settled by proof under the top's reset order, which
+no test through the top can break.
+
 The draw over all modules stays below its bar with the testbench alone at both
 levels. Every mutant of that draw that the testbench misses either shows only
 in the second testbench's probes of the clock gates and its planted SRAM

@@ -28,3 +28,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 032,mbf_top,final,0.117,0.000,0.108,0,0,5817070
 033,mbf_beam,final,0.503,0.000,0.108,0,0,668745
 033,mbf_top,final,0.117,0.000,0.108,0,0,5817070
+034,mbf_beam,mutants,,,,,,
