@@ -363,6 +363,7 @@ module mbf_beam_probe (
                                                   read_key[i][9:0]));
       end
       if (read_key.size() > 0) mbf_inside_tb.floor_cycles[beam]++;
+      if (back0 > 0 && read_key.size() > 0) mbf_inside_tb.lower_owed[beam]++;
       if (xb_req_valid) read_key.push_back({xb_req_row0, 10'(xb_req_word)});
       back0 += int'(xb_rsp0_valid);
       back1 += int'(xb_rsp1_valid);
@@ -413,6 +414,7 @@ module mbf_inside_tb;
   bit emit_pass [4][3];
   int work_cycles  [4] = '{0, 0, 0, 0};
   int floor_cycles [4] = '{0, 0, 0, 0};
+  int lower_owed   [4] = '{0, 0, 0, 0};
 
   mbf_tb bench ();
 
@@ -647,6 +649,63 @@ module mbf_inside_tb;
   endfunction
 
   // ==========================================================================
+  // Video hold
+  // ==========================================================================
+
+  // +video_hold=ROW:WORD:CYCLES:BEATS offers no video beat for CYCLES cycles
+  // after the beat of frame row ROW and word WORD is taken, and again after
+  // each of the next BEATS - 1 beats, in the first frame that reaches it. The
+  // writer then trails the beams, so a read waits at the lane of its lower row
+  // after its upper row has returned. With the orders run, beam 1's first read
+  // ahead on line 13 then holds the row floor alone while the position 300
+  // samples on waits.
+  localparam int ROW_WORDS = 512;
+
+  int hold_beat   = -1;
+  int hold_cycles = 0;
+  int hold_beats  = 0;
+  int hold_left   = 0;
+  int frame_beat  = -1;
+  int holds       = 0;
+  bit hold_now    = 1'b0;
+
+  initial begin : hold_plan
+    string spec;
+    string fields = "";
+    int row;
+    int word;
+    if ($value$plusargs("video_hold=%s", spec)) begin
+      for (int i = 0; i < spec.len(); i++) fields = {fields, spec[i] == ":" ? " " : string'(spec[i])};
+      if ($sscanf(fields, "%d %d %d %d", row, word, hold_cycles, hold_beats) != 4 || hold_cycles < 1 || hold_beats < 1)
+        bench.stop_failed("+video_hold needs ROW:WORD:CYCLES:BEATS");
+      hold_beat = row * ROW_WORDS + word;
+      $display("video held for %0d cycles after each of %0d beats from row %0d word %0d", hold_cycles, hold_beats, row, word);
+    end
+  end
+
+  // A beat is counted at the edge that takes it. The port is forced at the
+  // falling edge after, so that the video engine has seen the beat taken, and
+  // released before the engine offers the next one, which is never withdrawn.
+  always @(posedge bench.clk) begin : hold_count
+    if (hold_beat >= 0 && bench.vid_valid && bench.vid_ready) begin
+      frame_beat = bench.vid_sof ? 0 : frame_beat + 1;
+      if (holds < hold_beats && frame_beat == hold_beat + holds) hold_now = 1'b1;
+    end
+  end
+
+  always @(negedge bench.clk) begin : hold_port
+    if (hold_now) begin
+      force bench.vid_valid = 1'b0;
+      hold_now = 1'b0;
+      hold_left = hold_cycles;
+      holds++;
+    end else if (hold_left > 0) begin
+      hold_left--;
+      if (hold_left == 0) release bench.vid_valid;
+    end
+  end
+
+  // ==========================================================================
   // Summary
   // ==========================================================================
 
@@ -667,8 +726,12 @@ module mbf_inside_tb;
              emitter_gates, emit_checked, settings_gates, settings_edges, bank_gates, bank_edges);
     $display("%0d gates checked for edges with the enable low, %0d such edges", all_gates, closed_edges);
     for (int b = 0; b < 4; b++)
-      $display("beam %0d: gates checked open in %0d cycles with work in flight, row floor checked in %0d cycles with reads owed",
-               b, work_cycles[b], floor_cycles[b]);
+      $display("beam %0d: gates checked open in %0d cycles with work in flight, row floor checked in %0d cycles with reads owed, %0d with a read owed on the lower lane alone",
+               b, work_cycles[b], floor_cycles[b], lower_owed[b]);
+    if (hold_beat >= 0 && holds != hold_beats) begin
+      $display("BENCH FAIL the video was held after %0d of %0d beats", holds, hold_beats);
+      $error("video hold incomplete");
+    end
     if (bench.idle_windows > 0 && top_gates == 0 || emitter_gates != 12 || settings_gates != 4 || bank_gates != 8) begin
       $display("BENCH FAIL gates of the checks not found: %0d of the top, %0d emitter, %0d settings, %0d bank",
                top_gates, emitter_gates, settings_gates, bank_gates);
