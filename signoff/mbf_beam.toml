@@ -23,7 +23,8 @@ plusargs = ["+test=bist_fault +fail_mask=aa4 +faults=2:sa1:5:17,5:sa0:500:40,7:c
             "+test=partial +pattern=beams23",
             "+test=orders",
             "+test=order_errors",
-            "+test=jumps"]
+            "+test=jumps",
+            "+test=orders +video_hold=10:0:5:2560"]
 
 # Port budgets, derived in the specification from the top's paths
 [[timing.port]]
