@@ -1366,31 +1366,52 @@ checks, they caught one, the inverted test enable of a delay-line gate.
 More patience does not decide them. The mutants check gave the same verdicts
 with ``patience`` at 4 and 8 as without it, because its prover stops each proof
 at a fixed conflict limit and CPU time, so the partition's configuration keeps
-no patience. Each survivor was also proved from reset at the partition's ports
-by the project's own equivalence job (``tools/mutant_equiv.sh``, run 034),
-with the results below.
+no patience. Each survivor was then proved from reset at the partition's ports
+by the project's own equivalence job (``tools/mutant_equiv.sh``), and the two
+floor terms were given the run that the row floor exists for (run 034). The
+outcome of each survivor is listed below.
 
-========  ==========================================  ==================================
-Mutant    Change                                      Equivalence from reset
-========  ==========================================  ==================================
-11        Pin-reset term of the root gate stuck at 0  Equivalent when ``pin_rst_n`` is
-                                                      low only while ``rst_n`` is low,
-                                                      as the top's ``rst_sync`` drives
-                                                      them. A difference otherwise.
-10        Fetch-busy term of the root gate stuck      No answer in 31 minutes
-          at 0
-14        Delay stage 3 term of the blue emitter's    No answer in 40 minutes
-          work stuck at 0
-2         Green staging entry 3 never counted in the  No answer in 20 minutes
-          read-ahead window
-23        Lower lane's reads counted as returned      ``row_floor`` differs
-          in every cycle
-28        One row bit of owed read 1 inverted in the  ``row_floor`` differs
-          floor's compare of reads
-========  ==========================================  ==================================
+========  ==========================================  ==========================================
+Mutant    Change                                      Outcome
+========  ==========================================  ==========================================
+11        Pin-reset term of the root gate stuck at 0  Proved equivalent from reset with
+                                                      ``pin_rst_n`` low only while ``rst_n`` is
+                                                      low, as the top's ``rst_sync`` drives
+                                                      them. No test through the top reaches it.
+23        Lower lane's reads counted as returned      Caught by the floor check in the orders
+          in every cycle                              run with the video held
+10        Fetch-busy term of the root gate stuck      Undecided, no answer from the proof in
+          at 0                                        31 minutes
+14        Delay stage 3 term of the blue emitter's    Undecided, no answer from the proof in
+          work stuck at 0                             40 minutes
+2         Green staging entry 3 never counted in the  Undecided, no answer from the proof in
+          read-ahead window                           20 minutes. It changes timing only, and
+                                                      the backpressure run ends 16 cycles
+                                                      earlier with it.
+28        One row bit of owed read 1 inverted in the  Survives. The floor differs at the
+          floor's compare of reads                    partition's ports, and the held orders
+                                                      run does not reach it.
+========  ==========================================  ==========================================
 
-Survivor 11 is therefore settled by proof under the top's reset order, which
-no test through the top can break.
+A read holds the row floor alone only when the positions in flight have moved
+past it while it is still owed, which needs a read ahead that no later position
+uses and a lane that returns it late. A probe of the RTL found no such cycle in
+the orders, jumps, enables and backpressure runs. The orders run is therefore
+made a second time with ``+video_hold=10:0:5:2560``, which offers no video beat
+for five cycles after each of the 2,560 beats from row 10 of frame 0, so the
+writer trails the beams. At the start of line 13, whose path steps from x = 0 to
+300, beam 1's first read ahead then waits at the lane of row 13 after row 12 has
+returned, and it holds the floor while the position at x = 300 waits. Survivor
+23 drops that read from the floor, and the floor check fails. Survivor 28 makes
+entry 1 of the read queue look 64 rows higher in rows with bit 6 clear, and
+lower in rows with it set, so the floor moves only when entry 1 holds the lowest
+of two or more reads owed, or holds a higher one in rows with bit 6 set. The one
+case of the held run has its lowest read in another entry.
+
+With the new run the partition's draw over all modules catches 25 of 30 with
+both testbenches, still one short of its bar, and the draw in control logic 18
+of 20. The design's own testbench alone catches 22 of 30 and 17 of 20, as at
+the release.
 
 The draw over all modules stays below its bar with the testbench alone at both
 levels. Every mutant of that draw that the testbench misses either shows only

@@ -42,8 +42,9 @@ Equivalence proofs
 mutants check's own view (``mutated.v``) with the mutant select fixed. The golden is the word-level
 reference of synthesis, and the candidate the same view lowered to gate cells without optimization. The
 proof runs from reset at the partition's ports with both resets held for four cycles and free after,
-``scan_en`` and ``test_mode`` held low, and every SRAM compared at its pins. The results are listed
-below.
+``scan_en`` and ``test_mode`` held low, and every SRAM compared at its pins. The held run of mutant 11
+was made with the script, and the others with the same job files written by hand before the script
+took them over. The results are listed below.
 
 ========  ==================  ==================  ============================================================
 Mutant    Ports               Result              Detail
@@ -76,13 +77,93 @@ fetch also holds an emitter enable, a read owed is tracked with its emitters), w
 does not build. Both stay undecided.
 
 Survivors 23 and 28 change ``row_floor`` at the partition's ports, in sequences where lane returns come
-at any time. The top returns a read only after its request and in lane order, and the floor check of the
-second testbench sees every difference of the floor that the top can cause.
+at any time. The top returns a read only after its request and in lane order, so a test has to reach a
+cycle in which a read owed sets the floor. Both mutants can only raise the floor, and the floor check of
+the second testbench fails when the floor rises above a read owed.
+
+Reads that hold the floor
+=========================
+
+A read sets the row floor only when the positions in flight have moved past it while it is still owed.
+A probe bound into ``pos_in`` for this study (not kept) counted the cycles in which the lowest read owed
+lay below the lowest position in flight. It found none in the orders, jumps, enables and backpressure
+runs, nor in orders and jumps with 60% of the video cycles left empty. With 85% of them empty, beam 1
+gave four such cycles at the start of line 13, whose path steps from x = 0 to 300::
+
+    BIND 541280.0 beam 1 read_low row 12 word 1 pipe row 12 word 55 upper 2 lower 4 held 5
+    BIND 541306.0 beam 1 read_low row 12 word 1 pipe row 12 word 55 upper 1 lower 3 held 5
+
+The read ahead of x = 0 at word 1 has returned from row 12 and waits for the writer in row 13, while the
+position at x = 300 waits at the select. The second testbench now holds the video port itself for a set
+number of cycles after each beat (``+video_hold=ROW:WORD:CYCLES:BEATS``). A hold of five
+cycles after each of the 2,560 beats from row 10 of frame 0 gives the same case for five cycles, and
+windows that start at row 11 or later give none. The run ``+test=orders
++video_hold=10:0:5:2560`` was added to the extra bench of both configurations. It ends at 535 us of
+simulated time against 406 us for the orders run, and took 12.7 s in the mutants check against 9.6 s.
+
+==================  ==================================  ===================================================
+Mutant              orders, video held                  Result
+==================  ==================================  ===================================================
+none                BENCH PASS                          every sample checked
+23                  BENCH FAIL                          beam 1: row floor 12 word 55 above a read owed at
+                                                        row 12 word 1
+28                  BENCH PASS                          also with holds of 4 to 7 cycles from rows 8 to 10
+==================  ==================================  ===================================================
+
+Survivor 28 makes entry 1 of the read queue look 64 rows higher where bit 6 of its row is clear. The one
+case of the run has four reads owed, and the lowest cannot be in entry 1, or the floor would have moved
+above it. The rows of the orders run are below 64, where the other half of the mutant (entry 1 taken
+whenever owed) never shows.
+
+Final draw
+==========
+
+The mutants check of the partition was run again with the new run and no patience (536 s, 8 min 57 s
+of wall time)::
+
+    OPEN  mutants      1 of 2 items passed, 536 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+            note: all: 73.3% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+=========  ================  ================  ========================================================
+Draw       Release 1.0       Run 034           Survivors
+=========  ================  ================  ========================================================
+All        24 of 30          25 of 30          2, 10, 11, 14, 28
+Control    18 of 20          18 of 20          91, 101
+=========  ================  ================  ========================================================
+
+Mutant 23 is caught by ``mbf_inside_tb.test=orders,video_hold=10_0_5_2560``, and every other verdict is
+that of the release run. The outcome of each survivor of release 1.0 is listed below.
+
+=======  =================================  ============================================================
+Mutant   Outcome                            Evidence
+=======  =================================  ============================================================
+11       proved, under the top's reset      ``tools/mutant_equiv.sh`` with ``held``: equivalent. Without
+         order                              the constraint a difference in frame 12.
+23       caught                             floor check in the orders run with the video held
+10       undecided                          no answer from either prover, none in 1,863 s of the
+                                            project's proof
+14       undecided                          no answer from either prover, none in 2,400 s
+2        undecided                          no answer from either prover, none in 1,200 s. The
+                                            backpressure run ends 16 cycles (140 ns) earlier with it,
+                                            and no run asserts that time.
+28       survives                           ``row_floor`` differs at the partition's ports. The held
+                                            run's one case has its lowest read in another entry.
+=======  =================================  ============================================================
+
+The draw over all modules stays one short of its bar of 26, so the partition's pending row still
+stands, with survivors 2, 10, 11, 14 and 28.
 
 Open items
 ==========
 
-- Survivors 10, 14 and 2 are undecided by both provers.
+- Survivors 10, 14 and 2 are undecided by both provers. The project's proof finds no relation between
+  the registers, because each gate term is covered only through an invariant of the reachable states.
 - Survivor 11 is proved only with the top's reset order. No test can reach it through the top.
-- Survivors 23 and 28 need a run in which a read owed on one lane alone holds the row floor. The first
-  results of that work follow in this record.
+- Survivor 28 needs a held run whose lowest read owed sits in entry 1 of the read queue, or one in rows
+  with bit 6 set (64 to 127 or above). Neither was found in the time.
+- No line time was derived for a run in which survivor 2's extra reads cost a cycle, and no run asserts
+  one.
+- The list of the second testbench's runs in section 13 of the specification does not name the new run.
+- ``signoff/pending`` still describes the release 1.0 draw (24 of 30).
