@@ -1356,12 +1356,12 @@ Partition    All       22 of 30          24 of 30
 Partition    Control   17 of 20          18 of 20
 ===========  ========  ================  ================
 
-The partition's six survivors of the draw over all modules are a root gate
-work term and an emitter work term that other terms cover, the root gate's
-pin-reset term, which the top never asserts without the core reset, two floor
-terms that the oldest position in flight already covers, and a staging window
-compare that costs extra reads only. Of the seven survivors before the new
-checks, they caught one, the inverted test enable of a delay-line gate.
+The partition's six survivors of the release run's draw over all modules were a
+root gate work term and an emitter work term that other terms cover, the root
+gate's pin-reset term, which the top never asserts without the core reset, two
+terms of the reads in the row floor, and a staging window compare that costs
+extra reads only. Of the seven survivors before the new checks, they caught one,
+the inverted test enable of a delay-line gate.
 
 More patience does not decide them. The mutants check gave the same verdicts
 with ``patience`` at 4 and 8 as without it, because its prover stops each proof
@@ -1491,14 +1491,17 @@ A      Test enable of the delay-line        The gate is open in every cycle, see
        enable gate inverted
 A      Fetch-busy term of the root gate     In every run another term of the root enable covers the
        stuck at 0                           cycles in which the fetch is busy.
-A      Pin-reset term of the root gate      The pin reset is asserted only while the core reset is,
-       stuck at 0                           or in the cycle after its release, and the partition was
-                                            reset in the cycles before.
+A      Pin-reset term of the root gate      The top asserts the pin reset only while the core reset
+       stuck at 0                           is asserted, and under that order the mutant is proved
+                                            equivalent from reset (run 034).
 A      Delay stage 3 term of the blue       In every run another term of the emitter's work keeps
        emitter's work stuck at 0            its gate open while stage 3 holds one of its positions.
-A      Lower lane's reads counted as        As for the top's beam 1 reads, the floor leaves out the
-       returned in every cycle              lower lane's reads still owed, and no run lets the writer
-                                            reach a word that such a read waits for.
+A      Lower lane's reads counted as        Caught by the second testbench's floor check in the
+       returned in every cycle              orders run with the video held, where a read ahead owed
+                                            on its lower lane alone holds the floor.
+A      One row bit of read 1 inverted in    The floor moves only when entry 1 of the read queue holds
+       the floor's compare of reads owed    the lowest of two or more reads owed that set the floor,
+                                            and the held orders run puts it in another entry.
 A      A word eight ahead taken as needed   It then takes room kept for needed words. The workload's
        by the fetch's pick                  line time stays 4,147 cycles.
 A      Test enable of the gate of held      It shows only with ``scan_en`` high.
