@@ -671,10 +671,11 @@ module mbf_inside_tb;
 
   initial begin : hold_plan
     string spec;
-    string fields = "";
+    string fields;
     int row;
     int word;
     if ($value$plusargs("video_hold=%s", spec)) begin
+      fields = "";
       for (int i = 0; i < spec.len(); i++) fields = {fields, spec[i] == ":" ? " " : string'(spec[i])};
       if ($sscanf(fields, "%d %d %d %d", row, word, hold_cycles, hold_beats) != 4 || hold_cycles < 1 || hold_beats < 1)
         bench.stop_failed("+video_hold needs ROW:WORD:CYCLES:BEATS");
