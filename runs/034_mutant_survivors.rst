@@ -155,6 +155,13 @@ Mutant   Outcome                            Evidence
 The draw over all modules stays one short of its bar of 26, so the partition's pending row still
 stands, with survivors 2, 10, 11, 14 and 28.
 
+The top's mutants check, which CI runs, was run with the new run in its extra bench. It passed with the
+release run's verdicts (27 of 30 and 17 of 20) in 771 s, 12 min 52 s of wall time, against 1,195 s in the
+loaded release build. The new run also passes under the team's simulator in two-state mode with the same
+end time (534,897 ns). In four-state mode every run of the second testbench on the RTL, the new one and
+the orders run of release 1.0 alike, stops at 6 ns on closed-gate errors of the top's gates, so that mode
+was not used.
+
 Open items
 ==========
 
