@@ -1168,9 +1168,9 @@ enables           Each beam off and on in mid-line under full load, and     R6, 
 backpressure      Random back-pressure, random gaps in positions and        S1, cex_merge
                   video, and no sweep gap, over a frame and a sweep, with
                   two beams a sweep apart asking for rows R and R + 8 of
-                  one word in one cycle. Then four short frames meet beam
-                  0 red's double row-pair change at x = 830 to 834 once at
-                  each of beam 0's ready rates. Samples stay correct.
+                  one word in one cycle. Then two short frames meet beam 0
+                  red's double row-pair change at x = 830 to 834 under
+                  other ready rates. Samples stay correct.
 grid              Register map, strobes, errors, the grid load, node wrap   interface, S3
                   and grid access in test mode. Then rst_n is asserted in
                   the middle cycle of a grid write, every used node of
@@ -1535,25 +1535,25 @@ which the gate-level check runs the testbench on, so it is not checked either.
 Simulator time goes to the time steps of the three clocks, at each of which
 every clock gate of the design is evaluated, and less than 1% of it to the
 testbench. The runs are therefore kept as short as their purpose allows.
-Outside the power runs the video starts before the grid load, so the writer
-fills its first eight rows meanwhile, and only the grid rows that the run's
-frames read are loaded. Runs that neither use the test port nor feed a power
-run hold ``tck`` low, as the interface allows in functional use, which saves a
-tenth of the time steps. These are latency, edges, limits, enables,
+The video starts before the grid load, so the writer fills its first eight
+rows meanwhile, and only the grid rows that the run's frames read are loaded.
+Runs that neither use the test port nor feed a power run hold ``tck`` low, as
+the interface allows in functional use, which saves a tenth of the time
+steps. These are latency, edges, limits, enables,
 backpressure and grid, and the second testbench's orders, order_errors and
-jumps. The power runs keep the windows that the power scripts read, at the
-same times as at release 1.0.
+jumps. The power runs keep the windows that the power scripts read, with the
+lengths of release 1.0, and each window starts 35.6 us earlier.
 
 The simulated time of each run and what its length is for are listed below.
 
 ================  =========  ============================================================
 Run               Time (us)  Length
 ================  =========  ============================================================
-workload          457        The grid load and two frames at full load, which are the
+workload          422        The grid load and two frames at full load, which are the
                              full-load power window (291 us).
-partial           383        The grid load and six sweeps, which are the partial-load
+partial           347        The grid load and six sweeps, which are the partial-load
                              power window (217 us).
-idle              457        A frame before the 3,000-cycle retrace window of the idle
+idle              422        A frame before the 3,000-cycle retrace window of the idle
                              power run, and a frame of the other orders after it.
 latency           429        Two frames, the first with grid reads and the 700-cycle
                              sweep gap, the second with one emitter alone in each of
@@ -1567,25 +1567,33 @@ limits            636        A frame of grid x, then the tall frame, whose 68 ro
 enables           532        Eleven sweeps, five with a change in mid-line, two for a
                              change in the sweep gap, two for emitters switched on in
                              the gap and two for the stall.
-backpressure      685        A frame and a sweep at ready rates down to 30%, then four
-                             short frames of 8,192 video beats each, one for each ready
-                             rate of beam 0.
+backpressure      537        A frame and a sweep at ready rates down to 30%, then two
+                             short frames of 8,192 video beats each at other ready
+                             rates.
 grid              538        The grid load and the read-back of 384 nodes, about 2,300
                              APB accesses, and a frame on rewritten grid columns.
 resets            477        A sweep for each reset alone and each restart, and eight
                              grid writes, each cut by ``rst_n``.
 reset_all         490        A sweep for each of three restarts, and eight grid writes,
                              each cut by all three resets.
-bist              729        The BIST run (15,870 cycles), which is the BIST power
+bist              694        The BIST run (15,870 cycles), which is the BIST power
                              window, the 16,000 cycles after a core reset in a second
                              run, and a reload and a sweep after each restart.
 ================  =========  ============================================================
 
-The twelve runs take 6.17 ms of simulated time together, against 9.35 ms at
-release 1.0, and the sign-off command's bench check ran them in 37 s.
+The twelve runs take 5.88 ms of simulated time together, against 9.35 ms at
+release 1.0. The sign-off command's bench check ran them in 34 s on a lightly
+loaded machine. Under load the same machine took 47 s for the 6.10 ms of an
+earlier step and 58 s for release 1.0, so the time depends on the load by a
+factor of about 1.4.
 
 The backpressure run no longer takes the global row count past 512, as the 32
 short frames of release 1.0 did. The writer takes at most one beat a cycle, so
 512 rows need 262,144 beats, 2.3 ms of simulated time and about a third of the
 40 s that the bench check allows for all twelve runs. The row count now
-reaches 96.
+stays below 64. The run's back-pressure comes from its seed, and seed 7 is used.
+Its first frame already meets beam 0's row-pair change at x = 834 with a
+pattern under which a stage buffer that frees the word at the position's own
+offset gives a wrong sample there. Seed 3, used before, met such a pattern
+only in three of its 32 short frames and in none of the first four, and five
+of the seeds 1 to 9 meet one within a frame, a sweep and four short frames.
