@@ -61,7 +61,7 @@
       "+test=edges",
       "+test=limits",
       "+test=enables",
-      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=7",
       "+test=grid",
       "+test=resets",
       "+test=reset_all +seed=5",
