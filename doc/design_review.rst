@@ -211,3 +211,29 @@ F6    The fill script puts Activ inside the   minor     The GDS is handed over u
       the block for density.                            script keeps Activ and GatPoly out of   section 9
                                                         the keep-out.
 ====  ======================================  ========  ======================================  ================
+
+Release 1.0's sign-off left the findings below, which release 1.1 closes or
+keeps open with its evidence.
+
+====  ======================================  ========  ======================================  ================
+ID    Failing case                            Severity  Fix, or reason for none                 Covered by
+====  ======================================  ========  ======================================  ================
+C1    The pin reset's single last stage       serious   The stage has one copy for each region  check-flat,
+      crosses the die through 3.18 ns of                of its loads, long data nets are        runs 035 and
+      buffers, and flat timing has +0.002               repaired to 0.6 ns of slew, and the     036
+      ns of setup.                                      top's repairs keep setup and input
+                                                        hold margins.
+C2    The partition's cells and SRAM fill     minor     Both outlines were derived again at     floorplan
+      56% of a core sized for 53%.                      53% (partition 1262.88 x 842.94 um),    check and its
+                                                        and the floorplan check holds the       bad case
+                                                        synthesized area to 52% to 54%.
+C3    The twelve testbench runs take over     minor     Video fills the line buffer during the  bench check
+      the sign-off command's 40 s.                      grid load, frames are shorter where a   (34 s)
+                                                        run's purpose allows, and tck stops in
+                                                        runs that never use the test port.
+C4    The floor's return count of the lower   serious   The orders run is made again with the   orders with
+      lane survives every run, because no               video held after row 10, so a read      video hold,
+      read ever holds the row floor.                    owed on the lower lane alone sets the   run 034
+                                                        floor and the floor check sees the
+                                                        mutant.
+====  ======================================  ========  ======================================  ================
