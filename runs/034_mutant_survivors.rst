@@ -174,3 +174,20 @@ Open items
   one.
 - The list of the second testbench's runs in section 13 of the specification does not name the new run.
 - ``signoff/pending`` still describes the release 1.0 draw (24 of 30).
+
+Survivor 28 caught
+==================
+
+The video hold now counts its rows on across frames from the first sof, as the line buffer does, so
+that a hold can start in frame 1. The held run in frame 0 is unchanged by this. A hold of 16 cycles
+after each of the 768 beats from row 16 (row 0 of frame 1) makes beam 0's read at row 16 word 238 set
+the floor from entry 1 of its read queue, with all four entries owed and a position at word 280 waiting.
+Survivor 28 takes that entry for 64 rows higher, and the floor check fails::
+
+    ERROR 262108.0 ns [orders] beam 0: row floor 16 word 280 above a read owed at row 16 word 238 (first of this kind)
+    BENCH FAIL orders: 1 errors
+
+Without a mutant the run ``+test=orders +video_hold=16:0:16:768`` passes at 439 us of simulated time in
+10.3 s of wall time, and it was added to the extra bench of both configurations. The mutant was run
+alone from the mutants check's view with the select fixed. The full mutants check was not run again
+with the new run.

@@ -653,19 +653,21 @@ module mbf_inside_tb;
   // ==========================================================================
 
   // +video_hold=ROW:WORD:CYCLES:BEATS offers no video beat for CYCLES cycles
-  // after the beat of frame row ROW and word WORD is taken, and again after
-  // each of the next BEATS - 1 beats, in the first frame that reaches it. The
-  // writer then trails the beams, so a read waits at the lane of its lower row
-  // after its upper row has returned. With the orders run, beam 1's first read
+  // after the beat of row ROW and word WORD is taken, and again after each of
+  // the next BEATS - 1 beats. Rows run on across frames from the first sof,
+  // as the line buffer counts them, so row 16 is row 0 of frame 1. The writer
+  // then trails the beams, so a read waits at the lane of its lower row after
+  // its upper row has returned. With the orders run, beam 1's first read
   // ahead on line 13 then holds the row floor alone while the position 300
-  // samples on waits.
+  // samples on waits. A hold from row 16 does the same for beam 0's read at
+  // row 16 word 238, in entry 1 of its read queue, while word 280 waits.
   localparam int ROW_WORDS = 512;
 
   int hold_beat   = -1;
   int hold_cycles = 0;
   int hold_beats  = 0;
   int hold_left   = 0;
-  int frame_beat  = -1;
+  int video_beat  = -1;
   int holds       = 0;
   bit hold_now    = 1'b0;
 
@@ -689,8 +691,9 @@ module mbf_inside_tb;
   // released before the engine offers the next one, which is never withdrawn.
   always @(posedge bench.clk) begin : hold_count
     if (hold_beat >= 0 && bench.vid_valid && bench.vid_ready) begin
-      frame_beat = bench.vid_sof ? 0 : frame_beat + 1;
-      if (holds < hold_beats && frame_beat == hold_beat + holds) hold_now = 1'b1;
+      if (video_beat >= 0) video_beat++;
+      else if (bench.vid_sof) video_beat = 0;
+      if (holds < hold_beats && video_beat == hold_beat + holds) hold_now = 1'b1;
     end
   end
 
