@@ -1324,10 +1324,17 @@ Run                 Faults          Fail mask     Faulty SRAMs
 ``orders``                                        none
 ``order_errors``                                  none
 ``jumps``                                         none
+``orders``, held                                  none
+``orders``, held                                  none
 ==================  ==============  ============  ========================================
 
 The partial run is made with ``+pattern=beams23``, so beams 2 and 3 have
-every emitter off.
+every emitter off. The two held orders runs are made with
+``+video_hold=10:0:5:2560`` and ``+video_hold=16:0:16:768``. A hold
+ROW:WORD:CYCLES:BEATS offers no video beat for CYCLES cycles after each of
+BEATS beats from word WORD of row ROW, with rows counted across frames from
+the first sof, so the writer trails the beams and a read owed on one lane can
+hold the row floor.
 
 A run takes its faults as ``+faults`` with the list joined by commas and the
 fail mask as ``+fail_mask`` in hexadecimal. A fault is written as
@@ -1414,9 +1421,8 @@ Mutant    Change                                      Outcome
           read-ahead window                           20 minutes. It changes timing only, and
                                                       the backpressure run ends 16 cycles
                                                       earlier with it.
-28        One row bit of owed read 1 inverted in the  Survives. The floor differs at the
-          floor's compare of reads                    partition's ports, and the held orders
-                                                      run does not reach it.
+28        One row bit of owed read 1 inverted in the  Caught by the floor check in the orders
+          floor's compare of reads                    run held from row 16
 ========  ==========================================  ==========================================
 
 A read holds the row floor alone only when the positions in flight have moved
@@ -1432,11 +1438,11 @@ returned, and it holds the floor while the position at x = 300 waits. Survivor
 entry 1 of the read queue look 64 rows higher in rows with bit 6 clear, and
 lower in rows with it set, so the floor moves only when entry 1 holds the lowest
 of two or more reads owed, or holds a higher one in rows with bit 6 set. The one
-case of the held run has its lowest read in another entry.
-
-With the new run the partition's draw over all modules catches 25 of 30 with
-both testbenches, still one short of its bar, and the draw in control logic 18
-of 20. The design's own testbench alone catches 22 of 30 and 17 of 20, as at
+case of the run held from row 10 has its lowest read in another entry. A second
+run holds the video for 16 cycles after each of 768 beats from row 16, the first
+row of frame 1, so that beam 0's read of row 16 word 238 sets the floor from
+entry 1 with four reads owed and a position at word 280 waiting. Survivor 28
+then lifts the floor to word 280, and the floor check fails. The design's own testbench alone catches 22 of 30 and 17 of 20, as at
 the release.
 
 The draw over all modules stays below its bar with the testbench alone at both
@@ -1525,9 +1531,9 @@ A      Delay stage 3 term of the blue       In every run another term of the emi
 A      Lower lane's reads counted as        Caught by the second testbench's floor check in the
        returned in every cycle              orders run with the video held, where a read ahead owed
                                             on its lower lane alone holds the floor.
-A      One row bit of read 1 inverted in    The floor moves only when entry 1 of the read queue holds
-       the floor's compare of reads owed    the lowest of two or more reads owed that set the floor,
-                                            and the held orders run puts it in another entry.
+A      One row bit of read 1 inverted in    Caught by the second testbench's floor check in the
+       the floor's compare of reads owed    orders run held from row 16, where entry 1 of the read
+                                            queue holds the lowest read owed.
 A      A word eight ahead taken as needed   It then takes room kept for needed words. The workload's
        by the fetch's pick                  line time stays 4,147 cycles.
 A      Test enable of the gate of held      It shows only with ``scan_en`` high.
