@@ -168,12 +168,8 @@ Open items
 - Survivors 10, 14 and 2 are undecided by both provers. The project's proof finds no relation between
   the registers, because each gate term is covered only through an invariant of the reachable states.
 - Survivor 11 is proved only with the top's reset order. No test can reach it through the top.
-- Survivor 28 needs a held run whose lowest read owed sits in entry 1 of the read queue, or one in rows
-  with bit 6 set (64 to 127 or above). Neither was found in the time.
 - No line time was derived for a run in which survivor 2's extra reads cost a cycle, and no run asserts
   one.
-- The list of the second testbench's runs in section 13 of the specification does not name the new run.
-- ``signoff/pending`` still describes the release 1.0 draw (24 of 30).
 
 Survivor 28 caught
 ==================
@@ -189,5 +185,16 @@ Survivor 28 takes that entry for 64 rows higher, and the floor check fails::
 
 Without a mutant the run ``+test=orders +video_hold=16:0:16:768`` passes at 439 us of simulated time in
 10.3 s of wall time, and it was added to the extra bench of both configurations. The mutant was run
-alone from the mutants check's view with the select fixed. The full mutants check was not run again
-with the new run.
+alone from the mutants check's view with the select fixed.
+
+The mutants check of the partition was then run with both held runs and the shorter testbench runs,
+whose backpressure run takes seed 7 in both configurations (commit e7fd5d2, 421 s)::
+
+    PASS  mutants      2 of 2 items passed, 421 s
+            all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+            control: 90 % (at least 70), 18 of 20 caught
+            note: all: 73.3% by the design's own bench alone, which is what binds at a release
+
+The survivors of the draw over all modules are 2, 10, 11 and 14, and the partition's row left the
+pending list. With the shorter testbench runs the first held run ends at 457 us of simulated time,
+not the 535 us given above, which were measured before those runs were shortened.
