@@ -1442,8 +1442,25 @@ case of the run held from row 10 has its lowest read in another entry. A second
 run holds the video for 16 cycles after each of 768 beats from row 16, the first
 row of frame 1, so that beam 0's read of row 16 word 238 sets the floor from
 entry 1 with four reads owed and a position at word 280 waiting. Survivor 28
-then lifts the floor to word 280, and the floor check fails. The design's own testbench alone catches 22 of 30 and 17 of 20, as at
-the release.
+then lifts the floor to word 280, and the floor check fails.
+
+The partition's backpressure run also takes seed 7 now, whose first short frame
+catches the inverted needed compare of a stage buffer that seed 3 reached only
+in the long frames of release 1.0. Release 1.1 (run 037) gave the figures below.
+
+===========  ========  ================  ================
+Level        Draw      Testbench alone   Both
+===========  ========  ================  ================
+Top          All       23 of 30          27 of 30
+Top          Control   17 of 20          17 of 20
+Partition    All       22 of 30          26 of 30
+Partition    Control   17 of 20          18 of 20
+===========  ========  ================  ================
+
+The partition's survivors of the draw over all modules are 2, 10, 11 and 14.
+The release runs, which count the testbench alone, caught 24 of 30 at the top,
+whose draw there differs by the mutants set aside, and 22 of 30 in the
+partition, so neither level meets the release bar of 26.
 
 The draw over all modules stays below its bar with the testbench alone at both
 levels. Every mutant of that draw that the testbench misses either shows only
