@@ -77,7 +77,8 @@ check-four-state-bad:
 	  { echo "not caught: $$output"; exit 1; }; done
 	@echo "four-state check rejects each defect of the bad case"
 
-# A fail mask without the coupling fault's SRAM must fail its run on the fail bits
+# A fail mask without the coupling fault's SRAM must fail its run on the fail bits, and a
+# gate held open must fail the gate check
 check-bist-netlist-bad:
 	@mkdir -p $(NETLIST_CHECKS_DIR)/bad
 	$(PYTHON) tests/cases/gen_bad_bist_fault.py --out $(NETLIST_CHECKS_DIR)/bad
@@ -90,3 +91,12 @@ check-bist-netlist-bad:
 	@grep -q "^FAIL  bist_fault_1 .*BIST fail bits [0-9a-f]*, expected" $(NETLIST_CHECKS_DIR)/bist_netlist-bad.rpt || \
 	  { echo "not caught: wrong fail mask"; exit 1; }
 	@echo "BIST netlist check rejects the wrong fail mask"
+	$(PYTHON) tests/cases/gen_bad_gate_netlist.py --netlist $(BIST_BEAM_NETLIST) --out $(NETLIST_CHECKS_DIR)/bad/bad_gate_beam.v
+	@if $(PYTHON) scripts/check_bist_faults.py --sim $(SIM_RUN) --out $(NETLIST_CHECKS_DIR)/bist_netlist-gate --tests bist_fault \
+	      --top-netlist $(BIST_TOP_NETLIST) --beam-netlist $(NETLIST_CHECKS_DIR)/bad/bad_gate_beam.v \
+	      > $(NETLIST_CHECKS_DIR)/bist_netlist-gate.rpt 2>&1; then \
+	  cat $(NETLIST_CHECKS_DIR)/bist_netlist-gate.rpt; echo "BIST netlist check passed a gate held open"; exit 1; fi
+	@cat $(NETLIST_CHECKS_DIR)/bist_netlist-gate.rpt
+	@grep -q "^FAIL  bist_fault_1 .*u_delay_en_gate.u_icg passed a clock edge with its enable low" $(NETLIST_CHECKS_DIR)/bist_netlist-gate.rpt || \
+	  { echo "not caught: delay-line gate held open"; exit 1; }
+	@echo "BIST netlist check rejects the gate held open"

@@ -44,6 +44,24 @@ module mbf_sram_fault (
     return -1;
   endfunction
 
+  // Storage starts at known words that differ by macro and address, as a
+  // powered-up SRAM holds. Left to the simulator, a netlist run would read
+  // unknown words from a grid that is not loaded yet and carry them into
+  // clock gate enables. A hash is used so that the bench's random sequence
+  // is not disturbed.
+  function automatic logic [63:0] start_word(input int macro, input int word_address);
+    logic [63:0] value;
+    value = {32'(macro + 1), 32'(word_address)} + 64'h9E3779B97F4A7C15;
+    value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic void fill();
+    for (int a = 0; a < 512; a++)
+      i_SRAM_1P_behavioral_bm_bist.memory[a] = start_word(index, a);
+  endfunction
+
   // Faults of +faults=M:KIND:ADDRESS:BIT[:VICTIM],... that name this macro.
   // KIND is sa0 or sa1 (the bit reads 0 or 1), or cf1 (a write of 1 to the
   // bit at ADDRESS sets the same bit at VICTIM).
@@ -53,6 +71,7 @@ module mbf_sram_fault (
     path = $sformatf("%m");
     path = path.substr(0, path.len() - 7);
     index = macro_index(path);
+    fill();
     if ($value$plusargs("faults=%s", list)) begin
       list = {list, ","};
       item = "";
@@ -196,9 +215,10 @@ module mbf_gate_probe (
     if (dout) mbf_inside_tb.dout_open[beam] = gate;
   end
 
-  // Latch of the cell, with the chip's scan enable pin as its test enable
-  bit latched = 1'b0;
-  bit primed = 1'b0;
+  // Latch of the cell, with the chip's scan enable pin as its test enable.
+  // It keeps an unknown enable of a netlist run as unknown.
+  logic latched = 1'b0;
+  bit   primed = 1'b0;
 
   always @(clock or gate) begin
     if (!clock) begin
@@ -207,12 +227,16 @@ module mbf_gate_probe (
     end
   end
 
-  // An edge passed with the enable low in functional mode
+  // An edge passed with the enable low or unknown in functional mode
   always @(posedge gated) begin
-    if (primed && !latched && mbf_inside_tb.bench.dut.scan_en === 1'b0) begin
+    if (primed && latched === 1'b0 && mbf_inside_tb.bench.dut.scan_en === 1'b0) begin
       mbf_inside_tb.closed_edges++;
       mbf_inside_tb.bench.fail_once({"closed gate ", path},
                                     $sformatf("%s passed a clock edge with its enable low and scan off", path));
+    end
+    if (primed && latched !== 1'b0 && latched !== 1'b1) begin
+      mbf_inside_tb.bench.fail_once({"unknown gate ", path},
+                                    $sformatf("%s passed a clock edge with its enable unknown", path));
     end
   end
 
