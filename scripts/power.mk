@@ -16,7 +16,7 @@ PYTHON         ?= python3
 POWER_NETLISTS := --top $(POWER_TOP_V) --beam $(POWER_BEAM_V)
 POWER_LAYOUTS  := --top-def $(POWER_TOP_DEF) --beam-def $(POWER_BEAM_DEF) --beam-lef $(POWER_BEAM_LEF) \
                   --beam-lib $(POWER_BEAM_LIB)
-ACTIVITY_FILES := scripts/power_activity.py tests/power/power_dump.sv tests/power/sg13g2_slgcp_1.v tb/mbf_tb.sv
+ACTIVITY_FILES := scripts/power_activity.py tests/power/power_dump.sv tests/power/sg13g2_slgcp_1.v tests/power/sram_fill.sv tb/mbf_tb.sv
 POWER_SCRIPTS  := scripts/check_power.py scripts/power_report.tcl scripts/power_netlist.py
 
 .PHONY: check-power check-ir check-tm2 ir-map check-power-bad
@@ -122,4 +122,15 @@ check-power-bad: $(POWER_DIR)/activity.json
 	  cat $(POWER_BAD)/replay.log; echo "activity check passed its bad case"; exit 1; fi
 	@grep -q '^FAIL  activity: gate-level run idle differs from the RTL at the ports' $(POWER_BAD)/replay.log || \
 	 { cat $(POWER_BAD)/replay.log; exit 1; }
+	$(PYTHON) tests/cases/gen_bad_port_netlist.py --netlist $(POWER_TOP_V) --port vid_ready --out $(POWER_BAD)/port_top.v
+	@if $(PYTHON) -u scripts/power_activity.py --top $(POWER_BAD)/port_top.v --beam $(POWER_BEAM_V) --out $(POWER_BAD)/port \
+	      --build-dir $(POWER_DIR) --gate-build-dir $(POWER_BAD)/port_build --runs idle > $(POWER_BAD)/port.log 2>&1; then \
+	  cat $(POWER_BAD)/port.log; echo "activity check passed a netlist with an inverted port"; exit 1; fi
+	@grep -q '^FAIL  activity: gate-level run idle differs from the RTL at the ports, change [0-9]*, RTL [0-9]* ps vid_ready' $(POWER_BAD)/port.log || \
+	 { cat $(POWER_BAD)/port.log; exit 1; }
+	@if $(PYTHON) -u scripts/power_activity.py $(POWER_NETLISTS) --out $(POWER_BAD)/start --build-dir $(POWER_DIR) \
+	      --runs workload --start-check-only --rtl-plusarg +sram_fill=off > $(POWER_BAD)/start.log 2>&1; then \
+	  cat $(POWER_BAD)/start.log; echo "activity check passed RTL runs with SRAMs left to the simulator's start"; exit 1; fi
+	@grep -q '^FAIL  activity: RTL run workload from random start [0-9] differs from its run from zeros at the ports' \
+	   $(POWER_BAD)/start.log || { cat $(POWER_BAD)/start.log; exit 1; }
 	@echo "power, IR-drop, gating, TM2 and activity checks reject their bad cases"

@@ -26,6 +26,7 @@ BENCH = [
     os.path.join(ROOT, "tb", "mbf_tb.sv"),
     os.path.join(ROOT, "tests", "power", "sg13g2_slgcp_1.v"),
 ]
+SRAM_FILL = os.path.join(ROOT, "tests", "power", "sram_fill.sv")
 CLOCKS = ("clk", "pclk", "tck")
 RESETS = ("rst_n", "presetn", "test_rst_n")
 
@@ -49,6 +50,10 @@ RUNS = {
 }
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Seeds of the RTL reruns from random register and memory starts, whose port
+# records must equal the recorded run's from its last reset on
+START_SEEDS = (1, 2)
+
 
 def parse_args():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -56,11 +61,16 @@ def parse_args():
     parser.add_argument("--beam", default="build/mbf_beam/final.v")
     parser.add_argument("--out", default="build/power")
     parser.add_argument("--build-dir", help="folder of the simulator builds, --out unless given")
+    parser.add_argument("--gate-build-dir", help="folder of the netlists' build, --build-dir unless given")
     parser.add_argument("--runs", nargs="+", default=list(RUNS), choices=list(RUNS))
     parser.add_argument("--stimulus-for", action="append", default=[], metavar="RUN=FILE",
                         help="replay FILE in place of the RTL run's own port record")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for each gate-level run")
+    parser.add_argument("--rtl-plusarg", action="append", default=[], metavar="PLUSARG",
+                        help="add PLUSARG to every RTL run, such as +sram_fill=off")
+    parser.add_argument("--start-check-only", action="store_true",
+                        help="stop after the RTL runs from random starts")
     parser.add_argument("--keep-going", action="store_true",
                         help="go on past a run that fails, keep the activity of runs whose ports differ "
                              "from the RTL, marked, and fail at the end")
@@ -529,11 +539,11 @@ def set_duration(path, open_ns, close_ns):
 # ----------------------------------------------------------------------------
 
 
-def rtl_run(binary, name, out):
+def rtl_run(binary, name, out, extra):
     """Window of one RTL run, with its port records written into out."""
     log = os.path.join(out, "rtl_%s.log" % name)
     plusargs, enables, bounds = RUNS[name]
-    seconds = run([binary] + plusargs + ["+stimulus=%s" % os.path.join(out, "%s.stimulus" % name),
+    seconds = run([binary] + plusargs + extra + ["+stimulus=%s" % os.path.join(out, "%s.stimulus" % name),
                   "+responses=%s" % os.path.join(out, "%s.rtl.responses" % name)], log, timeout=1800)
     found = figures(log)
     if "BENCH PASS" not in open(log).read():
@@ -548,6 +558,31 @@ def rtl_run(binary, name, out):
     print("rtl %-15s window %d to %d ns from %s and %s (%.0f s)" % (
         name, found[window[0]], found[window[1]], window[0], window[1], seconds))
     return found[window[0]], found[window[1]]
+
+
+def start_run(binary, ports, name, window, seed, out, extra):
+    """First difference between the recorded RTL run and its rerun from a random start, or None.
+
+    The recorded run starts from zeros. Registers and memories of the rerun
+    start at the simulator's random values, and the SRAM fill then sets the
+    memories as it does in every run. From the last reset on, the ports must
+    change exactly as before, or the replay would hold the netlists to a
+    record that depends on the start.
+    """
+    log = os.path.join(out, "rtl_%s_start%d.log" % (name, seed))
+    responses = os.path.join(out, "%s.start%d.responses" % (name, seed))
+    run([binary] + RUNS[name][0] + extra + ["+verilator+rand+reset+2", "+verilator+seed+%d" % seed,
+                                          "+responses=%s" % responses], log, timeout=1800)
+    if "BENCH PASS" not in open(log).read():
+        raise RunFailed("RTL run %s from random start %d did not pass, see %s" % (name, seed, log))
+    settled = settled_ps(ports, os.path.join(out, "%s.stimulus" % name), window[0] * 1000)
+    difference, compared = compare_responses(ports, os.path.join(out, "%s.rtl.responses" % name), responses,
+                                             settled, window[1] * 1000)
+    if difference:
+        return "RTL run %s from random start %d differs from its run from zeros at the ports, %s" % (
+            name, seed, difference.replace("netlists", "random start"))
+    print("start %-15s seed %d, %d changes at the ports as from zeros from %d ps" % (name, seed, compared, settled))
+    return None
 
 
 def replay_run(binary, ports, name, stimulus, window, out, timeout):
@@ -597,7 +632,7 @@ def judge_replay(ports, name, stimulus, window, seconds, out):
 
 def main():
     args = parse_args()
-    for path in [args.top, args.beam, CELL_LIB] + SRAM_MODELS + BENCH:
+    for path in [args.top, args.beam, CELL_LIB, SRAM_FILL] + SRAM_MODELS + BENCH:
         if not os.path.isfile(path):
             print("FAIL  activity: %s is missing" % path)
             return 1
@@ -629,20 +664,43 @@ def main():
         write_replay(ports, replay, sram_paths(args.top, args.beam))
 
         # Windows and port records from the RTL, with the testbench's checks
-        rtl = build("rtl", BENCH + [recorder] + SRAM_MODELS + rtl_files(),
+        rtl = build("rtl", BENCH + [SRAM_FILL, recorder] + SRAM_MODELS + rtl_files(),
                     ["--top-module", "power_dump"], builds, args.jobs)
         windows = {}
         for name in args.runs:
             try:
-                windows[name] = rtl_run(rtl, name, args.out)
+                windows[name] = rtl_run(rtl, name, args.out, args.rtl_plusarg)
             except RunFailed as failure:
                 failing(name, failure)
 
+        # The same runs from random starts
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            reruns = {(name, seed): pool.submit(start_run, rtl, ports, name, windows[name], seed, args.out,
+                                                args.rtl_plusarg)
+                      for name in windows for seed in START_SEEDS}
+        for (name, seed), rerun in reruns.items():
+            try:
+                difference = rerun.result()
+            except RunFailed as failure:
+                failing(name, failure)
+                continue
+            if difference:
+                failing(name, RunFailed(difference))
+                windows.pop(name, None)
+        if args.start_check_only:
+            if failed:
+                print("FAIL  activity: %d of %d runs differ from a random start" % (len(failed), len(args.runs)))
+                return 1
+            print("PASS  activity: %d runs alike from %d random starts" % (len(args.runs), len(START_SEEDS)))
+            return 0
+
         # Activity of the final netlists under the replay, runs side by side
-        cells = cell_models(builds)
-        netlists = [without_fill(args.top, builds), without_fill(args.beam, builds)]
-        gate = build("gate", [replay, BENCH[2], cells] + SRAM_MODELS + netlists,
-                     TRACE + ["--top-module", "power_replay"], builds, args.jobs)
+        gate_builds = args.gate_build_dir or builds
+        os.makedirs(gate_builds, exist_ok=True)
+        cells = cell_models(gate_builds)
+        netlists = [without_fill(args.top, gate_builds), without_fill(args.beam, gate_builds)]
+        gate = build("gate", [replay, BENCH[2], SRAM_FILL, cells] + SRAM_MODELS + netlists,
+                     TRACE + ["--top-module", "power_replay"], gate_builds, args.jobs)
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             durations = {name: pool.submit(replay_run, gate, ports, name, stimuli[name], windows[name],
                                            args.out, args.timeout) for name in windows}
