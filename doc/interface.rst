@@ -556,6 +556,13 @@ APB and core on one grid word                     One access a cycle, configurat
                                                   changes grids only while positions are stopped or
                                                   accepts a mix of old and new nodes around the
                                                   write.
+Restart prefetch and a grid not yet loaded        The prefetch of a partition's first line reads the
+                                                  grid once the first sof beat is taken, whatever it
+                                                  holds. If video starts before the grids are loaded,
+                                                  the words that it requests, and so the cycles in
+                                                  which ``vid_ready`` is low during the load, follow
+                                                  the grids' contents at power-up. Samples do not,
+                                                  because a grid write empties the node cache.
 Core reset during a transfer                      A beat or position offered during the reset is not
                                                   taken, and an unaccepted sample is dropped with
                                                   ``emit{b}_valid``. An APB access ends as given in

@@ -910,6 +910,19 @@ Flops behind clock gates                      at least 90%
 SRAM enable toggles in the idle window        none
 ============================================  ====================
 
+The activity comes from the final netlists, which replay the port traffic of
+the testbench's RTL runs without delays. The replay must repeat every change
+at the top's ports from the last reset to the end of the run's window, or no
+power figure is given. The registers of the netlists start at random values
+and those of the RTL at zero, and every SRAM model of both starts with the
+same words, a hash of the SRAM's index and address. The runs start their
+video during the grid load, so the restart prefetch (section 7) reads grid
+words that software has not written yet. The cycles of its reads then follow
+what the grids hold at power-up, and only a shared start makes the two
+records comparable. Each RTL run is also repeated
+from two random starts of every register and memory, the SRAM words then set
+as before, and it must give the same port changes from its last reset on.
+
 12.3 Partition gate tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
