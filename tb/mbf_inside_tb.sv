@@ -378,6 +378,59 @@ module mbf_beam_probe (
 endmodule
 
 // ============================================================================
+// Staging tags
+// ============================================================================
+
+// Bound to every stage_buf, which only the RTL keeps. A lookup meets an entry
+// across the row wrap when the entry is held with the same clamp bit and a
+// word in the lookup's window, on a row whose number differs from the
+// lookup's in bits 9 and up alone.
+module mbf_stage_probe #(
+  parameter int WORDS  = 4,
+  parameter int WINDOW = 3
+) (
+  input logic             look_valid,
+  input logic [15:0]      look_row,
+  input logic             look_same,
+  input logic [8:0]       look_word,
+  input logic [WORDS-1:0] held,
+  input logic [15:0]      tag_row  [WORDS],
+  input logic             tag_same [WORDS],
+  input logic [8:0]       tag_word [WORDS]
+);
+
+  string path;
+  int    beam = -1;
+  int    emitter = -1;
+
+  initial begin : place
+    path = $sformatf("%m");
+    for (int i = 0; i + 11 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_beam") beam = path[i + 6] - "0";
+      if (path.substr(i, i + 9) == "g_emitter[") emitter = path[i + 10] - "0";
+    end
+    if (beam >= 0 && beam < 4 && emitter >= 0 && emitter < 3) mbf_inside_tb.stage_bufs++;
+  end
+
+  // Oldest entry at each lookup, and entries that differ in the high row bits
+  always @(negedge mbf_inside_tb.bench.clk) begin
+    if (look_valid && beam >= 0 && emitter >= 0) begin
+      for (int j = 0; j < WORDS; j++) begin
+        logic [15:0] age;
+        logic [8:0]  distance;
+        if (!held[j]) continue;
+        age = look_row - tag_row[j];
+        distance = tag_word[j] - look_word;
+        if (!age[15] && int'(age) > mbf_inside_tb.oldest_tag[beam]) mbf_inside_tb.oldest_tag[beam] = age;
+        if (tag_same[j] == look_same && age != 16'd0 && age[8:0] == 9'd0 && distance < 9'(WINDOW))
+          mbf_inside_tb.wrap_meeting(beam, emitter, tag_row[j], look_row, tag_word[j]);
+      end
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Bench
 // ============================================================================
 
@@ -434,6 +487,20 @@ module mbf_inside_tb;
     .clock (CLK),
     .gate  (GATE),
     .gated (GCLK)
+  );
+
+  bind stage_buf mbf_stage_probe #(
+    .WORDS  (STAGE_WORDS),
+    .WINDOW (WINDOW)
+  ) u_probe (
+    .look_valid (look_valid),
+    .look_row   (look_row),
+    .look_same  (look_same),
+    .look_word  (look_word),
+    .held       (held),
+    .tag_row    (tag_row),
+    .tag_same   (tag_same),
+    .tag_word   (tag_word)
   );
 
   bind mbf_beam mbf_beam_probe u_probe (
@@ -706,6 +773,113 @@ module mbf_inside_tb;
     end else if (hold_left > 0) begin
       hold_left--;
       if (hold_left == 0) release bench.vid_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Row count past 512
+  // ==========================================================================
+
+  // Beam 1 stages the first words of its line 1 in frame 0 and stops that
+  // line early. Its later lines have every emitter off, so they never reach
+  // the lookup that releases entries, and the entries stay held. Its line 1
+  // of frame 32 comes 512 rows later, and its prefetch looks up the same
+  // words and clamp bit on a row that differs in bit 9 alone. Frames 0 and
+  // 32 carry different images, so a staged word taken for the new row gives
+  // a wrong sample. The other beams run every frame in steps of four samples,
+  // and the video runs at full rate, so the time is that of 512 rows of beats.
+  localparam int WRAP_BEAM   = 1;
+  localparam int WRAP_FRAMES = 32;
+  localparam int WRAP_STEP   = 4;
+  localparam int WRAP_QUEUE  = 3;
+
+  int          stage_bufs = 0;
+  int          meetings   = 0;
+  int          met [4][3];
+  int          oldest_tag [4] = '{0, 0, 0, 0};
+
+  initial foreach (met[b, e]) met[b][e] = 0;
+
+  function automatic void wrap_meeting(input int b, input int e, input logic [15:0] tag, input logic [15:0] row,
+                                       input logic [8:0] word);
+    if (meetings == 0)
+      $display("%0t ns beam %0d emitter %0d: lookup of row %0d meets the entry of row %0d word %0d", $time, b, e, row,
+               tag, word);
+    meetings++;
+    met[b][e]++;
+  endfunction
+
+  task automatic run_row_wrap();
+    logic [11:0] all_on   = 12'hFFF;
+    logic [11:0] beam_off = all_on & ~(12'h007 << (3 * WRAP_BEAM));
+    logic [3:0]  alone    = 4'b0001 << WRAP_BEAM;
+    int          queued;
+
+    // Frames f and f + 32 take different images. The plan is set once the
+    // bench's own start, which writes its default plan, has run.
+    bench.load_case("w", 1, 1'b1);
+    bench.power_up(1'b0);
+    for (int f = 0; f < bench.FRAMES; f++) bench.frame_plan[f] = (f % 2) ^ int'(f >= WRAP_FRAMES);
+    bench.configure(all_on);
+    for (queued = 0; queued < WRAP_QUEUE; queued++) bench.video_add(bench.frame_plan[queued], 0, bench.FRAME_BEATS);
+    bench.vid_on = 1'b1;
+    bench.load_grids(bench.used_nodes(3));
+    bench.wait_vsync();
+    bench.wait_video_ahead();
+    bench.first_latency_check = 1'b0;
+
+    // Frame 0, beam 1 stopped after x = 7
+    bench.path_start(0, bench.span(0, 7, 1), 1'b1, bench.SWEEP_GAP, alone);
+    bench.path_start(0, bench.span(0, bench.LINE - 1, WRAP_STEP), 1'b1, 0, ~alone);
+    bench.sweep_wait();
+    bench.wait_clk(100);
+    bench.set_emit_en(beam_off);
+    bench.wait_clk(20);
+
+    // Beam 1 off to the end of frame 31, and on again for its last line end
+    for (int f = 0; f < WRAP_FRAMES; f++) begin
+      for (int s = f == 0 ? 1 : 0; s < 4; s++) begin
+        if (f == WRAP_FRAMES - 1 && s == 3) begin
+          bench.sweep_wait();
+          bench.wait_clk(100);
+          bench.set_emit_en(all_on);
+          bench.wait_clk(20);
+        end
+        bench.sweep_start(s, 0, bench.LINE - 1, s == 0, bench.SWEEP_GAP, 1'b0, WRAP_STEP);
+      end
+      if (queued <= WRAP_FRAMES) begin
+        bench.video_add(bench.frame_plan[queued], 0, bench.FRAME_BEATS);
+        queued++;
+      end
+    end
+
+    // Frame 32, sweep 0 in the stated order
+    bench.sweep_start(0, 0, bench.LINE - 1, 1'b1, bench.SWEEP_GAP, 1'b0);
+    bench.drain("sweep 0 of frame 32");
+
+    $display("row wrap: beam %0d in frame %0d, %0d stage buffers probed, %0d lookups met an entry of a row 512 x k away (%0d %0d %0d in beam %0d)",
+             WRAP_BEAM, bench.frame_index[WRAP_BEAM], stage_bufs, meetings, met[WRAP_BEAM][0], met[WRAP_BEAM][1],
+             met[WRAP_BEAM][2], WRAP_BEAM);
+    for (int b = 0; b < 4; b++) $display("beam %0d: oldest staged entry at a lookup %0d rows", b, oldest_tag[b]);
+    if (bench.frame_index[WRAP_BEAM] != WRAP_FRAMES)
+      bench.fail($sformatf("bench: beam %0d ended in frame %0d, expected %0d", WRAP_BEAM, bench.frame_index[WRAP_BEAM],
+                           WRAP_FRAMES));
+    if (bench.frame_plan[0] == bench.frame_plan[WRAP_FRAMES])
+      bench.fail("bench: frames 0 and 32 carry one image, so a stale word gives a right sample");
+    if (stage_bufs != 12)
+      bench.fail($sformatf("%0d of 12 stage buffers found, the row wrap needs the RTL", stage_bufs));
+    else if (met[WRAP_BEAM][0] == 0 || met[WRAP_BEAM][1] == 0 || met[WRAP_BEAM][2] == 0)
+      bench.fail($sformatf("beam %0d: an emitter's lookups never met its entries of 512 rows before", WRAP_BEAM));
+    bench.expect_cal_err(bench.exp0[bench.FRAME_SAMPLES][3:0] | bench.exp1[bench.FRAME_SAMPLES][3:0],
+                         "CAL_ERR after the row wrap");
+    bench.expect_order_err(4'h0, "ORDER_ERR after the row wrap");
+  endtask
+
+  initial begin : row_wrap
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "row_wrap") begin
+      run_row_wrap();
+      bench.wrapper_done = 1'b1;
     end
   end
 

@@ -100,7 +100,7 @@ module mbf_tb;
 
   function automatic bit tap_clocked(input string name);
     return !(name inside {"latency", "edges", "limits", "enables", "backpressure", "grid", "orders", "order_errors",
-                          "jumps"});
+                          "jumps", "row_wrap"});
   endfunction
 
   // ==========================================================================
@@ -2577,6 +2577,9 @@ module mbf_tb;
 
   localparam real LIMIT_US = 6000.0;
 
+  // Set by the second testbench at the end of a run that it drives itself
+  bit wrapper_done = 1'b0;
+
   initial begin : main
     $timeformat(-9, 1, "", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2631,6 +2634,7 @@ module mbf_tb;
       "orders":       run_orders();
       "order_errors": run_order_errors();
       "jumps":        run_jumps();
+      "row_wrap":     wait (wrapper_done);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
