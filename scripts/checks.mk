@@ -19,6 +19,7 @@ BIST_BEAM_NETLIST ?= build/mbf_beam/final.v
 BIST_JOBS         ?= 1
 
 .PHONY: check-scan check-four-state check-bist-netlist check-scan-bad check-four-state-bad check-bist-netlist-bad
+.PHONY: check-row-wrap check-row-wrap-bad
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -43,6 +44,35 @@ check-bist-netlist:
 	@$(PYTHON) scripts/check_bist_faults.py --sim $(SIM_RUN) --out $(NETLIST_CHECKS_DIR)/bist_netlist --jobs $(BIST_JOBS) \
 	    --top-netlist $(BIST_TOP_NETLIST) --beam-netlist $(BIST_BEAM_NETLIST) > $(NETLIST_CHECKS_DIR)/bist_netlist.rpt 2>&1; \
 	  status=$$?; cat $(NETLIST_CHECKS_DIR)/bist_netlist.rpt; exit $$status
+
+# The row wrap run of the second testbench on the RTL, built as the sign-off
+# command builds its benches. It takes about a minute, too long for the
+# extra benches that every mutant repeats.
+ROW_WRAP_DIR    := $(NETLIST_CHECKS_DIR)/row_wrap
+ROW_WRAP_PATCH  := tests/cases/bad_row_wrap_tag.patch
+ROW_WRAP_JOBS   ?= 4
+ROW_WRAP_RTL     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ROW_WRAP_MODELS  = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   tests/power/sg13g2_slgcp_1.v
+
+# Build and run on the sources given: $(call row_wrap_run,RTL_FILES,FOLDER)
+row_wrap_run = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+                 -Wno-ZERODLY -Wno-INITIALDLY +define+FUNCTIONAL --timescale 1ns/1ps --x-assign unique \
+                 --x-initial unique -j $(ROW_WRAP_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(2)/obj \
+                 --top-module mbf_inside_tb $(ROW_WRAP_MODELS) $(1) tb/mbf_tb.sv tb/mbf_inside_tb.sv \
+                 > $(2)/build.log 2>&1 && \
+               $(2)/obj/Vmbf_inside_tb +verilator+seed+1 +test=row_wrap > $(2)/run.log 2>&1
+
+check-row-wrap:
+	@rm -rf $(ROW_WRAP_DIR)/rtl && mkdir -p $(ROW_WRAP_DIR)/rtl
+	@$(call row_wrap_run,$(ROW_WRAP_RTL),$(ROW_WRAP_DIR)/rtl); \
+	  status=$$?; \
+	  if [ ! -s $(ROW_WRAP_DIR)/rtl/run.log ]; then tail -20 $(ROW_WRAP_DIR)/rtl/build.log; echo "check-row-wrap FAIL, no run"; exit 1; fi; \
+	  grep -E "^(ERROR|BENCH|row wrap:)|walltime" $(ROW_WRAP_DIR)/rtl/run.log; \
+	  if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(ROW_WRAP_DIR)/rtl/run.log || ! grep -q "^BENCH PASS" $(ROW_WRAP_DIR)/rtl/run.log; then \
+	    echo "check-row-wrap FAIL, see $(ROW_WRAP_DIR)/rtl/run.log"; exit 1; fi
+	@echo "check-row-wrap PASS"
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -90,3 +120,17 @@ check-bist-netlist-bad:
 	@grep -q "^FAIL  bist_fault_1 .*BIST fail bits [0-9a-f]*, expected" $(NETLIST_CHECKS_DIR)/bist_netlist-bad.rpt || \
 	  { echo "not caught: wrong fail mask"; exit 1; }
 	@echo "BIST netlist check rejects the wrong fail mask"
+
+# With row bit 9 left out of the staging tag compare, beam 1's entries of
+# frame 0 pass for those of frame 32, and its first samples there are wrong
+check-row-wrap-bad:
+	@rm -rf $(ROW_WRAP_DIR)/bad && mkdir -p $(ROW_WRAP_DIR)/bad
+	cp -r rtl $(ROW_WRAP_DIR)/bad/rtl
+	patch -s -p1 -d $(ROW_WRAP_DIR)/bad < $(ROW_WRAP_PATCH)
+	@if $(call row_wrap_run,$(addprefix $(ROW_WRAP_DIR)/bad/,$(ROW_WRAP_RTL)),$(ROW_WRAP_DIR)/bad); then \
+	  grep -E "^(ERROR|BENCH)" $(ROW_WRAP_DIR)/bad/run.log; echo "row wrap run passed the bad RTL"; exit 1; fi
+	@[ -s $(ROW_WRAP_DIR)/bad/run.log ] || { tail -20 $(ROW_WRAP_DIR)/bad/build.log; echo "not caught: no run"; exit 1; }
+	@grep -E "^(ERROR|BENCH)" $(ROW_WRAP_DIR)/bad/run.log | head -5
+	@grep -q "^ERROR .* beam 1 line 1 x [0-9]* frame 32: sample" $(ROW_WRAP_DIR)/bad/run.log || \
+	  { echo "not caught: stale staged words of frame 0 in beam 1's line 1 of frame 32"; exit 1; }
+	@echo "row wrap run rejects the staging tag compare without row bit 9"
