@@ -1237,6 +1237,16 @@ jumps             Jumps of eight lines in mid-line under full load on grid  inte
                   4 + b at x = 700 to line 12 + b at x = 701, then from
                   line 8 + b at x = 700 to the next frame. Every sample is
                   checked and no beam stalls.
+row_wrap          The global row count passes 512 on grid w with video at   sections
+                  full rate. Beam 1 stages the first words of its line 1    5.1, 7
+                  in frame 0, stops that line at x = 7, and has every
+                  emitter off until its line 1 of frame 32, 512 rows
+                  later, whose prefetch finds the same words and clamp bit
+                  still held. Frames 0 and 32 carry images a and b. The
+                  other beams run every line in steps of four samples, and
+                  every sample is checked. Each emitter of beam 1 must
+                  meet its old entries at a lookup. Made on the RTL by
+                  ``make check-row-wrap``.
 lane assertion    A lane never returns two words in one cycle.              R4, cex_head
 BIST assertions   At most four SRAM enables are active in any cycle, and    R7, R8
                   every enable is low for the guard cycles around a change
@@ -1304,8 +1314,9 @@ owed from the testbench's model, so it is the same in every view. The gate
 assertions fail the run that they hold in through the testbench's error count,
 and a run in which the testbench saw a line with every emitter off, or an idle
 window, fails if the matching check never ran. The testbench's twelve runs are
-all in use, so the runs of the order handling and of a switched-off beam are
-made here. The runs of the second testbench are listed below.
+all in use, so the runs of the order handling, of a switched-off beam and past
+global row 512 are made here. The runs of the second testbench are listed
+below.
 
 ==================  ==============  ============  ========================================
 Run                 Faults          Fail mask     Faulty SRAMs
@@ -1326,6 +1337,7 @@ Run                 Faults          Fail mask     Faulty SRAMs
 ``jumps``                                         none
 ``orders``, held                                  none
 ``orders``, held                                  none
+``row_wrap``                                      none
 ==================  ==============  ============  ========================================
 
 The partial run is made with ``+pattern=beams23``, so beams 2 and 3 have
@@ -1334,7 +1346,8 @@ every emitter off. The two held orders runs are made with
 ROW:WORD:CYCLES:BEATS offers no video beat for CYCLES cycles after each of
 BEATS beats from word WORD of row ROW, with rows counted across frames from
 the first sof, so the writer trails the beams and a read owed on one lane can
-hold the row floor.
+hold the row floor. The row_wrap run is made by ``make check-row-wrap`` and is
+not in the sign-off configurations (section 13.3).
 
 A run takes its faults as ``+faults`` with the list joined by commas and the
 fail mask as ``+fail_mask`` in hexadecimal. A fault is written as
@@ -1624,9 +1637,9 @@ rows meanwhile, and only the grid rows that the run's frames read are loaded.
 Runs that neither use the test port nor feed a power run hold ``tck`` low, as
 the interface allows in functional use, which saves a tenth of the time
 steps. These are latency, edges, limits, enables,
-backpressure and grid, and the second testbench's orders, order_errors and
-jumps. The power runs keep the windows that the power scripts read, with the
-lengths of release 1.0, and each window starts 35.6 us earlier.
+backpressure and grid, and the second testbench's orders, order_errors, jumps
+and row_wrap. The power runs keep the windows that the power scripts read,
+with the lengths of release 1.0, and each window starts 35.6 us earlier.
 
 The simulated time of each run and what its length is for are listed below.
 
@@ -1671,13 +1684,30 @@ loaded machine. Under load the same machine took 47 s for the 6.10 ms of an
 earlier step and 58 s for release 1.0, so the time depends on the load by a
 factor of about 1.4.
 
-The backpressure run no longer takes the global row count past 512, as the 32
-short frames of release 1.0 did. The writer takes at most one beat a cycle, so
-512 rows need 262,144 beats, 2.3 ms of simulated time and about a third of the
-40 s that the bench check allows for all twelve runs. The row count now
-stays below 64. The run's back-pressure comes from its seed, and seed 7 is used.
+The backpressure run's back-pressure comes from its seed, and seed 7 is used.
 Its first frame already meets beam 0's row-pair change at x = 834 with a
 pattern under which a stage buffer that frees the word at the position's own
 offset gives a wrong sample there. Seed 3, used before, met such a pattern
 only in three of its 32 short frames and in none of the first four, and five
 of the seeds 1 to 9 meet one within a frame, a sweep and four short frames.
+
+No run of the testbench takes the global row count past 512. The writer takes
+at most one beat a cycle, so 512 rows need 262,144 beats and 2.3 ms of
+simulated time, about a third of the 40 s that the bench check allows for all
+twelve runs. The second testbench's row_wrap run does it instead, in 2.74 ms
+of simulated time. It runs for about a minute on the RTL, after a build of
+about 4 minutes, and the mutants check would repeat it for every mutant, so it
+is the project check ``make check-row-wrap`` and not an extra bench.
+
+A line with every emitter off never reaches the lookup, which is where an
+emitter's entries are released, so a beam switched off keeps its staging
+entries until it is switched on again. In the run, only the row bits above
+bit 8 then tell beam 1's entries of frame 0 from the rows of frame 32. An
+emitter that is on replaces its entries as its positions advance, and no
+entry met at a lookup of such an emitter was more than 5 rows old. The wrap of
+the 16-bit count itself, after 65,536 rows, is not simulated.
+
+``make check-row-wrap-bad`` applies ``tests/cases/bad_row_wrap_tag.patch``,
+which leaves row bit 9 out of the staging tag compare, to a copy of the RTL in
+the build folder. The run must then fail on a sample of beam 1's line 1 in
+frame 32.
