@@ -237,3 +237,33 @@ C4    The floor's return count of the lower   serious   The orders run is made a
                                                         floor and the floor check sees the
                                                         mutant.
 ====  ======================================  ========  ======================================  ================
+
+Release 1.1's own checks on its netlists, and a look at its tests, left the
+findings below. Release 1.2 closes the first four and keeps the last open.
+
+====  ======================================  ========  ======================================  ================
+ID    Failing case                            Severity  Fix, or reason for none                 Covered by
+====  ======================================  ========  ======================================  ================
+D1    The power replay finds the netlists'    serious   Both runs start every SRAM from the     check-power,
+      vid_ready one cycle late, because the             same hashed words, and each RTL run is  its start step
+      RTL and the netlists start their                  repeated from two random starts and     and bad cases,
+      SRAMs differently and the restart                 must repeat its port record, which it   run 038
+      prefetch reads the grids before they              does in all five runs. The grid
+      are loaded.                                       contents are data.
+D2    The BIST runs on the netlists report    serious   The second testbench starts every SRAM  check-bist-
+      a delay-line gate passing an edge                 from known words, and its gate probe    netlist and its
+      with its enable low. The enable was               fails an unknown enable as unknown.     bad cases, run
+      unknown, from an unloaded grid, and                                                       038
+      the probe took the unknown as low.
+D3    No run takes the global row count       minor     The row_wrap run of the second          check-row-wrap
+      past 512 since the backpressure run               testbench passes 512 rows with beam 1   and its bad
+      was shortened.                                    off and meets its old entries.          case, run 040
+D4    The top's full DRC deck never ran.      minor     The extra rules ran once on the         run 039
+                                                        release GDS of the top and passed.
+D5    A beam switched off keeps its staging   serious   Open. Releasing the entries of a beam   run 040 shows
+      entries. Kept off for a multiple of               whose lines are all off needs its       the mechanism
+      65,536 rows and switched on at the                clock for a cycle while its gates are   at 512 rows
+      same line, its old tags match the                 closed, which was not designed or
+      wrapped rows and its first samples                measured against the partial-load
+      can take stale words.                             power margin in this release.
+====  ======================================  ========  ======================================  ================

@@ -558,8 +558,14 @@ later if it comes after the last position of a line was taken, which lets the
 prefetch stage exactly the words of the emitters that will be on. A
 disabled emitter's clock gate stays closed, and its offset lanes and pipeline
 fields stop with it, because the shared fields are held at zero where they
-enter its lanes (section 12.3). Its staging entries are released once nothing
-uses them, so an old tag can never match a global row number that has wrapped.
+enter its lanes (section 12.3). Its staging entries are released at the next
+lookup of its beam once nothing uses them, so an old tag does not meet a global
+row number that has wrapped while the beam runs. A line with every emitter off
+has no lookup, so the entries of a beam that is switched off stay held. If such
+a beam stays off for a multiple of 65,536 rows and is switched on again at the
+line where it stopped, an old tag can match the wrapped row number and a few
+of its first samples can take stale words. This is a known weakness, left
+open at release 1.2 (section 13.3).
 ``cfg_height`` and ``cfg_grid_shift`` are registered at the boundary on the
 clock ahead of the root gate, so the copies follow the ports within two cycles
 even while the gate is closed. The top may change them only while no
@@ -1718,7 +1724,11 @@ entries until it is switched on again. In the run, only the row bits above
 bit 8 then tell beam 1's entries of frame 0 from the rows of frame 32. An
 emitter that is on replaces its entries as its positions advance, and no
 entry met at a lookup of such an emitter was more than 5 rows old. The wrap of
-the 16-bit count itself, after 65,536 rows, is not simulated.
+the 16-bit count itself, after 65,536 rows, is not simulated. Nothing releases
+the entries of a beam that is switched off, so a beam kept off for exactly a
+multiple of 65,536 rows would meet its old entries in full when it is switched
+on again at the same line. At a frame height of 1,024 lines that is 64 frames.
+The design does not guard against it at release 1.2.
 
 ``make check-row-wrap-bad`` applies ``tests/cases/bad_row_wrap_tag.patch``,
 which leaves row bit 9 out of the staging tag compare, to a copy of the RTL in
