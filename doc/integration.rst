@@ -10,11 +10,12 @@ and the memory BIST control, and four placed copies of the hardened partition
 ``mbf_beam``, one per beam, each with its own calibration-grid SRAM. The chip
 sees only the ports of ``mbf_top``, which are defined in section 1.1 of the
 interface specification. These notes give what the chip must provide around
-the block at release 1.1 and what the block hands over.
+the block at release 1.2 and what the block hands over.
 
-Release 1.1 is built and checked from a clean clone in run 037, and the
-verdicts of its sign-off are given in the README. The figures in these notes
-are those of run 036 unless another run is named. The layouts carry no metal
+Release 1.2 is built and checked from a clean clone in run 041, and the
+verdicts of its sign-off are given in the README. Its layouts equal those of
+runs 036 and 037, and the figures in these notes are those of run 036 unless
+another run is named. The layouts carry no metal
 fill (section 9).
 
 -----------------------
@@ -417,7 +418,7 @@ tester controls the resets, and ``scan_en`` opens all clock gates through their
 test enables. ``scan_out`` is tied low in the RTL and the chains are stitched by
 location after placement, so only the routed netlist has them. Shift through
 all chains on the final netlists of both levels is part of the sign-off of
-release 1.1, whose verdicts are given in the README. Capture is
+release 1.2, whose verdicts are given in the README. Capture is
 not one of the signed-off modes, and neither its timing nor the fault coverage
 has been analysed.
 
@@ -653,6 +654,6 @@ Scan shift on the final netlists                ``make check-scan``     build/ch
 ==============================================  ======================  ============================================
 
 ``make ir-map`` runs the power and IR-drop checks first when their results
-are missing. In the clean rebuild of release 1.1 (run 037), ``make signoff``
-writes the hand-off views, and the verdicts of release 1.1 are given in the
+are missing. In the clean rebuild of release 1.2 (run 041), ``make signoff``
+writes the hand-off views, and the verdicts of release 1.2 are given in the
 README.

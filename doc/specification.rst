@@ -1492,7 +1492,8 @@ Partition    Control   17 of 20          18 of 20
 The partition's survivors of the draw over all modules are 2, 10, 11 and 14.
 The release runs, which count the testbench alone, caught 24 of 30 at the top,
 whose draw there differs by the mutants set aside, and 22 of 30 in the
-partition, so neither level meets the release bar of 26.
+partition, so neither level meets the release bar of 26. The release runs of
+release 1.2 (run 041) gave the same counts, on the same RTL.
 
 The draw over all modules stays below its bar with the testbench alone at both
 levels. Every mutant of that draw that the testbench misses either shows only

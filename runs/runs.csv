@@ -33,3 +33,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 036,mbf_top,final,0.209,0.000,0.109,0,0,6097377
 037,mbf_beam,final,0.148,0.000,0.117,0,0,670278
 037,mbf_top,final,0.209,0.000,0.109,0,0,6097377
+041,mbf_beam,final,0.148,0.000,0.117,0,0,670278
+041,mbf_top,final,0.209,0.000,0.109,0,0,6097377
