@@ -5,7 +5,7 @@
 ``make signoff`` ran from a clean clone of commit 060c5c8 beside the locked limits, with ``build/`` empty.
 It rebuilt both levels from the RTL to GDS, ran the sign-off command on each, wrote the hand-off views and
 ran every project check with its bad case, in 103 minutes, from 03:53 to 05:36. Release 1.2 is
-the commit that records this run, which differs from 060c5c8 only in documents, run records and the emptied pending list.
+commit 5b4ae1a, which records this run and differs from 060c5c8 only in documents, run records and the emptied pending list.
 
 Verdicts
 ========
