@@ -1332,7 +1332,12 @@ check of a beam with every emitter off takes the line's enables and the samples
 owed from the testbench's model, so it is the same in every view. The gate
 assertions fail the run that they hold in through the testbench's error count,
 and a run in which the testbench saw a line with every emitter off, or an idle
-window, fails if the matching check never ran. The testbench's twelve runs are
+window, fails if the matching check never ran. Every SRAM starts from known
+words, a hash of its index and address, because a powered-up SRAM holds known
+words and a four-state netlist run would otherwise carry a grid that is not yet
+loaded into clock gate enables. The gate probe keeps the latched enable in
+four states and fails an edge passed with an unknown enable as well as one
+passed with a low enable. The testbench's twelve runs are
 all in use, so the runs of the order handling, of a switched-off beam and past
 global row 512 are made here. The runs of the second testbench are listed
 below.
