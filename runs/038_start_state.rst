@@ -72,7 +72,8 @@ Time (ps)     Event
 1,936,231     ``GCLK`` rises to unknown, and the probe reports the edge
 ============  ==============================================================================
 
-``rst_n`` of the partition did not change in that stretch. The cell did not pass an edge with a known
+From 1,880 ns on, ``SCE`` stayed 0, ``rst_n`` of the partition stayed 1, and the probe's own copy of
+the latch (``latched``) stayed 0, with ``primed`` set. The cell did not pass an edge with a known
 low enable, and the probe did not take the enable in another order than the cell. The enable was
 unknown, and the probe's copy of the latch was a two-state variable, which turned the unknown into 0
 and named it a low enable.
