@@ -14,6 +14,7 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/timing.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases
