@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/timing.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases

@@ -5,36 +5,30 @@
 diff -ruN a/rtl/beam/fetch_ctrl.sv b/rtl/beam/fetch_ctrl.sv
 --- a/rtl/beam/fetch_ctrl.sv
 +++ b/rtl/beam/fetch_ctrl.sv
-@@ -41,6 +41,8 @@
+@@ -41,6 +41,9 @@
    input  logic [2:0][IDX_BITS-1:0]          room_ahead_idx,
    input  logic [2:0]                        holds_any,
    output logic [2:0]                        clear_go,
-+  input  logic                              line_skipped,
++  input  logic                              release_due,
++  input  logic [2:0]                        release_en,
 +  output logic [2:0]                        release_go,
    // Staging allocation
    output logic [2:0]                        alloc_go,
    output logic [2:0][IDX_BITS-1:0]          alloc_idx,
-@@ -423,6 +425,11 @@
+@@ -423,6 +426,13 @@
      assign clear_go[g]     = s_valid && !s_en[g] && holds_any[g] && !flush;
    end
  
-+  // Only a lookup with the emitter off clears its entries, and a line with every emitter off has none.
-+  // The first such line end with nothing in flight releases every entry, so no word staged before a
-+  // long gap can meet a row number that has wrapped.
-+  assign release_go = {3{line_skipped && !busy}} & holds_any;
++  // A beam with every emitter off looks nothing up, so its entries would wait
++  // for as long as it stays off and could meet a row number that has wrapped.
++  // They are released while its first entry after that waits at the head,
++  // where the gates of the entry's emitters are already open, once nothing is
++  // in flight here.
++  assign release_go = {3{release_due && !busy}} & release_en & holds_any;
 +
    logic [15:0] pick_row;
    logic        pick_same;
    logic [8:0]  pick_word;
-@@ -877,7 +884,7 @@
- 
-   always_comb begin
-     for (int e = 0; e < 3; e++) begin
--      busy_emit[e] = flush || (s_valid && (s_en[e] || holds_any[e])) || (skid_valid && skid_en[e])
-+      busy_emit[e] = flush || release_go[e] || (s_valid && (s_en[e] || holds_any[e])) || (skid_valid && skid_en[e])
-                   || (sel_valid && sel_en[e]) || (ret_upper_valid && ret_upper_alloc[e])
-                   || (ret_lower_valid && ret_lower_alloc[e]);
-       for (int i = 0; i < DELAY; i++) begin
 diff -ruN a/rtl/beam/mbf_beam.sv b/rtl/beam/mbf_beam.sv
 --- a/rtl/beam/mbf_beam.sv
 +++ b/rtl/beam/mbf_beam.sv
@@ -42,7 +36,7 @@ diff -ruN a/rtl/beam/mbf_beam.sv b/rtl/beam/mbf_beam.sv
  
    logic        credit_ok;
    logic        keep;
-+  logic        line_skipped;
++  logic        release_due;
    logic        grid_written;
    logic        cell_ready;
    logic        front_hold;
@@ -50,7 +44,7 @@ diff -ruN a/rtl/beam/mbf_beam.sv b/rtl/beam/mbf_beam.sv
      .row_floor    (row_floor),
      .order_clr    (cfg_order_clr),
      .order_err    (cfg_order_err),
-+    .line_skipped (line_skipped),
++    .release_due  (release_due),
      .busy         (pos_busy),
      .busy_emit    (pos_busy_emit)
    );
@@ -62,16 +56,17 @@ diff -ruN a/rtl/beam/mbf_beam.sv b/rtl/beam/mbf_beam.sv
    logic [2:0]                   alloc_go;
    logic [2:0][IDX_BITS-1:0]     alloc_idx;
    logic [2:0][15:0]             alloc_row;
-@@ -449,6 +452,8 @@
+@@ -449,6 +452,9 @@
      .room_ahead_idx  (room_ahead_idx),
      .holds_any       (holds_any),
      .clear_go        (clear_go),
-+    .line_skipped    (line_skipped),
++    .release_due     (release_due),
++    .release_en      (head_en),
 +    .release_go      (release_go),
      .alloc_go        (alloc_go),
      .alloc_idx       (alloc_idx),
      .alloc_row       (alloc_row),
-@@ -525,6 +530,7 @@
+@@ -525,6 +531,7 @@
        .room_ahead_idx  (room_ahead_idx[e]),
        .holds_any       (holds_any[e]),
        .clear_go        (clear_go[e]),
@@ -86,20 +81,37 @@ diff -ruN a/rtl/beam/pos_in.sv b/rtl/beam/pos_in.sv
    output logic [25:0] row_floor,
    input  logic        order_clr,
    output logic        order_err,
-+  output logic        line_skipped,
++  output logic        release_due,
    output logic        busy,
    output logic [2:0]  busy_emit
  );
-@@ -835,6 +836,9 @@
-   // Activity
-   // ---------------------------------------------------------------------------
+@@ -514,6 +515,7 @@
+   logic   head_free;
+   logic   head_valid_next;
+   logic   skid_valid_next;
++  logic   head_fresh;
  
-+  // A line with every emitter off has ended, for the release of staged words
-+  assign line_skipped = skip_end;
+   assign head_advance = head_valid && cell_ready && !front_hold;
+   assign head_free    = !head_valid || head_advance;
+@@ -585,6 +587,7 @@
+     head_pos_eol     <= head_next.eol;
+     head_pos_phantom <= head_next.phantom;
+     head_info        <= head_next.info;
++    head_fresh       <= (line_en == 3'b000);
+   end
+ 
+   assign head = {head_pos_x, head_pos_eol, head_pos_phantom, head_info};
+@@ -593,6 +596,10 @@
+     skid <= in_entry;
+   end
+ 
++  // The first entry after a line with every emitter off, which includes the
++  // first after a reset. An entry that waited in the skid is never the first.
++  assign release_due  = head_valid && head_fresh;
 +
-   assign busy = head_valid || skid_valid || prefetch_want || restart_wait || phantom_valid || !pos_ready;
- 
-   for (genvar e = 0; e < 3; e++) begin : g_busy
+   assign head_x       = head.x;
+   assign head_line    = head.info.line;
+   assign head_eol     = head.eol;
 diff -ruN a/rtl/beam/stage_buf.sv b/rtl/beam/stage_buf.sv
 --- a/rtl/beam/stage_buf.sv
 +++ b/rtl/beam/stage_buf.sv

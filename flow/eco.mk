@@ -1,0 +1,74 @@
+# ============================================================================
+# eco.mk : release 1.3, a change on release 1.2's routed partition
+# ============================================================================
+
+ECO_BEAM := build/mbf_beam_eco
+ECO_TOP  := build/mbf_top_eco
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL, the reference of the netlist proofs
+# ----------------------------------------------------------------------------
+
+ECO_RTL_mbf_beam = $(call rtl_ordered,$(patsubst %,$(ECO_SRC)/%,$(RTL_mbf_beam)))
+
+$(ECO_BEAM)/synth.v: $(ECO_SRC)/done $(SDC_mbf_beam) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_RTL_mbf_beam) > $(@D)/synth.files
+	$(call synth_run,mbf_beam,constraints/mbf_beam/func.sdc,$(@D),$(@D)/synth.files,)
+
+synth-mbf_beam_eco: $(ECO_BEAM)/synth.v
+.PHONY: synth-mbf_beam_eco
+
+# ----------------------------------------------------------------------------
+# Change on release 1.2's routed partition, its checks and views
+# ----------------------------------------------------------------------------
+
+# Release 1.2's database is rebuilt from the frozen sources by the rules of
+# flow.mk, and the patch is applied to it here.
+ECO_FLOW_BEAM := FLOW_BUILD_DIR=$(ECO_BEAM) ECO_BASE=build/mbf_beam/final.odb
+
+$(ECO_BEAM)/eco.sum: build/mbf_beam/final.odb $(FLOW_DIR)/mbf_beam/patch.tcl $(FLOW_DIR)/mbf_beam/setup.tcl \
+                     $(FLOW_COMMON) $(SDC_mbf_beam) FORCE
+	$(content_stamp)
+
+$(ECO_BEAM)/eco.odb: $(ECO_BEAM)/eco.sum
+	$(ECO_FLOW_BEAM) $(call pnr_run,$(FLOW_DIR)/mbf_beam/patch.tcl,$(ECO_BEAM)/eco.log)
+
+$(ECO_BEAM)/final.sum: $(ECO_BEAM)/eco.odb $(FLOW_DIR)/mbf_beam/final.tcl FORCE
+	$(content_stamp)
+
+$(ECO_BEAM)/final.odb: $(ECO_BEAM)/final.sum
+	$(ECO_FLOW_BEAM) $(call pnr_run,$(FLOW_DIR)/mbf_beam/final.tcl,$(ECO_BEAM)/final.log)
+
+flow-mbf_beam_eco-final: $(ECO_BEAM)/final.odb
+.PHONY: flow-mbf_beam_eco-final
+
+$(ECO_BEAM)/final.def $(ECO_BEAM)/final.v: $(ECO_BEAM)/final.odb ;
+
+$(ECO_BEAM)/final.gds: $(ECO_BEAM)/final.odb $(FLOW_DIR)/common/gds_merge.py
+	klayout -zz -r $(FLOW_DIR)/common/gds_merge.py -rd def=$(ECO_BEAM)/final.def -rd lefs="$(GDS_LEFS)" \
+	  -rd layouts="$(GDS_LAYOUTS)" -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd out=$@ \
+	  > $(ECO_BEAM)/gds.log 2>&1 || (tail -5 $(ECO_BEAM)/gds.log; exit 1)
+
+flow-mbf_beam_eco-gds: $(ECO_BEAM)/final.gds
+.PHONY: flow-mbf_beam_eco-gds
+
+# Abstract and timing views, one corner a session as for release 1.2
+$(ECO_BEAM)/mbf_beam_slow.lib $(ECO_BEAM)/mbf_beam_typ.lib $(ECO_BEAM)/mbf_beam_fast.lib: $(ECO_BEAM)/mbf_beam.lef ;
+$(ECO_BEAM)/mbf_beam.lef: $(ECO_BEAM)/final.odb $(FLOW_DIR)/mbf_beam/abstract.tcl $(SDC_mbf_beam)
+	for corner in slow typ fast; do \
+	  FLOW_BUILD_DIR=$(ECO_BEAM) ABSTRACT_STAGE=final ABSTRACT_CORNER=$$corner \
+	  $(call pnr_run,$(FLOW_DIR)/mbf_beam/abstract.tcl,$(ECO_BEAM)/abstract_$$corner.log) || exit 1; \
+	done
+
+# The top keeps its own routed layout, merged with the changed partition
+$(ECO_TOP)/final.gds: build/mbf_top/final.odb $(ECO_BEAM)/final.gds $(ECO_BEAM)/mbf_beam.lef $(FLOW_DIR)/common/gds_merge.py
+	@mkdir -p $(@D)
+	klayout -zz -r $(FLOW_DIR)/common/gds_merge.py -rd def=build/mbf_top/final.def \
+	  -rd lefs="$(GDS_LEFS) $(abspath $(ECO_BEAM)/mbf_beam.lef)" \
+	  -rd layouts="$(GDS_LAYOUTS) $(abspath $(ECO_BEAM)/final.gds)" \
+	  -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd out=$@ \
+	  > $(ECO_TOP)/gds.log 2>&1 || (tail -5 $(ECO_TOP)/gds.log; exit 1)
+
+flow-mbf_top_eco-gds: $(ECO_TOP)/final.gds
+.PHONY: flow-mbf_top_eco-gds
