@@ -93,20 +93,27 @@ diff -ruN a/rtl/beam/pos_in.sv b/rtl/beam/pos_in.sv
  
    assign head_advance = head_valid && cell_ready && !front_hold;
    assign head_free    = !head_valid || head_advance;
-@@ -585,6 +587,7 @@
-     head_pos_eol     <= head_next.eol;
-     head_pos_phantom <= head_next.phantom;
+@@ -587,12 +589,25 @@
      head_info        <= head_next.info;
-+    head_fresh       <= (line_en == 3'b000);
-   end
- 
-   assign head = {head_pos_x, head_pos_eol, head_pos_phantom, head_info};
-@@ -593,6 +596,10 @@
-     skid <= in_entry;
    end
  
 +  // The first entry after a line with every emitter off, which includes the
-+  // first after a reset. An entry that waited in the skid is never the first.
++  // first after a reset. The entry after it is never the first, so a line's
++  // first position keeps the words that its prefetch staged.
++  always_ff @(posedge head_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      head_fresh <= 1'b0;
++    end else begin
++      head_fresh <= (line_en == 3'b000) && !head_fresh;
++    end
++  end
++
+   assign head = {head_pos_x, head_pos_eol, head_pos_phantom, head_info};
+ 
+   always_ff @(posedge skid_clk) begin
+     skid <= in_entry;
+   end
+ 
 +  assign release_due  = head_valid && head_fresh;
 +
    assign head_x       = head.x;

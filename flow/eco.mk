@@ -27,12 +27,17 @@ synth-mbf_beam_eco: $(ECO_BEAM)/synth.v
 # flow.mk, and the patch is applied to it here.
 ECO_FLOW_BEAM := FLOW_BUILD_DIR=$(ECO_BEAM) ECO_BASE=build/mbf_beam/final.odb
 
-$(ECO_BEAM)/eco.sum: build/mbf_beam/final.odb $(FLOW_DIR)/mbf_beam/patch.tcl $(FLOW_DIR)/mbf_beam/setup.tcl \
-                     $(FLOW_COMMON) $(SDC_mbf_beam) FORCE
+$(ECO_BEAM)/eco.sum: build/mbf_beam/final.odb build/mbf_beam/scan_chains.rpt $(FLOW_DIR)/mbf_beam/patch.tcl \
+                     $(FLOW_DIR)/mbf_beam/patch_mode.tcl $(FLOW_DIR)/mbf_beam/setup.tcl $(FLOW_COMMON) $(SDC_mbf_beam) FORCE
 	$(content_stamp)
 
+# The patch in the functional mode, then the other two modes in turn
 $(ECO_BEAM)/eco.odb: $(ECO_BEAM)/eco.sum
-	$(ECO_FLOW_BEAM) $(call pnr_run,$(FLOW_DIR)/mbf_beam/patch.tcl,$(ECO_BEAM)/eco.log)
+	$(ECO_FLOW_BEAM) $(call pnr_run,$(FLOW_DIR)/mbf_beam/patch.tcl,$(ECO_BEAM)/eco_func.log)
+	$(ECO_FLOW_BEAM) ECO_MODE=shift ECO_IN=eco_func ECO_OUT=eco_shift \
+	  $(call pnr_run,$(FLOW_DIR)/mbf_beam/patch_mode.tcl,$(ECO_BEAM)/eco_shift.log)
+	$(ECO_FLOW_BEAM) ECO_MODE=bist ECO_IN=eco_shift ECO_OUT=eco \
+	  $(call pnr_run,$(FLOW_DIR)/mbf_beam/patch_mode.tcl,$(ECO_BEAM)/eco.log)
 
 $(ECO_BEAM)/final.sum: $(ECO_BEAM)/eco.odb $(FLOW_DIR)/mbf_beam/final.tcl FORCE
 	$(content_stamp)
