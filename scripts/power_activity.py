@@ -21,11 +21,8 @@ SRAM_MODELS = [
     os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
     os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
 ]
-BENCH = [
-    os.path.join(ROOT, "tests", "power", "power_dump.sv"),
-    os.path.join(ROOT, "tb", "mbf_tb.sv"),
-    os.path.join(ROOT, "tests", "power", "sg13g2_slgcp_1.v"),
-]
+POWER_DUMP = os.path.join(ROOT, "tests", "power", "power_dump.sv")
+CLOCK_GATE_MODEL = os.path.join(ROOT, "tests", "power", "sg13g2_slgcp_1.v")
 SRAM_FILL = os.path.join(ROOT, "tests", "power", "sram_fill.sv")
 CLOCKS = ("clk", "pclk", "tck")
 RESETS = ("rst_n", "presetn", "test_rst_n")
@@ -59,6 +56,8 @@ def parse_args():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="build/mbf_top/final.v")
     parser.add_argument("--beam", default="build/mbf_beam/final.v")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose RTL and testbench the RTL runs build")
     parser.add_argument("--out", default="build/power")
     parser.add_argument("--build-dir", help="folder of the simulator builds, --out unless given")
     parser.add_argument("--gate-build-dir", help="folder of the netlists' build, --build-dir unless given")
@@ -498,10 +497,12 @@ def without_fill(netlist, out):
     return path
 
 
-def rtl_files():
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def design_sources(path):
+    """RTL files and testbench files of a design description."""
+    with open(os.path.join(ROOT, path)) as handle:
         design = json.load(handle)
-    return [os.path.join(ROOT, path) for path in design["files"]]
+    return ([os.path.join(ROOT, name) for name in design["files"]],
+            [os.path.join(ROOT, name) for name in design["bench"]["files"]])
 
 
 # ----------------------------------------------------------------------------
@@ -632,7 +633,13 @@ def judge_replay(ports, name, stimulus, window, seconds, out):
 
 def main():
     args = parse_args()
-    for path in [args.top, args.beam, CELL_LIB, SRAM_FILL] + SRAM_MODELS + BENCH:
+    try:
+        rtl_files, bench_files = design_sources(args.design)
+    except (OSError, ValueError, KeyError) as error:
+        print("FAIL  activity: cannot read %s: %s" % (args.design, error))
+        return 1
+    inputs = [args.top, args.beam, CELL_LIB, SRAM_FILL, POWER_DUMP, CLOCK_GATE_MODEL] + SRAM_MODELS
+    for path in inputs + rtl_files + bench_files:
         if not os.path.isfile(path):
             print("FAIL  activity: %s is missing" % path)
             return 1
@@ -664,8 +671,8 @@ def main():
         write_replay(ports, replay, sram_paths(args.top, args.beam))
 
         # Windows and port records from the RTL, with the testbench's checks
-        rtl = build("rtl", BENCH + [SRAM_FILL, recorder] + SRAM_MODELS + rtl_files(),
-                    ["--top-module", "power_dump"], builds, args.jobs)
+        sources = [POWER_DUMP] + bench_files + [CLOCK_GATE_MODEL, SRAM_FILL, recorder] + SRAM_MODELS + rtl_files
+        rtl = build("rtl", sources, ["--top-module", "power_dump"], builds, args.jobs)
         windows = {}
         for name in args.runs:
             try:
@@ -699,7 +706,7 @@ def main():
         os.makedirs(gate_builds, exist_ok=True)
         cells = cell_models(gate_builds)
         netlists = [without_fill(args.top, gate_builds), without_fill(args.beam, gate_builds)]
-        gate = build("gate", [replay, BENCH[2], SRAM_FILL, cells] + SRAM_MODELS + netlists,
+        gate = build("gate", [replay, CLOCK_GATE_MODEL, SRAM_FILL, cells] + SRAM_MODELS + netlists,
                      TRACE + ["--top-module", "power_replay"], gate_builds, args.jobs)
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             durations = {name: pool.submit(replay_run, gate, ports, name, stimuli[name], windows[name],
