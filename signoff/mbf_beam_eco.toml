@@ -10,9 +10,10 @@ synth = "build/mbf_beam_eco/synth.v"
 def   = "build/mbf_beam_eco/final.def"
 gds   = "build/mbf_beam_eco/final.gds"
 
-# Release 1.2's routed partition, to which the ECO only adds cells
+# Release 1.2's routed partition, to which the ECO only adds cells. The start is its DEF, because the
+# sign-off command cannot read the flow's database (schema revision 0.139 against its 0.129).
 [frozen]
-start  = "build/mbf_beam/final.odb"
+start  = "build/mbf_beam/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = """\
   Ports, pins, pin order and outline stay, because the top places the partition by release 1.2's abstract. \
