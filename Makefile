@@ -7,6 +7,40 @@ PYTHON  ?= python3
 
 .DEFAULT_GOAL := help
 
+include eco/eco.mk
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# Release 1.3 is release 1.2's layout with the partition's ECO. The project's
+# checks and the hand-off views read the ECO partition beside the unchanged
+# top, and the RTL runs read the patched sources. RELEASE=1.2 points them back
+# at release 1.2's views and sources.
+RELEASE ?= 1.3
+
+ifeq ($(RELEASE),1.3)
+RELEASE_BEAM         := build/mbf_beam_eco
+RELEASE_TOP_GDS      := build/mbf_top_eco/final.gds
+RELEASE_SOURCES      := $(ECO_SRC)
+RELEASE_SOURCE_FILES := $(ECO_SRC)/done
+RELEASE_DESIGN       := designs/mbf_top_eco.json
+RELEASE_BEAM_RUN     := mbf_beam_eco
+RELEASE_TOP_RUN      := mbf_top_eco
+RELEASE_SIGNOFF      := signoff-beam-eco signoff-top-eco
+else ifeq ($(RELEASE),1.2)
+RELEASE_BEAM         := build/mbf_beam
+RELEASE_TOP_GDS      := build/mbf_top/final.gds
+RELEASE_SOURCES      := .
+RELEASE_SOURCE_FILES := tb/mbf_tb.sv tb/mbf_inside_tb.sv
+RELEASE_DESIGN       := design.json
+RELEASE_BEAM_RUN     := mbf_beam
+RELEASE_TOP_RUN      := mbf_top
+RELEASE_SIGNOFF      := signoff-beam signoff-top
+else
+$(error RELEASE is 1.3 or 1.2, not $(RELEASE))
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/fill.mk
@@ -14,7 +48,6 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/timing.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -26,6 +59,7 @@ help:
 	@echo "make ci          checks of every landing"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make signoff     release 1.3 from the checkout to GDS, signed off (RELEASE=1.2 for release 1.2)"
 	@echo "make synth-mbf_beam | flow-mbf_beam-place | flow-mbf_top-place | flow-pictures"
 
 cases:
@@ -54,17 +88,19 @@ SIGNOFF_CI := build/signoff-ci
 ci: model-selftest ci-function ci-flow ci-early ci-floorplan-bad
 	@echo "CI PASS"
 
-# Bench and mutants at the top, where the partitions are tested in place
-ci-function:
-	signoff run signoff/mbf_top.toml  --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/top
-	signoff run signoff/mbf_beam.toml --only lock,design                --out $(SIGNOFF_CI)/beam
+# Bench and mutants of the release at the top, where the partitions are tested in place
+ci-function: $(RELEASE_SOURCE_FILES)
+	signoff run signoff/$(RELEASE_TOP_RUN).toml  --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/top
+	signoff run signoff/$(RELEASE_BEAM_RUN).toml --only lock,design                --out $(SIGNOFF_CI)/beam
 
-# The partition through global placement, its checks and its equivalence with the RTL
+# The flow part stays on release 1.2's sources, because release 1.2's routed
+# database is what make rebuilds as the ECO's start: the partition through
+# global placement, its checks and its equivalence with the frozen RTL.
 ci-flow:
 	$(MAKE) flow-ci
 	$(MAKE) flow-equiv
 
-# Constraints of each level on its placed DEF or synthesized netlist
+# Constraints of each level of release 1.2 on its placed DEF or synthesized netlist
 ci-early: build/mbf_beam/global.def build/mbf_top/synth.v
 	signoff run signoff/mbf_beam.toml --early build/mbf_beam/global.def --out $(SIGNOFF_CI)/beam-early
 	signoff run signoff/mbf_top.toml  --early build/mbf_top/synth.v     --out $(SIGNOFF_CI)/top-early
@@ -92,20 +128,21 @@ ci-floorplan-bad: build/mbf_beam/synth.v
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Every level from the checkout to GDS, the sign-off command on each, then the
-# project's own checks. Each step runs even after a failure. The last lines
-# give each level's verdict, and the target passes only when both levels are
-# signed off and every step passed.
+# Every level from the checkout to GDS, the ECO included, the sign-off command
+# on each level of the release, then the project's own checks. Each step runs
+# even after a failure. The last lines give each level's verdict, and the
+# target passes only when both levels are signed off and every step passed.
 OWN_CHECKS := check-scan check-four-state check-power check-ir check-tm2 check-flat check-insertion \
               check-floorplan-final check-bist-netlist check-power-bad check-scan-bad check-four-state-bad \
               check-flat-bad check-insertion-bad check-bist-netlist-bad ci-floorplan-bad check-row-wrap \
               check-row-wrap-bad
 
-.PHONY: signoff signoff-beam signoff-top check-floorplan-final
+.PHONY: signoff signoff-beam signoff-top signoff-beam-eco signoff-top-eco check-floorplan-final
 
 # SIGNOFF_FLAGS=--release holds both levels to the release bars
 SIGNOFF_FLAGS ?=
 
+# Release 1.2
 signoff-beam:
 	$(MAKE) flow-mbf_beam-final flow-mbf_beam-gds build/mbf_beam/mbf_beam.lef
 	signoff run signoff/mbf_beam.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_beam
@@ -114,18 +151,32 @@ signoff-top:
 	$(MAKE) flow-mbf_top-final flow-mbf_top-gds
 	signoff run signoff/mbf_top.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_top
 
+# Release 1.3: the ECO on release 1.2's routed partition, then the top's own
+# layout of release 1.2 merged with it
+signoff-beam-eco: eco-sources
+	$(MAKE) flow-mbf_beam-final flow-mbf_beam_eco-final flow-mbf_beam_eco-gds build/mbf_beam_eco/mbf_beam.lef
+	signoff run signoff/mbf_beam_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_beam_eco
+
+signoff-top-eco: eco-sources
+	$(MAKE) flow-mbf_top-final flow-mbf_top_eco-gds
+	signoff run signoff/mbf_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_top_eco
+
+# The ECO keeps the partition's floorplan and flops, so its final layout is
+# held to release 1.2's start and scan chains
 check-floorplan-final:
-	$(PYTHON) scripts/check_floorplan.py --level mbf_beam --stage final --start-def build/mbf_beam/floorplan.def
-	$(PYTHON) scripts/check_floorplan.py --level mbf_top --stage final --start-def build/mbf_top/floorplan.def
+	$(PYTHON) scripts/check_floorplan.py --level mbf_beam --stage final --def $(RELEASE_BEAM)/final.def \
+	  --synth $(RELEASE_BEAM)/synth.v --start-def build/mbf_beam/floorplan.def --chains build/mbf_beam/scan_chains.rpt
+	$(PYTHON) scripts/check_floorplan.py --level mbf_top --stage final --start-def build/mbf_top/floorplan.def \
+	  --lef $(RELEASE_BEAM)/mbf_beam.lef
 
 signoff:
 	@failed=""; \
-	for step in signoff-beam signoff-top handoff $(OWN_CHECKS); do \
+	for step in $(RELEASE_SIGNOFF) handoff $(OWN_CHECKS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	open=""; \
-	for level in mbf_beam mbf_top; do \
+	for level in $(RELEASE_BEAM_RUN) $(RELEASE_TOP_RUN); do \
 	  verdict=$$($(PYTHON) -c 'import json, sys; print("SIGNOFF", json.load(open(sys.argv[1]))["verdict"])' \
 	            build/signoff/$$level/report.json 2>/dev/null || echo "no sign-off report"); \
 	  echo "$$level: $$verdict"; \
