@@ -6,16 +6,21 @@ PYTHON             ?= python3
 SIM_RUN            ?= tools/sim_run.sh
 NETLIST_CHECKS_DIR := build/checks
 
-SCAN_BEAM_NETLIST ?= build/mbf_beam/final.v
+# Netlists and sources of the release (RELEASE_* in the Makefile). The
+# partition's ECO adds no flop, so its chains are those stitched at release 1.2.
+SCAN_BEAM_NETLIST ?= $(RELEASE_BEAM)/final.v
 SCAN_TOP_NETLIST  ?= build/mbf_top/final.v
 SCAN_BEAM_CHAINS  ?= build/mbf_beam/scan_chains.rpt
 SCAN_TOP_CHAINS   ?= build/mbf_top/scan_chains.rpt
 
 FOUR_STATE_TOP_NETLIST  ?= build/mbf_top/synth.v
-FOUR_STATE_BEAM_NETLIST ?= build/mbf_beam/final.v
+FOUR_STATE_BEAM_NETLIST ?= $(RELEASE_BEAM)/final.v
+FOUR_STATE_DESIGN       ?= $(RELEASE_DESIGN)
 
 BIST_TOP_NETLIST  ?= build/mbf_top/final.v
-BIST_BEAM_NETLIST ?= build/mbf_beam/final.v
+BIST_BEAM_NETLIST ?= $(RELEASE_BEAM)/final.v
+BIST_DESIGN       ?= $(RELEASE_DESIGN)
+BIST_CONFIG       ?= signoff/$(RELEASE_TOP_RUN).toml
 BIST_JOBS         ?= 1
 
 .PHONY: check-scan check-four-state check-bist-netlist check-scan-bad check-four-state-bad check-bist-netlist-bad
@@ -32,22 +37,24 @@ check-scan:
 	    --beam-chains $(SCAN_BEAM_CHAINS) --top-chains $(SCAN_TOP_CHAINS) > $(NETLIST_CHECKS_DIR)/scan.rpt; \
 	  status=$$?; cat $(NETLIST_CHECKS_DIR)/scan.rpt; exit $$status
 
-check-four-state:
+check-four-state: $(RELEASE_SOURCE_FILES)
 	@mkdir -p $(NETLIST_CHECKS_DIR)
-	@$(PYTHON) scripts/check_four_state.py --sim $(SIM_RUN) --out $(NETLIST_CHECKS_DIR)/four_state \
+	@$(PYTHON) scripts/check_four_state.py --sim $(SIM_RUN) --out $(NETLIST_CHECKS_DIR)/four_state --design $(FOUR_STATE_DESIGN) \
 	    --top-netlist $(FOUR_STATE_TOP_NETLIST) --beam-netlist $(FOUR_STATE_BEAM_NETLIST) \
 	    > $(NETLIST_CHECKS_DIR)/four_state.rpt; \
 	  status=$$?; cat $(NETLIST_CHECKS_DIR)/four_state.rpt; exit $$status
 
-check-bist-netlist:
+check-bist-netlist: $(RELEASE_SOURCE_FILES)
 	@mkdir -p $(NETLIST_CHECKS_DIR)
 	@$(PYTHON) scripts/check_bist_faults.py --sim $(SIM_RUN) --out $(NETLIST_CHECKS_DIR)/bist_netlist --jobs $(BIST_JOBS) \
-	    --top-netlist $(BIST_TOP_NETLIST) --beam-netlist $(BIST_BEAM_NETLIST) > $(NETLIST_CHECKS_DIR)/bist_netlist.rpt 2>&1; \
+	    --config $(BIST_CONFIG) --design $(BIST_DESIGN) --top-netlist $(BIST_TOP_NETLIST) --beam-netlist $(BIST_BEAM_NETLIST) \
+	    > $(NETLIST_CHECKS_DIR)/bist_netlist.rpt 2>&1; \
 	  status=$$?; cat $(NETLIST_CHECKS_DIR)/bist_netlist.rpt; exit $$status
 
-# The row wrap run of the second testbench on the RTL, built as the sign-off
-# command builds its benches. It takes about a minute, too long for the
-# extra benches that every mutant repeats.
+# The row wrap run of the second testbench on the release's RTL, built as the
+# sign-off command builds its benches. It takes about a minute, too long for
+# the extra benches that every mutant repeats. The file names are the frozen
+# RTL's, found under the release's sources.
 ROW_WRAP_DIR    := $(NETLIST_CHECKS_DIR)/row_wrap
 ROW_WRAP_PATCH  := tests/cases/bad_row_wrap_tag.patch
 ROW_WRAP_JOBS   ?= 4
@@ -60,13 +67,14 @@ ROW_WRAP_MODELS  = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bis
 row_wrap_run = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
                  -Wno-ZERODLY -Wno-INITIALDLY +define+FUNCTIONAL --timescale 1ns/1ps --x-assign unique \
                  --x-initial unique -j $(ROW_WRAP_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(2)/obj \
-                 --top-module mbf_inside_tb $(ROW_WRAP_MODELS) $(1) tb/mbf_tb.sv tb/mbf_inside_tb.sv \
+                 --top-module mbf_inside_tb $(ROW_WRAP_MODELS) $(1) \
+                 $(RELEASE_SOURCES)/tb/mbf_tb.sv $(RELEASE_SOURCES)/tb/mbf_inside_tb.sv \
                  > $(2)/build.log 2>&1 && \
                $(2)/obj/Vmbf_inside_tb +verilator+seed+1 +test=row_wrap > $(2)/run.log 2>&1
 
-check-row-wrap:
+check-row-wrap: $(RELEASE_SOURCE_FILES)
 	@rm -rf $(ROW_WRAP_DIR)/rtl && mkdir -p $(ROW_WRAP_DIR)/rtl
-	@$(call row_wrap_run,$(ROW_WRAP_RTL),$(ROW_WRAP_DIR)/rtl); \
+	@$(call row_wrap_run,$(addprefix $(RELEASE_SOURCES)/,$(ROW_WRAP_RTL)),$(ROW_WRAP_DIR)/rtl); \
 	  status=$$?; \
 	  if [ ! -s $(ROW_WRAP_DIR)/rtl/run.log ]; then tail -20 $(ROW_WRAP_DIR)/rtl/build.log; echo "check-row-wrap FAIL, no run"; exit 1; fi; \
 	  grep -E "^(ERROR|BENCH|row wrap:)|walltime" $(ROW_WRAP_DIR)/rtl/run.log; \
@@ -109,11 +117,11 @@ check-four-state-bad:
 
 # A fail mask without the coupling fault's SRAM must fail its run on the fail bits, and a
 # gate held open must fail the gate check
-check-bist-netlist-bad:
+check-bist-netlist-bad: $(RELEASE_SOURCE_FILES)
 	@mkdir -p $(NETLIST_CHECKS_DIR)/bad
-	$(PYTHON) tests/cases/gen_bad_bist_fault.py --out $(NETLIST_CHECKS_DIR)/bad
+	$(PYTHON) tests/cases/gen_bad_bist_fault.py --config $(BIST_CONFIG) --out $(NETLIST_CHECKS_DIR)/bad
 	@if $(PYTHON) scripts/check_bist_faults.py --sim $(SIM_RUN) --out $(NETLIST_CHECKS_DIR)/bist_netlist-bad \
-	      --config $(NETLIST_CHECKS_DIR)/bad/bad_bist_fault.toml --tests bist_fault \
+	      --config $(NETLIST_CHECKS_DIR)/bad/bad_bist_fault.toml --design $(BIST_DESIGN) --tests bist_fault \
 	      --top-netlist $(BIST_TOP_NETLIST) --beam-netlist $(BIST_BEAM_NETLIST) \
 	      > $(NETLIST_CHECKS_DIR)/bist_netlist-bad.rpt 2>&1; then \
 	  cat $(NETLIST_CHECKS_DIR)/bist_netlist-bad.rpt; echo "BIST netlist check passed a wrong fail mask"; exit 1; fi
@@ -123,7 +131,8 @@ check-bist-netlist-bad:
 	@echo "BIST netlist check rejects the wrong fail mask"
 	$(PYTHON) tests/cases/gen_bad_gate_netlist.py --netlist $(BIST_BEAM_NETLIST) --out $(NETLIST_CHECKS_DIR)/bad/bad_gate_beam.v
 	@if $(PYTHON) scripts/check_bist_faults.py --sim $(SIM_RUN) --out $(NETLIST_CHECKS_DIR)/bist_netlist-gate --tests bist_fault \
-	      --top-netlist $(BIST_TOP_NETLIST) --beam-netlist $(NETLIST_CHECKS_DIR)/bad/bad_gate_beam.v \
+	      --config $(BIST_CONFIG) --design $(BIST_DESIGN) --top-netlist $(BIST_TOP_NETLIST) \
+	      --beam-netlist $(NETLIST_CHECKS_DIR)/bad/bad_gate_beam.v \
 	      > $(NETLIST_CHECKS_DIR)/bist_netlist-gate.rpt 2>&1; then \
 	  cat $(NETLIST_CHECKS_DIR)/bist_netlist-gate.rpt; echo "BIST netlist check passed a gate held open"; exit 1; fi
 	@cat $(NETLIST_CHECKS_DIR)/bist_netlist-gate.rpt
@@ -133,9 +142,9 @@ check-bist-netlist-bad:
 
 # With row bit 9 left out of the staging tag compare, beam 1's entries of
 # frame 0 pass for those of frame 32, and its first samples there are wrong
-check-row-wrap-bad:
+check-row-wrap-bad: $(RELEASE_SOURCE_FILES)
 	@rm -rf $(ROW_WRAP_DIR)/bad && mkdir -p $(ROW_WRAP_DIR)/bad
-	cp -r rtl $(ROW_WRAP_DIR)/bad/rtl
+	cp -r $(RELEASE_SOURCES)/rtl $(ROW_WRAP_DIR)/bad/rtl
 	patch -s -p1 -d $(ROW_WRAP_DIR)/bad < $(ROW_WRAP_PATCH)
 	@if $(call row_wrap_run,$(addprefix $(ROW_WRAP_DIR)/bad/,$(ROW_WRAP_RTL)),$(ROW_WRAP_DIR)/bad); then \
 	  grep -E "^(ERROR|BENCH)" $(ROW_WRAP_DIR)/bad/run.log; echo "row wrap run passed the bad RTL"; exit 1; fi

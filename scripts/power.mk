@@ -2,22 +2,27 @@
 # power.mk : power, IR-drop and TopMetal2 checks of the final layout
 # ============================================================================
 
+# Layouts and sources of the release (RELEASE_* in the Makefile)
 POWER_DIR      ?= build/power
 POWER_TOP_V    ?= build/mbf_top/final.v
-POWER_BEAM_V   ?= build/mbf_beam/final.v
+POWER_BEAM_V   ?= $(RELEASE_BEAM)/final.v
 POWER_TOP_DEF  ?= build/mbf_top/final.def
-POWER_BEAM_DEF ?= build/mbf_beam/final.def
-POWER_BEAM_LEF ?= build/mbf_beam/mbf_beam.lef
-POWER_BEAM_LIB ?= build/mbf_beam/mbf_beam_typ.lib
+POWER_BEAM_DEF ?= $(RELEASE_BEAM)/final.def
+POWER_BEAM_LEF ?= $(RELEASE_BEAM)/mbf_beam.lef
+POWER_BEAM_LIB ?= $(RELEASE_BEAM)/mbf_beam_typ.lib
+POWER_DESIGN   ?= $(RELEASE_DESIGN)
 TM2_LAYOUT     ?= build/mbf_top/final.def
+TM2_LEF        ?= $(POWER_BEAM_LEF)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PYTHON         ?= python3
 
-POWER_NETLISTS := --top $(POWER_TOP_V) --beam $(POWER_BEAM_V)
-POWER_LAYOUTS  := --top-def $(POWER_TOP_DEF) --beam-def $(POWER_BEAM_DEF) --beam-lef $(POWER_BEAM_LEF) \
-                  --beam-lib $(POWER_BEAM_LIB)
-ACTIVITY_FILES := scripts/power_activity.py tests/power/power_dump.sv tests/power/sg13g2_slgcp_1.v tests/power/sram_fill.sv tb/mbf_tb.sv
-POWER_SCRIPTS  := scripts/check_power.py scripts/power_report.tcl scripts/power_netlist.py
+POWER_NETLISTS  := --top $(POWER_TOP_V) --beam $(POWER_BEAM_V)
+ACTIVITY_INPUTS := $(POWER_NETLISTS) --design $(POWER_DESIGN)
+POWER_LAYOUTS   := --top-def $(POWER_TOP_DEF) --beam-def $(POWER_BEAM_DEF) --beam-lef $(POWER_BEAM_LEF) \
+                   --beam-lib $(POWER_BEAM_LIB)
+ACTIVITY_FILES  := scripts/power_activity.py tests/power/power_dump.sv tests/power/sg13g2_slgcp_1.v tests/power/sram_fill.sv \
+                   $(POWER_DESIGN) $(RELEASE_SOURCE_FILES)
+POWER_SCRIPTS   := scripts/check_power.py scripts/power_report.tcl scripts/power_netlist.py
 
 .PHONY: check-power check-ir check-tm2 ir-map check-power-bad
 
@@ -30,7 +35,7 @@ POWER_SCRIPTS  := scripts/check_power.py scripts/power_report.tcl scripts/power_
 # activity when another fails or differs, and the power check then fails.
 $(POWER_DIR)/activity.json: $(POWER_TOP_V) $(POWER_BEAM_V) $(ACTIVITY_FILES)
 	@mkdir -p $(POWER_DIR) && rm -f $@
-	-$(PYTHON) -u scripts/power_activity.py $(POWER_NETLISTS) --out $(POWER_DIR) $(POWER_ACTIVITY_FLAGS) \
+	-$(PYTHON) -u scripts/power_activity.py $(ACTIVITY_INPUTS) --out $(POWER_DIR) $(POWER_ACTIVITY_FLAGS) \
 	  > $(POWER_DIR)/activity.log 2>&1
 	@cat $(POWER_DIR)/activity.log
 	@test -f $@
@@ -82,7 +87,7 @@ ir-map: $(POWER_DIR)/ir.json
 # ----------------------------------------------------------------------------
 
 check-tm2:
-	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(TM2_LAYOUT) --report $(POWER_DIR)/tm2.rpt
+	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(TM2_LAYOUT) --lef $(TM2_LEF) --report $(POWER_DIR)/tm2.rpt
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -117,18 +122,19 @@ check-power-bad: $(POWER_DIR)/activity.json
 	      > $(POWER_BAD)/ir.log 2>&1; then cat $(POWER_BAD)/ir.log; echo "IR check passed its bad case"; exit 1; fi
 	@grep -q '^FAIL  IR drop: VDD has 4 taps' $(POWER_BAD)/ir.log || { cat $(POWER_BAD)/ir.log; exit 1; }
 	$(PYTHON) tests/cases/gen_bad_replay.py $(POWER_DIR)/idle.stimulus $(POWER_BAD)/idle_ns.stimulus
-	@if $(PYTHON) -u scripts/power_activity.py $(POWER_NETLISTS) --out $(POWER_BAD)/replay --build-dir $(POWER_DIR) \
+	@if $(PYTHON) -u scripts/power_activity.py $(ACTIVITY_INPUTS) --out $(POWER_BAD)/replay --build-dir $(POWER_DIR) \
 	      --runs idle --stimulus-for idle=$(POWER_BAD)/idle_ns.stimulus > $(POWER_BAD)/replay.log 2>&1; then \
 	  cat $(POWER_BAD)/replay.log; echo "activity check passed its bad case"; exit 1; fi
 	@grep -q '^FAIL  activity: gate-level run idle differs from the RTL at the ports' $(POWER_BAD)/replay.log || \
 	 { cat $(POWER_BAD)/replay.log; exit 1; }
 	$(PYTHON) tests/cases/gen_bad_port_netlist.py --netlist $(POWER_TOP_V) --port vid_ready --out $(POWER_BAD)/port_top.v
-	@if $(PYTHON) -u scripts/power_activity.py --top $(POWER_BAD)/port_top.v --beam $(POWER_BEAM_V) --out $(POWER_BAD)/port \
+	@if $(PYTHON) -u scripts/power_activity.py --top $(POWER_BAD)/port_top.v --beam $(POWER_BEAM_V) --design $(POWER_DESIGN) \
+	      --out $(POWER_BAD)/port \
 	      --build-dir $(POWER_DIR) --gate-build-dir $(POWER_BAD)/port_build --runs idle > $(POWER_BAD)/port.log 2>&1; then \
 	  cat $(POWER_BAD)/port.log; echo "activity check passed a netlist with an inverted port"; exit 1; fi
 	@grep -q '^FAIL  activity: gate-level run idle differs from the RTL at the ports, change [0-9]*, RTL [0-9]* ps vid_ready' $(POWER_BAD)/port.log || \
 	 { cat $(POWER_BAD)/port.log; exit 1; }
-	@if $(PYTHON) -u scripts/power_activity.py $(POWER_NETLISTS) --out $(POWER_BAD)/start --build-dir $(POWER_DIR) \
+	@if $(PYTHON) -u scripts/power_activity.py $(ACTIVITY_INPUTS) --out $(POWER_BAD)/start --build-dir $(POWER_DIR) \
 	      --runs workload --start-check-only --rtl-plusarg +sram_fill=off > $(POWER_BAD)/start.log 2>&1; then \
 	  cat $(POWER_BAD)/start.log; echo "activity check passed RTL runs with SRAMs left to the simulator's start"; exit 1; fi
 	@grep -q '^FAIL  activity: RTL run workload from random start [0-9] differs from its run from zeros at the ports' \
