@@ -205,14 +205,25 @@ PYTHON ?= python3
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift bist
 
+# Databases of the release (RELEASE_* in the Makefile). After the ECO the
+# partition's views come from its ECO database, and the top's from its own
+# unchanged database with the ECO partition's abstract and timing views.
+HANDOFF_BUILD_mbf_beam := $(RELEASE_BEAM)
+HANDOFF_BUILD_mbf_top  := build/mbf_top
+HANDOFF_GDS_mbf_beam   := $(RELEASE_BEAM)/final.gds
+HANDOFF_GDS_mbf_top    := $(RELEASE_TOP_GDS)
+HANDOFF_VIEWS_mbf_top  := $(RELEASE_BEAM)/mbf_beam.lef $(foreach corner,slow typ fast,$(RELEASE_BEAM)/mbf_beam_$(corner).lib)
+
 define handoff_rules
-build/handoff/$(1)/$(1).lef: build/$(1)/final.odb build/$(1)/final.gds $(FLOW_DIR)/common/handoff.tcl $$(SDC_$(1))
+build/handoff/$(1)/$(1).lef: $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_GDS_$(1)) $(HANDOFF_VIEWS_$(1)) \
+                             $(FLOW_DIR)/common/handoff.tcl $$(SDC_$(1))
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  FLOW_BUILD_DIR=$(HANDOFF_BUILD_$(1)) HANDOFF_PARTITION_DIR=$(RELEASE_BEAM) \
 	  HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$$$corner HANDOFF_MODE=$$$$mode HANDOFF_DIR=$$(@D) \
 	  $$(call pnr_run,$(FLOW_DIR)/common/handoff.tcl,$$(@D)/handoff_$$$${corner}_$$$$mode.log) || exit 1; \
 	done; done
-	cp build/$(1)/final.gds $$(@D)/$(1).gds
+	cp $(HANDOFF_GDS_$(1)) $$(@D)/$(1).gds
 
 handoff-$(1): build/handoff/$(1)/$(1).lef
 .PHONY: handoff-$(1)

@@ -8,6 +8,13 @@ set mode   $::env(HANDOFF_MODE)
 set out    $::env(HANDOFF_DIR)
 source [file join [file dirname [file dirname [file normalize [info script]]]] $level setup.tcl]
 
+# The top is timed with the views of the released partition, which after an ECO lie outside the partition's
+# own build folder
+if {[info exists partition] && [info exists ::env(HANDOFF_PARTITION_DIR)]} {
+  set extra_lefs [list $::env(HANDOFF_PARTITION_DIR)/$partition.lef]
+  set extra_libs [list $::env(HANDOFF_PARTITION_DIR)/${partition}_slow.lib]
+}
+
 # One corner and one mode a session. With several corners loaded every view gets the slow clock-to-output,
 # and constraints read twice add up.
 set ::mbf_view_model 1
