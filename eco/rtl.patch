@@ -98,13 +98,13 @@ diff -ruN a/rtl/beam/pos_in.sv b/rtl/beam/pos_in.sv
    end
  
 +  // The first entry after a line with every emitter off, which includes the
-+  // first after a reset. The entry after it is never the first, so a line's
-+  // first position keeps the words that its prefetch staged.
++  // first after a reset, and every prefetch until the next line starts. A
++  // position after a released entry keeps the words that its prefetch staged.
 +  always_ff @(posedge head_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      head_fresh <= 1'b0;
 +    end else begin
-+      head_fresh <= (line_en == 3'b000) && !head_fresh;
++      head_fresh <= (line_en == 3'b000) && (head_next.phantom || !head_fresh);
 +    end
 +  end
 +

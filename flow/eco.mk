@@ -77,3 +77,31 @@ $(ECO_TOP)/final.gds: build/mbf_top/final.odb $(ECO_BEAM)/final.gds $(ECO_BEAM)/
 
 flow-mbf_top_eco-gds: $(ECO_TOP)/final.gds
 .PHONY: flow-mbf_top_eco-gds
+
+# ----------------------------------------------------------------------------
+# Release 1.2 against release 1.3 with the new term held inactive
+# ----------------------------------------------------------------------------
+
+ECO_EQUIV_DIR := $(ECO_BEAM)/equiv
+
+eco-equiv: $(ECO_BEAM)/final.odb build/mbf_beam/final.v $(FLOW_DIR)/mbf_beam/patch_inactive.tcl tools/eco_equiv_job.sh
+	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	FLOW_BUILD_DIR=$(ECO_BEAM) $(call pnr_run,$(FLOW_DIR)/mbf_beam/patch_inactive.tcl,$(ECO_EQUIV_DIR)/inactive.log)
+	cp $(ECO_BEAM)/inactive/eco_inactive.v $(ECO_EQUIV_DIR)/in/eco.v
+	cp build/mbf_beam/final.v $(ECO_EQUIV_DIR)/in/base.v
+	EQUIV_THREADS=$(TOOL_THREADS) sh tools/eco_equiv_job.sh $(ECO_EQUIV_DIR)
+	$(call equiv_run,$(ECO_EQUIV_DIR),inactive)
+
+.PHONY: eco-equiv
+
+# With the new term left active the two releases differ, and the same job
+# must say so
+eco-equiv-bad: $(ECO_BEAM)/final.v build/mbf_beam/final.v tools/eco_equiv_job.sh
+	@rm -rf $(ECO_EQUIV_DIR)-bad && mkdir -p $(ECO_EQUIV_DIR)-bad/in
+	cp $(ECO_BEAM)/final.v $(ECO_EQUIV_DIR)-bad/in/eco.v
+	cp build/mbf_beam/final.v $(ECO_EQUIV_DIR)-bad/in/base.v
+	EQUIV_THREADS=$(TOOL_THREADS) sh tools/eco_equiv_job.sh $(ECO_EQUIV_DIR)-bad
+	$(call equiv_differs,$(ECO_EQUIV_DIR)-bad,inactive)
+	@echo "equivalence of the releases rejects the patch with its term active"
+
+.PHONY: eco-equiv-bad

@@ -5,7 +5,8 @@
 # The change releases every staged word of an emitter while the first entry
 # after a line with every emitter off waits at the head, once the fetch unit
 # is idle. One register is added, beside the head's own:
-#   head_fresh = line_en == 0, loaded with the head
+#   head_fresh = line_en == 0 & (next is a prefetch | !head_fresh), loaded
+#                with the head
 #   due        = head_valid & head_fresh & fetch idle
 #   release_e  = due & head_en[e] & any held bit of emitter e
 #   held D     = old D & !release_e
@@ -167,15 +168,11 @@ foreach size {4 4 4 4 3 3} {
 set idle_a [new_cell sg13g2_nor3_1 eco_idle_a [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2]]]
 set idle_b [new_cell sg13g2_nor3_1 eco_idle_b [list A [lindex $groups 3] B [lindex $groups 4] C [lindex $groups 5]]]
 
-# First entry after a line with every emitter off
-set line_off [new_cell sg13g2_nor3_1 eco_line_off [list A [pin_net [register "u_pos.line_en\[0\]"] Q] \
-                B [pin_net [register "u_pos.line_en\[1\]"] Q] C [pin_net [register "u_pos.line_en\[2\]"] Q]]]
-
 # The new register joins the head's clock group and scan chain, after a
 # register of that group whose output feeds the next scan input. Its clock and
-# scan enable come from the group's least loaded nets, which keeps every net
-# within the fanout limit, and its reset pin gets a tie of its own, as every
-# register without a reset has.
+# scan enable come from the group's least loaded nets, and its reset from the
+# least loaded reset net of the unit, which keeps every net within the fanout
+# limit.
 set sibling [register u_pos.head_pos_phantom]
 set next_scan NULL
 foreach iterm [[pin_net $sibling Q] getITerms] {
@@ -199,28 +196,30 @@ proc least_loaded {pattern pin} {
   return $best
 }
 
-set fresh_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] "u_pos.head_fresh\$_DFF_P_"]
+set fresh_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] "u_pos.head_fresh\$_DFF_PN0_"]
 set fresh [new_net u_pos.head_fresh]
+[$fresh_cell findITerm Q] connect $fresh
 set special_nets {}
-foreach pin {CLK SCE} {
-  set net [least_loaded "u_pos.head_pos_*" $pin]
+foreach {pattern pin} [list "u_pos.head_pos_*" CLK "u_pos.head_pos_*" SCE "u_pos.*\$_DFF_PN0_" RESET_B] {
+  set net [least_loaded $pattern $pin]
   [$fresh_cell findITerm $pin] connect $net
   lappend special_nets $net
 }
-set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] "u_pos.head_fresh\$_DFF_P__tie"]
-set tie_net [new_net u_pos.head_fresh_reset]
-[$tie findITerm L_HI] connect $tie_net
-[$fresh_cell findITerm RESET_B] connect $tie_net
-[$fresh_cell findITerm D] connect $line_off
+
+# First entry after a line with every emitter off, and every prefetch until
+# the next line starts: the new register loads the NOR of the line's enables,
+# gated by the head's next phantom bit or its own output low
+set line_off [new_cell sg13g2_nor3_1 eco_line_off [list A [pin_net [register "u_pos.line_en\[0\]"] Q] \
+                B [pin_net [register "u_pos.line_en\[1\]"] Q] C [pin_net [register "u_pos.line_en\[2\]"] Q]] $sibling]
+set first [new_cell sg13g2_nand2b_1 eco_first [list A_N [pin_net $sibling D] B $fresh] $sibling]
+set fresh_next [new_cell sg13g2_and2_1 eco_fresh_next [list A $line_off B $first] $sibling]
+[$fresh_cell findITerm D] connect $fresh_next
 [$fresh_cell findITerm SCD] connect [pin_net $sibling Q]
 redrive_pin [$next_scan getInst] SCD $fresh
-[$fresh_cell findITerm Q] connect $fresh
 lassign [centre $sibling] x y
-foreach inst [list $fresh_cell $tie] {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend added_cells $inst
-}
+$fresh_cell setLocation $x $y
+$fresh_cell setPlacementStatus PLACED
+lappend added_cells $fresh_cell
 lappend touched_nets [pin_net $sibling Q]
 puts "patch: [$fresh_cell getName] follows [$sibling getName] on its clock and scan chain"
 
