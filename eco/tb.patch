@@ -1,0 +1,335 @@
+# ============================================================================
+# tb.patch : testbench runs of release 1.3
+# ============================================================================
+
+diff -ruN a/tb/mbf_inside_tb.sv b/tb/mbf_inside_tb.sv
+--- a/tb/mbf_inside_tb.sv
++++ b/tb/mbf_inside_tb.sv
+@@ -48,18 +48,24 @@
+   // powered-up SRAM holds. Left to the simulator, a netlist run would read
+   // unknown words from a grid that is not loaded yet and carry them into
+   // clock gate enables. A hash is used so that the bench's random sequence
+-  // is not disturbed.
+-  function automatic logic [63:0] start_word(input int macro, input int word_address);
++  // is not disturbed. +sram_fill=SEED gives another set of words, and seed 0,
++  // the default, gives the words of tests/power/sram_fill.sv.
++  function automatic logic [63:0] start_word(input int macro, input int word_address, input int seed);
+     logic [63:0] value;
+-    value = {32'(macro + 1), 32'(word_address)} + 64'h9E3779B97F4A7C15;
++    value = {32'(macro + 1), 32'(word_address)} + 64'h9E3779B97F4A7C15 * 64'(seed + 1);
+     value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+     value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+     return value ^ (value >> 31);
+   endfunction
+ 
+   function automatic void fill();
++    string setting;
++    int    seed;
++    seed = 0;
++    if ($value$plusargs("sram_fill=%s", setting) && setting != "on" && ($sscanf(setting, "%d", seed) != 1 || seed < 0))
++      $fatal(1, "+sram_fill takes a seed in the second testbench, not %s", setting);
+     for (int a = 0; a < 512; a++)
+-      i_SRAM_1P_behavioral_bm_bist.memory[a] = start_word(index, a);
++      i_SRAM_1P_behavioral_bm_bist.memory[a] = start_word(index, a, seed);
+   endfunction
+ 
+   // Faults of +faults=M:KIND:ADDRESS:BIT[:VICTIM],... that name this macro.
+@@ -436,8 +442,10 @@
+     if (beam >= 0 && beam < 4 && emitter >= 0 && emitter < 3) mbf_inside_tb.stage_bufs++;
+   end
+ 
+-  // Oldest entry at each lookup, and entries that differ in the high row bits
++  // Oldest entry at each lookup, and entries that differ in the high row
++  // bits. The entries held are published for the gate checks.
+   always @(negedge mbf_inside_tb.bench.clk) begin
++    if (beam >= 0 && emitter >= 0) mbf_inside_tb.stage_held[beam][emitter] = |held;
+     if (look_valid && beam >= 0 && emitter >= 0) begin
+       for (int j = 0; j < WORDS; j++) begin
+         logic [15:0] age;
+@@ -624,7 +632,15 @@
+   // next line has an emitter on. An emitter's own gate follows the same rule
+   // for its lines with that emitter off and no sample of it owed. The
+   // bench's model gives the enables.
++  //
++  // Once such a line has ended, the beam releases the staging entries that
++  // it still holds, which opens the root gate and the gate of each emitter
++  // that holds entries for one cycle. Those edges are allowed while the
++  // stage probe shows the entries held, within RELEASE_CYCLES of the line
++  // end, and entries still held after that fail the run. Only the RTL has
++  // stage probes, so a netlist run allows no such edge.
+   localparam int OFF_CLOSE_CYCLES = 8;
++  localparam int RELEASE_CYCLES   = 8;
+ 
+   int     off_quiet   [4] = '{0, 0, 0, 0};
+   int     off_checked [4] = '{0, 0, 0, 0};
+@@ -634,8 +650,17 @@
+   bit     exempt = 1'b1;
+   int     since_access = 0;
+   longint tick = 0;
++  int     taken    [4] = '{0, 0, 0, 0};
++  int     off_end  [4] = '{-1, -1, -1, -1};
++  int     releases [4] = '{0, 0, 0, 0};
++  bit     stage_held [4][3];
+ 
+   initial foreach (emit_quiet[b, e]) emit_quiet[b][e] = 0;
++  initial foreach (stage_held[b, e]) stage_held[b][e] = 1'b0;
++
++  function automatic bit releasing(input int b);
++    return off_end[b] >= 0 && off_end[b] <= RELEASE_CYCLES;
++  endfunction
+ 
+   always @(negedge bench.clk) begin : off_lines
+     bit live;
+@@ -645,6 +670,12 @@
+     since_access = exempt ? 0 : since_access + 1;
+     for (int b = 0; b < 4; b++) begin
+       live = !exempt && bench.synced[b];
++      if (bench.accepted[b] != taken[b]) begin
++        taken[b] = bench.accepted[b];
++        off_end[b] = bench.order_x[b] == bench.LINE - 1 && bench.line_en[b] == 3'b000 ? 0 : -1;
++      end else if (off_end[b] >= 0) begin
++        off_end[b]++;
++      end
+       if (live && bench.line_en[b] == 3'b000 && bench.pend_count(b) == 0
+           && !(bench.next_en_known[b] && bench.next_en[b] != 3'b000))
+         off_quiet[b]++;
+@@ -666,10 +697,16 @@
+       if (root_open[b] && off_quiet[b] > off_worst[b]) off_worst[b] = off_quiet[b];
+       if (off_quiet[b] > OFF_CLOSE_CYCLES) begin
+         off_checked[b]++;
+-        if (root_open[b])
++        if (root_open[b] && releasing(b) && (stage_held[b][0] || stage_held[b][1] || stage_held[b][2]))
++          releases[b]++;
++        else if (root_open[b])
+           bench.fail_once($sformatf("off root gate %0d", b),
+                           $sformatf("root gate of beam %0d open %0d cycles after its last sample, with every emitter off",
+                                     b, off_quiet[b]));
++        if ((stage_held[b][0] || stage_held[b][1] || stage_held[b][2]) && off_end[b] > RELEASE_CYCLES && stage_bufs == 12)
++          bench.fail_once($sformatf("release %0d", b),
++                          $sformatf("beam %0d still holds staged words (emitters %b) %0d cycles after a line with every emitter off ended",
++                                    b, {stage_held[b][2], stage_held[b][1], stage_held[b][0]}, off_end[b]));
+       end
+     end
+     foreach (emit_quiet[b, e]) if (emit_quiet[b][e] > OFF_CLOSE_CYCLES) emit_checked++;
+@@ -677,7 +714,7 @@
+ 
+   // The edge that a gate passes at a rising edge belongs to the cycle before.
+   function automatic void emitter_edge(input int b, input int e);
+-    if (emit_quiet[b][e] > OFF_CLOSE_CYCLES)
++    if (emit_quiet[b][e] > OFF_CLOSE_CYCLES && !(releasing(b) && stage_held[b][e]))
+       bench.fail_once($sformatf("emitter gate %0d %0d", b, e),
+                       $sformatf("gate of emitter %0d of beam %0d passed an edge %0d cycles after its last sample, with the emitter off",
+                                 e, b, emit_quiet[b][e]));
+@@ -805,17 +842,20 @@
+   // ==========================================================================
+ 
+   // Beam 1 stages the first words of its line 1 in frame 0 and stops that
+-  // line early. Its later lines have every emitter off, so they never reach
+-  // the lookup that releases entries, and the entries stay held. Its line 1
+-  // of frame 32 comes 512 rows later, and its prefetch looks up the same
+-  // words and clamp bit on a row that differs in bit 9 alone. Frames 0 and
+-  // 32 carry different images, so a staged word taken for the new row gives
+-  // a wrong sample. The other beams run every frame in steps of four samples,
+-  // and the video runs at full rate, so the time is that of 512 rows of beats.
++  // line early. Its later lines have every emitter off and stop at x = 2044,
++  // short of the line end that releases the entries of a beam with every
++  // emitter off, so they never reach a lookup and the entries stay held. Its
++  // line 1 of frame 32 comes 512 rows later and takes the enables written in
++  // the gap before it. Its first lookup meets the same words and clamp bit
++  // on a row that differs in bit 9 alone. Frames 0 and 32 carry different
++  // images, so a staged word taken for the new row gives a wrong sample. The
++  // other beams run every frame in steps of four samples, and the video runs
++  // at full rate, so the time is that of 512 rows of beats.
+   localparam int WRAP_BEAM   = 1;
+   localparam int WRAP_FRAMES = 32;
+   localparam int WRAP_STEP   = 4;
+   localparam int WRAP_QUEUE  = 3;
++  localparam int WRAP_END    = 2044;
+ 
+   int          stage_bufs = 0;
+   int          meetings   = 0;
+@@ -860,22 +900,21 @@
+     bench.set_emit_en(beam_off);
+     bench.wait_clk(20);
+ 
+-    // Beam 1 off to the end of frame 31, and on again for its last line end
++    // Beam 1 off to the end of frame 31, and on again in the gap after it
+     for (int f = 0; f < WRAP_FRAMES; f++) begin
+       for (int s = f == 0 ? 1 : 0; s < 4; s++) begin
+-        if (f == WRAP_FRAMES - 1 && s == 3) begin
+-          bench.sweep_wait();
+-          bench.wait_clk(100);
+-          bench.set_emit_en(all_on);
+-          bench.wait_clk(20);
+-        end
+-        bench.sweep_start(s, 0, bench.LINE - 1, s == 0, bench.SWEEP_GAP, 1'b0, WRAP_STEP);
++        bench.path_start(s, bench.span(0, WRAP_END, WRAP_STEP), s == 0, bench.SWEEP_GAP, alone);
++        bench.path_start(s, bench.span(0, bench.LINE - 1, WRAP_STEP), s == 0, 0, ~alone);
+       end
+       if (queued <= WRAP_FRAMES) begin
+         bench.video_add(bench.frame_plan[queued], 0, bench.FRAME_BEATS);
+         queued++;
+       end
+     end
++    bench.sweep_wait();
++    bench.wait_clk(100);
++    bench.set_emit_en(all_on);
++    bench.wait_clk(20);
+ 
+     // Frame 32, sweep 0 in the stated order
+     bench.sweep_start(0, 0, bench.LINE - 1, 1'b1, bench.SWEEP_GAP, 1'b0);
+@@ -916,8 +955,8 @@
+     for (int b = 0; b < 4; b++) begin
+       $display("beam %0d: root gate open at most %0d cycles after the last work, %0d lines checked in the last grid column",
+                b, quiet_open[b], cells[b]);
+-      $display("beam %0d: %0d lines with every emitter off, root gate checked in %0d cycles, open at most %0d cycles after the last sample",
+-               b, bench.lines_off[b], off_checked[b], off_worst[b]);
++      $display("beam %0d: %0d lines with every emitter off, root gate checked in %0d cycles, open at most %0d cycles after the last sample, %0d staging releases",
++               b, bench.lines_off[b], off_checked[b], off_worst[b], releases[b]);
+       if (bench.lines_off[b] > 0 && off_checked[b] == 0) begin
+         $display("BENCH FAIL beam %0d had lines with every emitter off, and its root gate was never checked", b);
+         $error("root gate check of beam %0d never ran", b);
+diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
+--- a/tb/mbf_tb.sv
++++ b/tb/mbf_tb.sv
+@@ -21,7 +21,7 @@
+   localparam int SWEEP_GAP     = 64;
+   localparam int PEND          = 512;
+   localparam int SWEEPS        = 64;
+-  localparam int FRAMES        = 40;
++  localparam int FRAMES        = 4100;
+ 
+   // tall frame of the limits run
+   localparam int TALL_HEIGHT   = 68;
+@@ -100,7 +100,7 @@
+ 
+   function automatic bit tap_clocked(input string name);
+     return !(name inside {"latency", "edges", "limits", "enables", "backpressure", "grid", "orders", "order_errors",
+-                          "jumps", "row_wrap"});
++                          "jumps", "row_wrap", "beam_wrap"});
+   endfunction
+ 
+   // ==========================================================================
+@@ -2321,6 +2321,87 @@
+     expect_cal_err(4'h0, "CAL_ERR after order errors");
+   endtask
+ 
++  // Beam 1 stages the first words of its line 1 in frame 0 and stops that
++  // line at x = 7. Every beam then has every emitter off for 4,096 frames,
++  // exactly 65,536 rows, with positions every two cycles in steps of four
++  // samples and the video at full rate, and each frame starts once its video
++  // has. Beam 1's line 1 of frame 4096 has the 16-bit global row of its line
++  // 1 in frame 0, so a word staged there and still held matches in full.
++  // Frames 0 and 4096 carry different images. +off_end=X ends the lines of
++  // the gap at X, short of the line end, and the enables are then written
++  // in the gap before frame 4096, since such a line passes on none.
++  localparam int GAP_FRAMES  = 4096;
++  localparam int GAP_BEAM    = 1;
++  localparam int GAP_STEP    = 4;
++  localparam int GAP_REPORT  = 512;
++
++  task automatic run_beam_wrap();
++    logic [3:0] alone = 4'b0001 << GAP_BEAM;
++    int         frames = GAP_FRAMES;
++    int         last_x = LINE - 1;
++    int         queued;
++    if ($value$plusargs("gap_frames=%d", frames)) $display("beam wrap: gap of %0d frames", frames);
++    if ($value$plusargs("off_end=%d", last_x)) $display("beam wrap: lines of the gap end at x = %0d", last_x);
++    if (frames >= FRAMES) stop_failed($sformatf("a gap of %0d frames needs FRAMES above it", frames));
++
++    load_case("w", 1, 1'b1);
++    for (int f = 0; f < FRAMES; f++) frame_plan[f] = (f % 2) ^ int'(f >= frames);
++    power_up(1'b0);
++    configure(12'hFFF);
++    for (queued = 0; queued < 3; queued++) video_add(frame_plan[queued], 0, FRAME_BEATS);
++    vid_on = 1'b1;
++    load_grids(used_nodes(3));
++    wait_vsync();
++    wait_video_ahead();
++    first_latency_check = 1'b0;
++
++    // Frame 0, beam 1 stopped after x = 7
++    path_start(0, span(0, 7, 1), 1'b1, SWEEP_GAP, alone);
++    path_start(0, span(0, LINE - 1, GAP_STEP), 1'b1, 0, ~alone);
++    sweep_wait();
++    wait_clk(100);
++    set_emit_en(12'h000);
++    wait_clk(20);
++
++    // The gap, with the enables back on for the line ends of frame 4095
++    for (int f = 0; f < frames; f++) begin
++      while (vid_frames < f + 1) @(posedge clk);
++      if (f % GAP_REPORT == 0 && f > 0) $display("%0t ns beam wrap: frame %0d", $time, f);
++      for (int s = f == 0 ? 1 : 0; s < 4; s++) begin
++        if (f == frames - 1 && s == 3 && last_x == LINE - 1) begin
++          sweep_wait();
++          wait_clk(100);
++          set_emit_en(12'hFFF);
++          wait_clk(20);
++        end
++        path_start(s, span(0, last_x, GAP_STEP), s == 0, SWEEP_GAP);
++      end
++      if (queued <= frames) begin
++        video_add(frame_plan[queued], 0, FRAME_BEATS);
++        queued++;
++      end
++    end
++    sweep_wait();
++    if (last_x != LINE - 1) begin
++      wait_clk(100);
++      set_emit_en(12'hFFF);
++      wait_clk(20);
++    end
++
++    // Frame 4096, sweep 0 in the stated order
++    while (vid_frames < frames + 1) @(posedge clk);
++    sweep_start(0, 0, LINE - 1, 1'b1, SWEEP_GAP, 1'b0);
++    drain($sformatf("sweep 0 of frame %0d", frames));
++    $display("beam wrap: beam %0d in frame %0d, %0d rows after its line 1 of frame 0", GAP_BEAM, frame_index[GAP_BEAM],
++             frames * HEIGHT);
++    if (frame_index[GAP_BEAM] != frames)
++      fail($sformatf("bench: beam %0d ended in frame %0d, expected %0d", GAP_BEAM, frame_index[GAP_BEAM], frames));
++    if (frame_plan[0] == frame_plan[frames])
++      fail($sformatf("bench: frames 0 and %0d carry one image, so a stale word gives a right sample", frames));
++    expect_cal_err(exp0[FRAME_SAMPLES][3:0] | exp1[FRAME_SAMPLES][3:0], "CAL_ERR after the beam wrap");
++    expect_order_err(4'h0, "ORDER_ERR after the beam wrap");
++  endtask
++
+   // ==========================================================================
+   // Memory BIST
+   // ==========================================================================
+@@ -2575,7 +2656,10 @@
+   // Main
+   // ==========================================================================
+ 
+-  localparam real LIMIT_US = 6000.0;
++  localparam real LIMIT_US      = 6000.0;
++  localparam real LONG_LIMIT_US = 400000.0;
++
++  real limit_us = LIMIT_US;
+ 
+   // Set by the second testbench at the end of a run that it drives itself
+   bit wrapper_done = 1'b0;
+@@ -2609,10 +2693,12 @@
+     for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
+     restart_expected();
+ 
++    // The beam_wrap run passes 65,536 rows of video, about 300 ms.
++    if (test_name == "beam_wrap") limit_us = LONG_LIMIT_US;
+     fork
+       begin
+-        #(LIMIT_US * 1000.0);
+-        fail($sformatf("watchdog: run did not end within %0.0f us", LIMIT_US));
++        #(limit_us * 1000.0);
++        fail($sformatf("watchdog: run did not end within %0.0f us", limit_us));
+         stop_failed("watchdog");
+       end
+     join_none
+@@ -2635,6 +2721,7 @@
+       "order_errors": run_order_errors();
+       "jumps":        run_jumps();
+       "row_wrap":     wait (wrapper_done);
++      "beam_wrap":    run_beam_wrap();
+       default:        fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
