@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : netlist checks and the row wrap run
+# checks.mk : netlist checks and the long RTL runs
 # ============================================================================
 
 PYTHON             ?= python3
@@ -19,7 +19,8 @@ BIST_BEAM_NETLIST ?= build/mbf_beam/final.v
 BIST_JOBS         ?= 1
 
 .PHONY: check-scan check-four-state check-bist-netlist check-scan-bad check-four-state-bad check-bist-netlist-bad
-.PHONY: check-row-wrap check-row-wrap-bad
+.PHONY: check-row-wrap check-row-wrap-bad check-beam-wrap check-beam-wrap-bad check-beam-wrap-early
+.PHONY: check-sram-fills check-sram-fills-bad
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -45,6 +46,12 @@ check-bist-netlist:
 	    --top-netlist $(BIST_TOP_NETLIST) --beam-netlist $(BIST_BEAM_NETLIST) > $(NETLIST_CHECKS_DIR)/bist_netlist.rpt 2>&1; \
 	  status=$$?; cat $(NETLIST_CHECKS_DIR)/bist_netlist.rpt; exit $$status
 
+# The long runs test release 1.3, from the patched copy of the RTL and the
+# testbench (eco/eco.mk). Their bad cases take the same testbench with the
+# RTL of release 1.2 or with a planted patch.
+RELEASE_RTL    = $(addprefix $(ECO_SRC)/,$(ROW_WRAP_RTL))
+RELEASE_BENCH  = $(ECO_SRC)/tb/mbf_tb.sv $(ECO_SRC)/tb/mbf_inside_tb.sv
+
 # The row wrap run of the second testbench on the RTL, built as the sign-off
 # command builds its benches. It takes about a minute, too long for the
 # extra benches that every mutant repeats.
@@ -60,19 +67,76 @@ ROW_WRAP_MODELS  = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bis
 row_wrap_run = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
                  -Wno-ZERODLY -Wno-INITIALDLY +define+FUNCTIONAL --timescale 1ns/1ps --x-assign unique \
                  --x-initial unique -j $(ROW_WRAP_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(2)/obj \
-                 --top-module mbf_inside_tb $(ROW_WRAP_MODELS) $(1) tb/mbf_tb.sv tb/mbf_inside_tb.sv \
+                 --top-module mbf_inside_tb $(ROW_WRAP_MODELS) $(1) $(RELEASE_BENCH) \
                  > $(2)/build.log 2>&1 && \
                $(2)/obj/Vmbf_inside_tb +verilator+seed+1 +test=row_wrap > $(2)/run.log 2>&1
 
-check-row-wrap:
+check-row-wrap: eco-sources
 	@rm -rf $(ROW_WRAP_DIR)/rtl && mkdir -p $(ROW_WRAP_DIR)/rtl
-	@$(call row_wrap_run,$(ROW_WRAP_RTL),$(ROW_WRAP_DIR)/rtl); \
+	@$(call row_wrap_run,$(RELEASE_RTL),$(ROW_WRAP_DIR)/rtl); \
 	  status=$$?; \
 	  if [ ! -s $(ROW_WRAP_DIR)/rtl/run.log ]; then tail -20 $(ROW_WRAP_DIR)/rtl/build.log; echo "check-row-wrap FAIL, no run"; exit 1; fi; \
 	  grep -E "^(ERROR|BENCH|row wrap:)|walltime" $(ROW_WRAP_DIR)/rtl/run.log; \
 	  if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(ROW_WRAP_DIR)/rtl/run.log || ! grep -q "^BENCH PASS" $(ROW_WRAP_DIR)/rtl/run.log; then \
 	    echo "check-row-wrap FAIL, see $(ROW_WRAP_DIR)/rtl/run.log"; exit 1; fi
 	@echo "check-row-wrap PASS"
+
+# Beam 1 off for 65,536 rows of video at full rate and on again at the line
+# where it stopped, in the testbench alone, which runs the 292 ms in about
+# two minutes. The simulator starts every SRAM unknown, and the power runs'
+# start words take their place.
+BEAM_WRAP_DIR   := $(NETLIST_CHECKS_DIR)/beam_wrap
+BEAM_WRAP_FILES  = +define+FUNCTIONAL $(ROW_WRAP_MODELS) tests/power/sram_fill.sv
+
+# Argument file of one run of the testbench: $(call bench_args,RTL_FILES,FILE,PLUSARGS)
+bench_args = mkdir -p $(dir $(2)) && printf '%s\n' $(BEAM_WRAP_FILES) $(1) $(ECO_SRC)/tb/mbf_tb.sv $(3) > $(2)
+
+# Run and require a pass: $(call beam_wrap_pass,FOLDER,PLUSARGS,NAME)
+define beam_wrap_pass
+	@rm -rf $(1) && $(call bench_args,$(RELEASE_RTL),$(1)/run.args,+test=beam_wrap $(2))
+	@$(SIM_RUN) rtl mbf_tb $(1)/run.args $(1)/run.log; \
+	  status=$$?; \
+	  grep -E "^(ERROR|BENCH|beam wrap:)" $(1)/run.log | head -20; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(1)/run.log; then echo "$(3) FAIL, see $(1)/run.log"; exit 1; fi
+	@echo "$(3) PASS"
+endef
+
+check-beam-wrap: eco-sources
+	$(call beam_wrap_pass,$(BEAM_WRAP_DIR)/rtl,,check-beam-wrap)
+
+# The lines of the gap end at x = 2044. A line may stop early (interface,
+# section 2.2), and its staged words must still be released.
+check-beam-wrap-early: eco-sources
+	$(call beam_wrap_pass,$(BEAM_WRAP_DIR)/early,+off_end=2044,check-beam-wrap-early)
+
+# Samples after a grid load must not depend on what the grids held at power
+# up. The runs whose video starts before or during the grid load are made
+# from two more sets of SRAM start words than the power runs' own.
+SRAM_FILLS_DIR   := $(NETLIST_CHECKS_DIR)/sram_fills
+SRAM_FILLS_SEEDS ?= 1 2
+SRAM_FILLS_RUNS  := workload partial partial:+pattern=beams23 idle latency edges limits enables \
+                    backpressure:+seed=7 resets reset_all:+seed=5 bist orders order_errors jumps
+SRAM_FILLS_BAD   := tests/cases/bad_grid_cache_write.patch
+
+# Every run from every seed, two at a time: $(call sram_fills,RTL_FILES,FOLDER)
+sram_fills = for seed in $(SRAM_FILLS_SEEDS); do for run in $(SRAM_FILLS_RUNS); do \
+               name=$${run%%:*}$$(echo "$$run" | sed -n 's/.*+pattern=\(.*\)/_\1/p')_fill$$seed; \
+               plusargs="+test=$$(echo "$$run" | tr ':' ' ') +sram_fill=$$seed"; \
+               $(call bench_args,$(1),$(2)/$$name.args,$$plusargs); \
+               echo "$$name"; done; done | \
+             xargs -P 2 -I RUN sh -c '$(SIM_RUN) rtl mbf_tb $(2)/RUN.args $(2)/RUN.log; \
+               if grep -q "^BENCH PASS" $(2)/RUN.log; then echo "PASS  RUN"; else echo "FAIL  RUN"; fi' \
+             | sort > $(2)/summary.rpt
+
+check-sram-fills: eco-sources
+	@rm -rf $(SRAM_FILLS_DIR)/rtl && mkdir -p $(SRAM_FILLS_DIR)/rtl
+	@$(call sram_fills,$(RELEASE_RTL),$(SRAM_FILLS_DIR)/rtl)
+	@cat $(SRAM_FILLS_DIR)/rtl/summary.rpt
+	@grep -h "^ERROR" $(SRAM_FILLS_DIR)/rtl/*.log | head -10
+	@count=$$(grep -c "^PASS" $(SRAM_FILLS_DIR)/rtl/summary.rpt); \
+	  expected=$$(( $(words $(SRAM_FILLS_SEEDS)) * $(words $(SRAM_FILLS_RUNS)) )); \
+	  if [ "$$count" -ne "$$expected" ]; then echo "check-sram-fills FAIL, $$count of $$expected runs passed"; exit 1; fi
+	@echo "check-sram-fills PASS"
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -133,9 +197,9 @@ check-bist-netlist-bad:
 
 # With row bit 9 left out of the staging tag compare, beam 1's entries of
 # frame 0 pass for those of frame 32, and its first samples there are wrong
-check-row-wrap-bad:
+check-row-wrap-bad: eco-sources
 	@rm -rf $(ROW_WRAP_DIR)/bad && mkdir -p $(ROW_WRAP_DIR)/bad
-	cp -r rtl $(ROW_WRAP_DIR)/bad/rtl
+	cp -r $(ECO_SRC)/rtl $(ROW_WRAP_DIR)/bad/rtl
 	patch -s -p1 -d $(ROW_WRAP_DIR)/bad < $(ROW_WRAP_PATCH)
 	@if $(call row_wrap_run,$(addprefix $(ROW_WRAP_DIR)/bad/,$(ROW_WRAP_RTL)),$(ROW_WRAP_DIR)/bad); then \
 	  grep -E "^(ERROR|BENCH)" $(ROW_WRAP_DIR)/bad/run.log; echo "row wrap run passed the bad RTL"; exit 1; fi
@@ -144,3 +208,29 @@ check-row-wrap-bad:
 	@grep -q "^ERROR .* beam 1 line 1 x [0-9]* frame 32: sample" $(ROW_WRAP_DIR)/bad/run.log || \
 	  { echo "not caught: stale staged words of frame 0 in beam 1's line 1 of frame 32"; exit 1; }
 	@echo "row wrap run rejects the staging tag compare without row bit 9"
+
+# Release 1.2 never releases the staged words of a beam with every emitter
+# off, so beam 1's first samples after the gap take the words of frame 0
+check-beam-wrap-bad: eco-sources
+	@rm -rf $(BEAM_WRAP_DIR)/bad && $(call bench_args,$(ROW_WRAP_RTL),$(BEAM_WRAP_DIR)/bad/run.args,+test=beam_wrap)
+	@if $(SIM_RUN) rtl mbf_tb $(BEAM_WRAP_DIR)/bad/run.args $(BEAM_WRAP_DIR)/bad/run.log && \
+	    grep -q "^BENCH PASS" $(BEAM_WRAP_DIR)/bad/run.log; then \
+	  echo "beam wrap run passed the RTL of release 1.2"; exit 1; fi
+	@grep -E "^(ERROR|BENCH)" $(BEAM_WRAP_DIR)/bad/run.log | head -5
+	@grep -q "^ERROR .* beam 1 line 1 x [0-9]* frame 4096: sample" $(BEAM_WRAP_DIR)/bad/run.log || \
+	  { echo "not caught: stale staged words of frame 0 in beam 1's line 1 of frame 4096"; exit 1; }
+	@echo "beam wrap run rejects the RTL of release 1.2"
+
+# A grid write that leaves the node cache as it is lets the first positions
+# use nodes read before the grid was loaded
+check-sram-fills-bad: eco-sources
+	@rm -rf $(SRAM_FILLS_DIR)/bad && mkdir -p $(SRAM_FILLS_DIR)/bad
+	cp -r $(ECO_SRC)/rtl $(SRAM_FILLS_DIR)/bad/rtl
+	patch -s -p1 -d $(SRAM_FILLS_DIR)/bad < $(SRAM_FILLS_BAD)
+	@$(call sram_fills,$(addprefix $(SRAM_FILLS_DIR)/bad/,$(ROW_WRAP_RTL)),$(SRAM_FILLS_DIR)/bad)
+	@cat $(SRAM_FILLS_DIR)/bad/summary.rpt
+	@if ! grep -q "^FAIL" $(SRAM_FILLS_DIR)/bad/summary.rpt; then echo "SRAM fill runs passed a grid write that keeps the node cache"; exit 1; fi
+	@grep -h "^ERROR" $(SRAM_FILLS_DIR)/bad/*.log | head -5
+	@grep -q "^ERROR .* beam [0-3] line [0-9]* x [0-9]* frame [0-9]*: sample" $(SRAM_FILLS_DIR)/bad/*.log || \
+	  { echo "not caught: samples from nodes read before the grid load"; exit 1; }
+	@echo "SRAM fill runs reject a grid write that keeps the node cache"
