@@ -192,16 +192,18 @@ diff -ruN a/tb/mbf_inside_tb.sv b/tb/mbf_inside_tb.sv
 diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
 --- a/tb/mbf_tb.sv
 +++ b/tb/mbf_tb.sv
-@@ -21,7 +21,7 @@
+@@ -21,7 +21,9 @@
    localparam int SWEEP_GAP     = 64;
    localparam int PEND          = 512;
    localparam int SWEEPS        = 64;
 -  localparam int FRAMES        = 40;
++
++  // frame plans, as many as the beam_wrap run's 4,097 frames need
 +  localparam int FRAMES        = 4100;
  
    // tall frame of the limits run
    localparam int TALL_HEIGHT   = 68;
-@@ -100,7 +100,7 @@
+@@ -100,7 +102,7 @@
  
    function automatic bit tap_clocked(input string name);
      return !(name inside {"latency", "edges", "limits", "enables", "backpressure", "grid", "orders", "order_errors",
@@ -210,7 +212,7 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
    endfunction
  
    // ==========================================================================
-@@ -2321,6 +2321,87 @@
+@@ -2321,6 +2323,87 @@
      expect_cal_err(4'h0, "CAL_ERR after order errors");
    endtask
  
@@ -298,7 +300,7 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
    // ==========================================================================
    // Memory BIST
    // ==========================================================================
-@@ -2575,7 +2656,10 @@
+@@ -2575,7 +2658,10 @@
    // Main
    // ==========================================================================
  
@@ -310,7 +312,7 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
  
    // Set by the second testbench at the end of a run that it drives itself
    bit wrapper_done = 1'b0;
-@@ -2609,10 +2693,12 @@
+@@ -2609,10 +2695,12 @@
      for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
      restart_expected();
  
@@ -325,7 +327,7 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
          stop_failed("watchdog");
        end
      join_none
-@@ -2635,6 +2721,7 @@
+@@ -2635,6 +2723,7 @@
        "order_errors": run_order_errors();
        "jumps":        run_jumps();
        "row_wrap":     wait (wrapper_done);
