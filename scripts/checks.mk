@@ -83,7 +83,7 @@ check-row-wrap: eco-sources
 
 # Beam 1 off for 65,536 rows of video at full rate and on again at the line
 # where it stopped, in the testbench alone, which runs the 292 ms in about
-# two minutes. The simulator starts every SRAM unknown, and the power runs'
+# 90 s. The simulator starts every SRAM unknown, and the power runs'
 # start words take their place.
 BEAM_WRAP_DIR   := $(NETLIST_CHECKS_DIR)/beam_wrap
 BEAM_WRAP_FILES  = +define+FUNCTIONAL $(ROW_WRAP_MODELS) tests/power/sram_fill.sv
