@@ -15,11 +15,12 @@ gds   = "build/mbf_beam_eco/final.gds"
 [frozen]
 start  = "build/mbf_beam/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_pos.head_fresh$_DFF_PN0_"]
 reason = """\
   Ports, pins, pin order and outline stay, because the top places the partition by release 1.2's abstract. \
-  The clock tree keeps its cells, places and sinks, because the fix adds no register. \
-  Placement stays, because the new cells are placed around the locked ones and no start cell is moved \
-  or removed."""
+  The clock tree keeps its cells and places, and its sinks but the one register that the fix adds \
+  (u_pos.head_fresh), which joins a leaf of the head registers' gated clock. Placement stays, because \
+  the new cells are placed around the locked ones and no start cell is moved or removed."""
 
 # Faults planted in the SRAM models, and the clock gate and grid read checks, which look inside the design
 [[extra_bench]]
