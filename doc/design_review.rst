@@ -239,7 +239,7 @@ C4    The floor's return count of the lower   serious   The orders run is made a
 ====  ======================================  ========  ======================================  ================
 
 Release 1.1's own checks on its netlists, and a look at its tests, left the
-findings below. Release 1.2 closes the first four and keeps the last open.
+findings below. Release 1.2 closes the first four, and release 1.3 closes D5.
 
 ====  ======================================  ========  ======================================  ================
 ID    Failing case                            Severity  Fix, or reason for none                 Covered by
@@ -260,10 +260,60 @@ D3    No run takes the global row count       minor     The row_wrap run of the 
       was shortened.                                    off and meets its old entries.          case, run 040
 D4    The top's full DRC deck never ran.      minor     The extra rules ran once on the         run 039
                                                         release GDS of the top and passed.
-D5    A beam switched off keeps its staging   serious   Open. Releasing the entries of a beam   run 040 shows
-      entries. Kept off for a multiple of               whose lines are all off needs its       the mechanism
-      65,536 rows and switched on at the                clock for a cycle while its gates are   at 512 rows
-      same line, its old tags match the                 closed, which was not designed or
-      wrapped rows and its first samples                measured against the partial-load
-      can take stale words.                             power margin in this release.
+D5    A beam switched off keeps its staging   serious   Release 1.3 releases the entries while  check-beam-wrap
+      entries. Kept off for a multiple of               the first entry after a line with       and its bad
+      65,536 rows and switched on at the                every emitter off waits at the          case, runs 042
+      same line, its old tags match the                 boundary register, where its gates are  and 043
+      wrapped rows and its first samples                open anyway (specification, section
+      can take stale words.                             7). Release 1.2 fails at the wrap.
+====  ======================================  ========  ======================================  ================
+
+The change of release 1.3 was reviewed before its layout, by working cases
+through the patched RTL, and its first form was then revised. The findings of
+that review, and of the runs on the revised form, are listed below.
+
+====  ======================================  ========  ======================================  ================
+ID    Failing case                            Severity  Fix, or reason for none                 Covered by
+====  ======================================  ========  ======================================  ================
+E1    No run shows that samples after a       minor     None needed. Fifteen runs whose video   check-sram-fills
+      grid load do not follow the grids'                starts during the grid load pass from   and its bad
+      power-up words, since every run                   two more sets of start words, and a     case
+      starts the SRAMs from one set.                    grid write that leaves the node cache
+                                                        gives wrong first samples.
+E2    The first form released at the end of   serious   The release moved to the first entry    enables and
+      a line with every emitter off. It                 after the gap, while it waits at the    row_wrap with
+      opened the root gate and the emitter              boundary register, where the gates of   the gate
+      gates 4,096 cycles after the last                 its emitters are already open. The      assertions
+      sample, which the gate assertions                 change opens no gate that release 1.2
+      reject.                                           kept closed.
+E3    The first form needed the position      serious   The mark follows the enables of the     check-beam-wrap-
+      with x = 2047. A beam whose lines stop            last tracked line, not the line end.    early
+      early, as the interface allows, kept
+      its entries across the wrap.
+E4    Once the release works, the row_wrap    serious   row_wrap now requires that no lookup    check-row-wrap
+      run can no longer meet an entry 512               meets an entry of 512 rows before, and  and its bad
+      rows old, and its planted fault would             its planted fault also disables the     case
+      go unseen.                                        release.
+E5    The second form also marked the first   serious   A position after a marked entry is      workload,
+      position after a prefetch. When a                 never marked. Every prefetch after the  partial and
+      grid write repeats the restart                    gap is, since each may be the first.    enables (fixed
+      prefetch, the position released the                                                      latency)
+      prefetch's words and met latency 17.
+E6    A position of the last line before a    minor     None needed. It misses and reads its    reasoning only
+      one-line gap can still be in the                  words again. Its floor stays held, the
+      offset stage when the release comes.              order is kept and that order carries
+                                                        no latency promise.
+E7    Logic added to a gate enable lengthens  minor     The revised form adds nothing to any    slack, flat
+      the root gate's enable, the                       gate enable. The root gate's enable     timing, run 043
+      partition's latest path.                          path is unchanged.
+D6    A beam with emitters on, fed one        minor     Open, by reasoning and not simulated.   none
+      position a line, reads two words a                Its untouched entries keep the tags of
+      line and keeps the other entries of               its last full line, and after exactly
+      its last full line.                               k x 65,536 rows of such lines at the
+                                                        same row they could be met again.
+E8    reset_all with seed 5 under the         minor     Open. The settings gate of every beam   none
+      second testbench's gate assertions                passes an edge 9,832 cycles after the
+      fails on releases 1.2 and 1.3.                    last access or reset. That run is not
+                                                        among the second testbench's listed
+                                                        runs, and the cause was not traced.
 ====  ======================================  ========  ======================================  ================

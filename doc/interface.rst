@@ -581,6 +581,11 @@ Emitter enables changed in mid-line               The change takes effect at the
                                                   line (x = 2047) has been taken applies one line
                                                   later, because the next line's words are staged
                                                   with the enables in force at that moment.
+Beam switched on after any number of lines with   Every sample is right. The beam's staged words are
+every emitter off                                 released before the first lookup of its first line
+                                                  back on, so none is met after the global row count
+                                                  has wrapped, however long the beam was off
+                                                  (finding D5, release 1.3).
 CAL_ERR cleared as a clamp sets it                The bit stays set, because a set wins over a clear.
 GRIDS_LOST cleared as a run sets it               The bit stays set, for the same reason (section
                                                   8.1).

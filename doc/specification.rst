@@ -314,7 +314,10 @@ The line buffer is a ring of eight rows of 512 words. Rows are counted across
 frames as 16-bit global numbers (modulo 65536, compared by their signed 16-bit
 difference). A global row is the frame base plus the frame row. The frame base
 is 0 after a restart and grows by the frame height H at each later frame
-start. Global row R lives in bank R mod 8.
+start. Global row R lives in bank R mod 8. A partition's staged words are
+tagged with the same 16-bit rows, so no staged word may live for 65,536 rows.
+Section 7 gives the release rule that holds this, for a beam with every
+emitter off too.
 
 An emitter's dy lies in [-1, +1) rows, so beam b on line y+b reads rows y+b-1
 to y+b+1. A sweep of lines y to y+3 therefore reads rows y-1 to y+4, and the
@@ -559,13 +562,31 @@ prefetch stage exactly the words of the emitters that will be on. A
 disabled emitter's clock gate stays closed, and its offset lanes and pipeline
 fields stop with it, because the shared fields are held at zero where they
 enter its lanes (section 12.3). Its staging entries are released at the next
-lookup of its beam once nothing uses them, so an old tag does not meet a global
-row number that has wrapped while the beam runs. A line with every emitter off
-has no lookup, so the entries of a beam that is switched off stay held. If such
-a beam stays off for a multiple of 65,536 rows and is switched on again at the
-line where it stopped, an old tag can match the wrapped row number and a few
-of its first samples can take stale words. This is a known weakness, left
-open at release 1.2 (section 13.3).
+lookup of its beam once nothing uses them.
+
+A beam with every emitter off looks nothing up, so its entries are released
+when it comes back on. The entry that enters the boundary register first after
+a line with every emitter off is marked (``head_fresh``), and so is every
+prefetch after it up to the next line's first position, whichever of them
+comes first. The first entry after a restart is marked in the same way. While
+a marked entry waits in the boundary register and the fetch unit has nothing
+in flight, every staging entry of each emitter that the entry has on is
+released. The root gate and those emitters' gates are open for the entry in
+that cycle in any case, so the release opens no gate that release 1.2 kept
+closed. A position after a marked entry is never marked, so a line's first
+position keeps the words that its prefetch staged and meets the fixed latency.
+An emitter that is off in the new line keeps its entries until the first
+lookup, which releases them as before.
+
+If the fetch unit still has work when the marked entry waits, nothing is
+released. That work belongs to positions taken before the gap, whose floors
+hold the writer back, so the gap was shorter than the eight rows of the ring.
+A beam that stays off longer is released when it comes back, however long the
+gap and whether its lines end at x = 2047 or earlier (runs 042 and 043), so
+none of its tags meets a global row number that has wrapped. A beam whose
+emitters stay on replaces its entries as its positions advance. A beam fed one
+position a line keeps the entries that its last full line left beyond the
+words it reads, which is listed as finding D6 (section 13.3).
 ``cfg_height`` and ``cfg_grid_shift`` are registered at the boundary on the
 clock ahead of the root gate, so the copies follow the ports within two cycles
 even while the gate is closed. The top may change them only while no

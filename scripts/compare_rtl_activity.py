@@ -65,11 +65,11 @@ def build_tree(label, tree, ports, out, threads):
     replay = os.path.join(folder, "rtl_replay.sv")
     activity.write_recorder(ports, recorder)
     activity.write_replay(ports, replay, rtl_sram_paths())
-    bench = [activity.BENCH[0], os.path.join(tree, "tb", "mbf_tb.sv"), activity.BENCH[2]]
+    bench = [activity.POWER_DUMP, os.path.join(tree, "tb", "mbf_tb.sv"), activity.CLOCK_GATE_MODEL]
     sources = tree_files(tree)
     recording = activity.build("rtl", bench + [activity.SRAM_FILL, recorder] + activity.SRAM_MODELS + sources,
                                ["--top-module", "power_dump"], folder, threads)
-    replay_files = [replay, activity.BENCH[2], activity.SRAM_FILL] + activity.SRAM_MODELS + sources
+    replay_files = [replay, activity.CLOCK_GATE_MODEL, activity.SRAM_FILL] + activity.SRAM_MODELS + sources
     replaying = activity.build("replay", replay_files, activity.TRACE + ["--top-module", "power_replay"], folder,
                                threads)
     return recording, replaying
