@@ -21,6 +21,28 @@ mbf_beam,setup_slack_ns,0.147611
 mbf_beam,synth_cells,24587
 mbf_beam,timed_endpoints,25770
 mbf_beam,wire_length_um,1.28302e+06
+mbf_beam_eco,bench_bist_end_ns,351189
+mbf_beam_eco,bench_bist_start_ns,213189
+mbf_beam_eco,bench_emit_en,4095
+mbf_beam_eco,bench_idle_end_ns,303514
+mbf_beam_eco,bench_idle_start_ns,277426
+mbf_beam_eco,bench_line_cycles,4147
+mbf_beam_eco,bench_load_end_ns,421292
+mbf_beam_eco,bench_load_start_ns,130497
+mbf_beam_eco,bench_partial_end_ns,347115
+mbf_beam_eco,bench_partial_start_ns,130497
+mbf_beam_eco,cell_area_um2,520595
+mbf_beam_eco,core_area_um2,1.01935e+06
+mbf_beam_eco,die_area_um2,1.06453e+06
+mbf_beam_eco,excepted_endpoints,0
+mbf_beam_eco,exceptions,4
+mbf_beam_eco,hold_slack_ns,0.116792
+mbf_beam_eco,period_ns,8.695
+mbf_beam_eco,power_mw,8.44883
+mbf_beam_eco,setup_slack_ns,0.143844
+mbf_beam_eco,synth_cells,24571
+mbf_beam_eco,timed_endpoints,25779
+mbf_beam_eco,wire_length_um,1.28942e+06
 mbf_top,bench_bist_end_ns,351189
 mbf_top,bench_bist_start_ns,213189
 mbf_top,bench_emit_en,4095
