@@ -34,93 +34,7 @@ diff -ruN a/tb/mbf_inside_tb.sv b/tb/mbf_inside_tb.sv
    endfunction
  
    // Faults of +faults=M:KIND:ADDRESS:BIT[:VICTIM],... that name this macro.
-@@ -436,8 +442,10 @@
-     if (beam >= 0 && beam < 4 && emitter >= 0 && emitter < 3) mbf_inside_tb.stage_bufs++;
-   end
- 
--  // Oldest entry at each lookup, and entries that differ in the high row bits
-+  // Oldest entry at each lookup, and entries that differ in the high row
-+  // bits. The entries held are published for the gate checks.
-   always @(negedge mbf_inside_tb.bench.clk) begin
-+    if (beam >= 0 && emitter >= 0) mbf_inside_tb.stage_held[beam][emitter] = |held;
-     if (look_valid && beam >= 0 && emitter >= 0) begin
-       for (int j = 0; j < WORDS; j++) begin
-         logic [15:0] age;
-@@ -624,7 +632,15 @@
-   // next line has an emitter on. An emitter's own gate follows the same rule
-   // for its lines with that emitter off and no sample of it owed. The
-   // bench's model gives the enables.
-+  //
-+  // Once such a line has ended, the beam releases the staging entries that
-+  // it still holds, which opens the root gate and the gate of each emitter
-+  // that holds entries for one cycle. Those edges are allowed while the
-+  // stage probe shows the entries held, within RELEASE_CYCLES of the line
-+  // end, and entries still held after that fail the run. Only the RTL has
-+  // stage probes, so a netlist run allows no such edge.
-   localparam int OFF_CLOSE_CYCLES = 8;
-+  localparam int RELEASE_CYCLES   = 8;
- 
-   int     off_quiet   [4] = '{0, 0, 0, 0};
-   int     off_checked [4] = '{0, 0, 0, 0};
-@@ -634,8 +650,17 @@
-   bit     exempt = 1'b1;
-   int     since_access = 0;
-   longint tick = 0;
-+  int     taken    [4] = '{0, 0, 0, 0};
-+  int     off_end  [4] = '{-1, -1, -1, -1};
-+  int     releases [4] = '{0, 0, 0, 0};
-+  bit     stage_held [4][3];
- 
-   initial foreach (emit_quiet[b, e]) emit_quiet[b][e] = 0;
-+  initial foreach (stage_held[b, e]) stage_held[b][e] = 1'b0;
-+
-+  function automatic bit releasing(input int b);
-+    return off_end[b] >= 0 && off_end[b] <= RELEASE_CYCLES;
-+  endfunction
- 
-   always @(negedge bench.clk) begin : off_lines
-     bit live;
-@@ -645,6 +670,12 @@
-     since_access = exempt ? 0 : since_access + 1;
-     for (int b = 0; b < 4; b++) begin
-       live = !exempt && bench.synced[b];
-+      if (bench.accepted[b] != taken[b]) begin
-+        taken[b] = bench.accepted[b];
-+        off_end[b] = bench.order_x[b] == bench.LINE - 1 && bench.line_en[b] == 3'b000 ? 0 : -1;
-+      end else if (off_end[b] >= 0) begin
-+        off_end[b]++;
-+      end
-       if (live && bench.line_en[b] == 3'b000 && bench.pend_count(b) == 0
-           && !(bench.next_en_known[b] && bench.next_en[b] != 3'b000))
-         off_quiet[b]++;
-@@ -666,10 +697,16 @@
-       if (root_open[b] && off_quiet[b] > off_worst[b]) off_worst[b] = off_quiet[b];
-       if (off_quiet[b] > OFF_CLOSE_CYCLES) begin
-         off_checked[b]++;
--        if (root_open[b])
-+        if (root_open[b] && releasing(b) && (stage_held[b][0] || stage_held[b][1] || stage_held[b][2]))
-+          releases[b]++;
-+        else if (root_open[b])
-           bench.fail_once($sformatf("off root gate %0d", b),
-                           $sformatf("root gate of beam %0d open %0d cycles after its last sample, with every emitter off",
-                                     b, off_quiet[b]));
-+        if ((stage_held[b][0] || stage_held[b][1] || stage_held[b][2]) && off_end[b] > RELEASE_CYCLES && stage_bufs == 12)
-+          bench.fail_once($sformatf("release %0d", b),
-+                          $sformatf("beam %0d still holds staged words (emitters %b) %0d cycles after a line with every emitter off ended",
-+                                    b, {stage_held[b][2], stage_held[b][1], stage_held[b][0]}, off_end[b]));
-       end
-     end
-     foreach (emit_quiet[b, e]) if (emit_quiet[b][e] > OFF_CLOSE_CYCLES) emit_checked++;
-@@ -677,7 +714,7 @@
- 
-   // The edge that a gate passes at a rising edge belongs to the cycle before.
-   function automatic void emitter_edge(input int b, input int e);
--    if (emit_quiet[b][e] > OFF_CLOSE_CYCLES)
-+    if (emit_quiet[b][e] > OFF_CLOSE_CYCLES && !(releasing(b) && stage_held[b][e]))
-       bench.fail_once($sformatf("emitter gate %0d %0d", b, e),
-                       $sformatf("gate of emitter %0d of beam %0d passed an edge %0d cycles after its last sample, with the emitter off",
-                                 e, b, emit_quiet[b][e]));
-@@ -805,17 +842,20 @@
+@@ -805,17 +811,20 @@
    // ==========================================================================
  
    // Beam 1 stages the first words of its line 1 in frame 0 and stops that
@@ -148,7 +62,7 @@ diff -ruN a/tb/mbf_inside_tb.sv b/tb/mbf_inside_tb.sv
  
    int          stage_bufs = 0;
    int          meetings   = 0;
-@@ -860,22 +900,21 @@
+@@ -860,22 +869,21 @@
      bench.set_emit_en(beam_off);
      bench.wait_clk(20);
  
@@ -178,17 +92,6 @@ diff -ruN a/tb/mbf_inside_tb.sv b/tb/mbf_inside_tb.sv
  
      // Frame 32, sweep 0 in the stated order
      bench.sweep_start(0, 0, bench.LINE - 1, 1'b1, bench.SWEEP_GAP, 1'b0);
-@@ -916,8 +955,8 @@
-     for (int b = 0; b < 4; b++) begin
-       $display("beam %0d: root gate open at most %0d cycles after the last work, %0d lines checked in the last grid column",
-                b, quiet_open[b], cells[b]);
--      $display("beam %0d: %0d lines with every emitter off, root gate checked in %0d cycles, open at most %0d cycles after the last sample",
--               b, bench.lines_off[b], off_checked[b], off_worst[b]);
-+      $display("beam %0d: %0d lines with every emitter off, root gate checked in %0d cycles, open at most %0d cycles after the last sample, %0d staging releases",
-+               b, bench.lines_off[b], off_checked[b], off_worst[b], releases[b]);
-       if (bench.lines_off[b] > 0 && off_checked[b] == 0) begin
-         $display("BENCH FAIL beam %0d had lines with every emitter off, and its root gate was never checked", b);
-         $error("root gate check of beam %0d never ran", b);
 diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
 --- a/tb/mbf_tb.sv
 +++ b/tb/mbf_tb.sv
