@@ -34,7 +34,35 @@ diff -ruN a/tb/mbf_inside_tb.sv b/tb/mbf_inside_tb.sv
    endfunction
  
    // Faults of +faults=M:KIND:ADDRESS:BIT[:VICTIM],... that name this macro.
-@@ -805,17 +811,20 @@
+@@ -436,19 +442,25 @@
+     if (beam >= 0 && beam < 4 && emitter >= 0 && emitter < 3) mbf_inside_tb.stage_bufs++;
+   end
+ 
+-  // Oldest entry at each lookup, and entries that differ in the high row bits
++  // Oldest entry at each lookup, and entries that differ in the high row
++  // bits. The entries held are published for the row wrap run.
+   always @(negedge mbf_inside_tb.bench.clk) begin
++    if (beam >= 0 && emitter >= 0) mbf_inside_tb.stage_held[beam][emitter] = |held;
+     if (look_valid && beam >= 0 && emitter >= 0) begin
++      int oldest;
++      oldest = -1;
+       for (int j = 0; j < WORDS; j++) begin
+         logic [15:0] age;
+         logic [8:0]  distance;
+         if (!held[j]) continue;
+         age = look_row - tag_row[j];
+         distance = tag_word[j] - look_word;
+-        if (!age[15] && int'(age) > mbf_inside_tb.oldest_tag[beam]) mbf_inside_tb.oldest_tag[beam] = age;
++        if (!age[15] && int'(age) > oldest) oldest = int'(age);
+         if (tag_same[j] == look_same && age != 16'd0 && age[8:0] == 9'd0 && distance < 9'(WINDOW))
+           mbf_inside_tb.wrap_meeting(beam, emitter, tag_row[j], look_row, tag_word[j]);
+       end
++      if (oldest > mbf_inside_tb.oldest_tag[beam]) mbf_inside_tb.oldest_tag[beam] = oldest;
++      mbf_inside_tb.wrap_lookup(beam, emitter, look_row, oldest);
+     end
+   end
+ 
+@@ -805,24 +817,48 @@
    // ==========================================================================
  
    // Beam 1 stages the first words of its line 1 in frame 0 and stops that
@@ -45,15 +73,19 @@ diff -ruN a/tb/mbf_inside_tb.sv b/tb/mbf_inside_tb.sv
 -  // 32 carry different images, so a staged word taken for the new row gives
 -  // a wrong sample. The other beams run every frame in steps of four samples,
 -  // and the video runs at full rate, so the time is that of 512 rows of beats.
-+  // line early. Its later lines have every emitter off and stop at x = 2044,
-+  // short of the line end that releases the entries of a beam with every
-+  // emitter off, so they never reach a lookup and the entries stay held. Its
-+  // line 1 of frame 32 comes 512 rows later and takes the enables written in
-+  // the gap before it. Its first lookup meets the same words and clamp bit
-+  // on a row that differs in bit 9 alone. Frames 0 and 32 carry different
-+  // images, so a staged word taken for the new row gives a wrong sample. The
-+  // other beams run every frame in steps of four samples, and the video runs
-+  // at full rate, so the time is that of 512 rows of beats.
++  // line early. Its later lines have every emitter off and look nothing up,
++  // so the entries are still held when its line 1 of frame 32 starts, 512
++  // rows later, with the same words and clamp bit on a row that differs in
++  // bit 9 alone. The beam must release them before that line's first lookup.
++  // Frames 0 and 32 carry different images, so a staged word taken for the
++  // new row gives a wrong sample. The other beams run every frame in steps
++  // of four samples, and the video runs at full rate, so the time is that of
++  // 512 rows of beats.
++  //
++  // The lines of the gap stop at x = 2044 and the enables are written after
++  // the last of them, so the first entry after the gap is a position and not
++  // a line end's prefetch. The beam wrap run of the testbench covers the
++  // prefetch.
    localparam int WRAP_BEAM   = 1;
    localparam int WRAP_FRAMES = 32;
    localparam int WRAP_STEP   = 4;
@@ -62,7 +94,31 @@ diff -ruN a/tb/mbf_inside_tb.sv b/tb/mbf_inside_tb.sv
  
    int          stage_bufs = 0;
    int          meetings   = 0;
-@@ -860,22 +869,21 @@
+   int          met [4][3];
+   int          oldest_tag [4] = '{0, 0, 0, 0};
++  bit          stage_held [4][3];
++  bit          gap_held      [3] = '{1'b0, 1'b0, 1'b0};
++  bit          gap_ended         = 1'b0;
++  int          gap_lookups   [3] = '{0, 0, 0};
++  int          stale_lookups [3] = '{0, 0, 0};
+ 
+   initial foreach (met[b, e]) met[b][e] = 0;
++  initial foreach (stage_held[b, e]) stage_held[b][e] = 1'b0;
++
++  // Beam 1 looks nothing up from frame 1 to frame 31, so an entry more than
++  // a frame older than a lookup after the gap was staged before it.
++  function automatic void wrap_lookup(input int b, input int e, input logic [15:0] row, input int oldest);
++    if (b != WRAP_BEAM || !gap_ended) return;
++    if (gap_lookups[e] == 0)
++      $display("%0t ns beam %0d emitter %0d: first lookup after the gap, row %0d, %s", $time, b, e, row,
++               oldest < 0 ? "no entry held" : $sformatf("oldest entry held %0d rows", oldest));
++    gap_lookups[e]++;
++    if (oldest > bench.HEIGHT) stale_lookups[e]++;
++  endfunction
+ 
+   function automatic void wrap_meeting(input int b, input int e, input logic [15:0] tag, input logic [15:0] row,
+                                        input logic [8:0] word);
+@@ -860,40 +896,53 @@
      bench.set_emit_en(beam_off);
      bench.wait_clk(20);
  
@@ -86,12 +142,50 @@ diff -ruN a/tb/mbf_inside_tb.sv b/tb/mbf_inside_tb.sv
        end
      end
 +    bench.sweep_wait();
++    foreach (gap_held[e]) gap_held[e] = stage_held[WRAP_BEAM][e];
++    gap_ended = 1'b1;
 +    bench.wait_clk(100);
 +    bench.set_emit_en(all_on);
 +    bench.wait_clk(20);
  
      // Frame 32, sweep 0 in the stated order
      bench.sweep_start(0, 0, bench.LINE - 1, 1'b1, bench.SWEEP_GAP, 1'b0);
+     bench.drain("sweep 0 of frame 32");
+ 
+-    $display("row wrap: beam %0d in frame %0d, %0d stage buffers probed, %0d lookups met an entry of a row 512 x k away (%0d %0d %0d in beam %0d)",
+-             WRAP_BEAM, bench.frame_index[WRAP_BEAM], stage_bufs, meetings, met[WRAP_BEAM][0], met[WRAP_BEAM][1],
+-             met[WRAP_BEAM][2], WRAP_BEAM);
++    $display("row wrap: beam %0d in frame %0d, %0d stage buffers probed, entries held at the end of the gap in emitters %b",
++             WRAP_BEAM, bench.frame_index[WRAP_BEAM], stage_bufs, {gap_held[2], gap_held[1], gap_held[0]});
++    $display("row wrap: beam %0d made %0d %0d %0d lookups after the gap, %0d %0d %0d of them with an entry from before it held",
++             WRAP_BEAM, gap_lookups[0], gap_lookups[1], gap_lookups[2], stale_lookups[0], stale_lookups[1],
++             stale_lookups[2]);
++    $display("row wrap: %0d lookups met an entry of a row 512 x k away (%0d %0d %0d in beam %0d)", meetings,
++             met[WRAP_BEAM][0], met[WRAP_BEAM][1], met[WRAP_BEAM][2], WRAP_BEAM);
+     for (int b = 0; b < 4; b++) $display("beam %0d: oldest staged entry at a lookup %0d rows", b, oldest_tag[b]);
+     if (bench.frame_index[WRAP_BEAM] != WRAP_FRAMES)
+       bench.fail($sformatf("bench: beam %0d ended in frame %0d, expected %0d", WRAP_BEAM, bench.frame_index[WRAP_BEAM],
+                            WRAP_FRAMES));
+     if (bench.frame_plan[0] == bench.frame_plan[WRAP_FRAMES])
+       bench.fail("bench: frames 0 and 32 carry one image, so a stale word gives a right sample");
+-    if (stage_bufs != 12)
++    if (stage_bufs != 12) begin
+       bench.fail($sformatf("%0d of 12 stage buffers found, the row wrap needs the RTL", stage_bufs));
+-    else if (met[WRAP_BEAM][0] == 0 || met[WRAP_BEAM][1] == 0 || met[WRAP_BEAM][2] == 0)
+-      bench.fail($sformatf("beam %0d: an emitter's lookups never met its entries of 512 rows before", WRAP_BEAM));
++    end else begin
++      if (!(gap_held[0] && gap_held[1] && gap_held[2]))
++        bench.fail($sformatf("bench: beam %0d held no entry of frame 0 in emitters %b at the end of the gap", WRAP_BEAM,
++                             ~{gap_held[2], gap_held[1], gap_held[0]}));
++      if (gap_lookups[0] == 0 || gap_lookups[1] == 0 || gap_lookups[2] == 0)
++        bench.fail($sformatf("bench: an emitter of beam %0d made no lookup after the gap", WRAP_BEAM));
++      if (stale_lookups[0] != 0 || stale_lookups[1] != 0 || stale_lookups[2] != 0)
++        bench.fail($sformatf("beam %0d: lookups after the gap found entries staged before it still held (%0d %0d %0d)",
++                             WRAP_BEAM, stale_lookups[0], stale_lookups[1], stale_lookups[2]));
++    end
+     bench.expect_cal_err(bench.exp0[bench.FRAME_SAMPLES][3:0] | bench.exp1[bench.FRAME_SAMPLES][3:0],
+                          "CAL_ERR after the row wrap");
+     bench.expect_order_err(4'h0, "ORDER_ERR after the row wrap");
 diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
 --- a/tb/mbf_tb.sv
 +++ b/tb/mbf_tb.sv

@@ -62,7 +62,7 @@ RELEASE_BENCH  = $(ECO_SRC)/tb/mbf_tb.sv $(ECO_SRC)/tb/mbf_inside_tb.sv
 # command builds its benches. It takes about a minute, too long for the
 # extra benches that every mutant repeats.
 ROW_WRAP_DIR    := $(NETLIST_CHECKS_DIR)/row_wrap
-ROW_WRAP_PATCH  := tests/cases/bad_row_wrap_tag.patch
+ROW_WRAP_PATCH  := tests/cases/bad_row_wrap_release.patch
 ROW_WRAP_JOBS   ?= 4
 ROW_WRAP_RTL     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ROW_WRAP_MODELS  = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -202,8 +202,9 @@ check-bist-netlist-bad: $(RELEASE_SOURCE_FILES)
 	  { echo "not caught: delay-line gate held open"; exit 1; }
 	@echo "BIST netlist check rejects the gate held open"
 
-# With row bit 9 left out of the staging tag compare, beam 1's entries of
-# frame 0 pass for those of frame 32, and its first samples there are wrong
+# With the release tied off, beam 1 keeps its entries of frame 0 through the
+# gap, and with row bit 9 left out of the staging tag compare they pass for
+# those of frame 32, so its first samples there are wrong
 check-row-wrap-bad: eco-sources
 	@rm -rf $(ROW_WRAP_DIR)/bad && mkdir -p $(ROW_WRAP_DIR)/bad
 	cp -r $(ECO_SRC)/rtl $(ROW_WRAP_DIR)/bad/rtl
@@ -214,7 +215,7 @@ check-row-wrap-bad: eco-sources
 	@grep -E "^(ERROR|BENCH)" $(ROW_WRAP_DIR)/bad/run.log | head -5
 	@grep -q "^ERROR .* beam 1 line 1 x [0-9]* frame 32: sample" $(ROW_WRAP_DIR)/bad/run.log || \
 	  { echo "not caught: stale staged words of frame 0 in beam 1's line 1 of frame 32"; exit 1; }
-	@echo "row wrap run rejects the staging tag compare without row bit 9"
+	@echo "row wrap run rejects entries kept through the gap and a tag compare without row bit 9"
 
 # Release 1.2 never releases the staged words of a beam with every emitter
 # off, so beam 1's first samples after the gap take the words of frame 0
