@@ -136,7 +136,8 @@ ci-floorplan-bad: build/mbf_beam/synth.v
 OWN_CHECKS := check-scan check-four-state check-power check-ir check-tm2 check-flat check-insertion \
               check-floorplan-final check-bist-netlist check-power-bad check-scan-bad check-four-state-bad \
               check-flat-bad check-insertion-bad check-bist-netlist-bad ci-floorplan-bad check-row-wrap \
-              check-row-wrap-bad eco-equiv eco-equiv-bad
+              check-row-wrap-bad check-beam-wrap check-beam-wrap-early check-beam-wrap-bad check-sram-fills \
+              check-sram-fills-bad eco-equiv eco-equiv-bad
 
 .PHONY: signoff signoff-beam signoff-top signoff-beam-eco signoff-top-eco check-floorplan-final
 
