@@ -1280,13 +1280,34 @@ jumps             Jumps of eight lines in mid-line under full load on grid  inte
 row_wrap          The global row count passes 512 on grid w with video at   sections
                   full rate. Beam 1 stages the first words of its line 1    5.1, 7
                   in frame 0, stops that line at x = 7, and has every
-                  emitter off until its line 1 of frame 32, 512 rows
-                  later, whose prefetch finds the same words and clamp bit
-                  still held. Frames 0 and 32 carry images a and b. The
-                  other beams run every line in steps of four samples, and
-                  every sample is checked. Each emitter of beam 1 must
-                  meet its old entries at a lookup. Made on the RTL by
+                  emitter off until frame 32, 512 rows later. The lines
+                  of the gap end at x = 2044, and the enables come back
+                  after the last of them, so the first entry after the
+                  gap is a position. Beam 1 must still hold entries in
+                  every emitter when the gap ends, and no lookup of beam
+                  1 after it may meet an entry staged more than a frame
+                  before. Frames 0 and 32 carry images a and b, the other
+                  beams run every line in steps of four samples, and
+                  every sample is checked. Made on the RTL by
                   ``make check-row-wrap``.
+beam_wrap         The global row count wraps. Beam 1 stages the first       sections
+                  words of its line 1 in frame 0 and stops at x = 7, and    5.1, 7,
+                  every beam has every emitter off for 4,096 frames of 16   finding D5
+                  lines (65,536 rows), with positions every two cycles in
+                  steps of four samples and video at full rate. Every
+                  beam is switched on for frame 4096, whose line 1 has
+                  the 16-bit row of line 1 in frame 0, and every sample
+                  is checked. Made by ``make check-beam-wrap``, and with
+                  the gap's lines ending at x = 2044 by
+                  ``make check-beam-wrap-early``. Release 1.2's RTL fails
+                  it (run 042).
+sram_fills        The main testbench's runs whose video starts before or    interface,
+                  during the grid load (workload, partial with both         requests that
+                  patterns, idle, latency, edges, limits, enables,          meet; finding
+                  backpressure, resets, reset_all, bist, orders,            E1
+                  order_errors, jumps) pass from two more sets of SRAM
+                  start words (``+sram_fill=1`` and ``2``). Made by
+                  ``make check-sram-fills``.
 lane assertion    A lane never returns two words in one cycle.              R4, cex_head
 BIST assertions   At most four SRAM enables are active in any cycle, and    R7, R8
                   every enable is low for the guard cycles around a change
@@ -1391,8 +1412,8 @@ every emitter off. The two held orders runs are made with
 ROW:WORD:CYCLES:BEATS offers no video beat for CYCLES cycles after each of
 BEATS beats from word WORD of row ROW, with rows counted across frames from
 the first sof, so the writer trails the beams and a read owed on one lane can
-hold the row floor. The row_wrap run is made by ``make check-row-wrap`` and is
-not in the sign-off configurations (section 13.3).
+hold the row floor. The row_wrap, beam_wrap and sram_fills runs are made by
+their own checks and are not in the sign-off configurations (section 13.3).
 
 A run takes its faults as ``+faults`` with the list joined by commas and the
 fail mask as ``+fail_mask`` in hexadecimal. A fault is written as
@@ -1740,24 +1761,25 @@ of the seeds 1 to 9 meet one within a frame, a sweep and four short frames.
 No run of the testbench takes the global row count past 512. The writer takes
 at most one beat a cycle, so 512 rows need 262,144 beats and 2.3 ms of
 simulated time, about a third of the 40 s that the bench check allows for all
-twelve runs. The second testbench's row_wrap run does it instead, in 2.74 ms
-of simulated time. It runs for about a minute on the RTL, after a build of
-about 4 minutes, and the mutants check would repeat it for every mutant, so it
-is the project check ``make check-row-wrap`` and not an extra bench.
-
-A line with every emitter off never reaches the lookup, which is where an
-emitter's entries are released, so a beam switched off keeps its staging
-entries until it is switched on again. In the run, only the row bits above
-bit 8 then tell beam 1's entries of frame 0 from the rows of frame 32. An
-emitter that is on replaces its entries as its positions advance, and no
-entry met at a lookup of such an emitter was more than 5 rows old. The wrap of
-the 16-bit count itself, after 65,536 rows, is not simulated. Nothing releases
-the entries of a beam that is switched off, so a beam kept off for exactly a
-multiple of 65,536 rows would meet its old entries in full when it is switched
-on again at the same line. At a frame height of 1,024 lines that is 64 frames.
-The design does not guard against it at release 1.2.
-
-``make check-row-wrap-bad`` applies ``tests/cases/bad_row_wrap_tag.patch``,
-which leaves row bit 9 out of the staging tag compare, to a copy of the RTL in
-the build folder. The run must then fail on a sample of beam 1's line 1 in
+twelve runs. The second testbench's row_wrap run does it instead, in 3.67 ms
+of simulated time. It runs for about a minute on the RTL under Verilator,
+after a build of about 5 minutes, and the mutants check would repeat it for
+every mutant, so it is the project check ``make check-row-wrap`` and not an
+extra bench. Its planted fault, ``tests/cases/bad_row_wrap_release.patch``,
+ties the release of section 7 low and leaves row bit 9 out of the staging tag
+compare, so beam 1's entries of frame 0 pass for those of frame 32, and
+``make check-row-wrap-bad`` requires a wrong sample of beam 1's line 1 in
 frame 32.
+
+The beam_wrap run takes the row count through its 16-bit wrap, in 292 ms of
+simulated time. Under Verilator it would run for about two hours, so it runs
+in the team's simulator, which takes about 90 s. That simulator stalls on
+unknown SRAM contents, so the run starts the SRAMs from the power runs' hashed
+words. No row count is advanced by the testbench, so the state at the wrap is
+the one that real traffic gives. ``make check-beam-wrap-bad`` runs it on
+release 1.2's RTL and requires the stale samples of beam 1's line 1 in frame
+4096 (run 042). The sram_fills runs take about 30 s, and
+``make check-sram-fills-bad`` requires every run to fail with
+``tests/cases/bad_grid_cache_write.patch``, which keeps the node cache through
+a grid write. These runs do not belong to the benches of the sign-off
+configurations, so the mutant draws do not see them.
