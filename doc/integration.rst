@@ -10,13 +10,19 @@ and the memory BIST control, and four placed copies of the hardened partition
 ``mbf_beam``, one per beam, each with its own calibration-grid SRAM. The chip
 sees only the ports of ``mbf_top``, which are defined in section 1.1 of the
 interface specification. These notes give what the chip must provide around
-the block at release 1.2 and what the block hands over.
+the block at release 1.3 and what the block hands over.
 
-Release 1.2 is built and checked from a clean clone in run 041, and the
-verdicts of its sign-off are given in the README. Its layouts equal those of
-runs 036 and 037, and the figures in these notes are those of run 036 unless
-another run is named. The layouts carry no metal
-fill (section 9).
+Release 1.3 is release 1.2 with one change to the partition, made as an ECO on
+release 1.2's routed partition (run 043): a beam that comes back on after
+lines with every emitter off no longer meets staged words of rows that have
+wrapped. The partition's ports, pins, outline and abstract are unchanged, and
+the top's own netlist, DEF and database are those of release 1.2 byte for
+byte. What changes for the chip is the partition's netlist, parasitics,
+timing views and GDS, the top's merged GDS, and one scan chain of each
+partition, which is one flop longer. Release 1.3 is built and checked from a
+clean clone in run 044, and the verdicts of its sign-off are given in the
+README. The figures in these notes are those of run 036 unless another run is
+named. The layouts carry no metal fill (section 9).
 
 -----------------------
 1 Placement and pins
@@ -391,13 +397,15 @@ Scan ports   Clock     Logic                            Flops a chain
 ===========  ========  ===============================  ================================
 ``[6:0]``    ``clk``   Top's own core logic             538, 532 on chain 6
 ``[7]``      ``pclk``  APB slave                        87
-``[15:8]``   ``clk``   ``u_beam0``                      476, 475 on one chain
+``[15:8]``   ``clk``   ``u_beam0``                      476, 477 on the fourth, 475 on
+                                                                the last
 ``[23:16]``  ``clk``   ``u_beam1``                      as ``u_beam0``
 ``[31:24]``  ``clk``   ``u_beam2``                      as ``u_beam0``
 ``[39:32]``  ``clk``   ``u_beam3``                      as ``u_beam0``
 ===========  ========  ===============================  ================================
 
-The lengths are those of the final netlists of run 036.
+The lengths are those of the final netlists of run 036, with the register
+that release 1.3 adds to the fourth chain of each partition (run 043).
 
 The scan controls are held as listed below in each mode.
 
@@ -418,7 +426,7 @@ tester controls the resets, and ``scan_en`` opens all clock gates through their
 test enables. ``scan_out`` is tied low in the RTL and the chains are stitched by
 location after placement, so only the routed netlist has them. Shift through
 all chains on the final netlists of both levels is part of the sign-off of
-release 1.2, whose verdicts are given in the README. Capture is
+release 1.3, whose verdicts are given in the README. Capture is
 not one of the signed-off modes, and neither its timing nor the fault coverage
 has been analysed.
 
@@ -654,6 +662,6 @@ Scan shift on the final netlists                ``make check-scan``     build/ch
 ==============================================  ======================  ============================================
 
 ``make ir-map`` runs the power and IR-drop checks first when their results
-are missing. In the clean rebuild of release 1.2 (run 041), ``make signoff``
-writes the hand-off views, and the verdicts of release 1.2 are given in the
-README.
+are missing. In the clean rebuild of release 1.3 (run 044), ``make signoff``
+writes the hand-off views, the partition's from its ECO database, and the
+verdicts of release 1.3 are given in the README.
