@@ -66,3 +66,26 @@ mbf_top,setup_slack_ns,0.208956
 mbf_top,synth_cells,19847
 mbf_top,timed_endpoints,35213
 mbf_top,wire_length_um,4.40226e+06
+mbf_top_eco,bench_bist_end_ns,351189
+mbf_top_eco,bench_bist_start_ns,213189
+mbf_top_eco,bench_emit_en,4095
+mbf_top_eco,bench_idle_end_ns,303514
+mbf_top_eco,bench_idle_start_ns,277426
+mbf_top_eco,bench_line_cycles,4147
+mbf_top_eco,bench_load_end_ns,421292
+mbf_top_eco,bench_load_start_ns,130497
+mbf_top_eco,bench_partial_end_ns,347115
+mbf_top_eco,bench_partial_start_ns,130497
+mbf_top_eco,cell_area_um2,638429
+mbf_top_eco,core_area_um2,1.06131e+07
+mbf_top_eco,die_area_um2,1.0759e+07
+mbf_top_eco,excepted_endpoints,6556
+mbf_top_eco,exceptions,18
+mbf_top_eco,hold_slack_ns,0.10906
+mbf_top_eco,max_delays_ns,118.695
+mbf_top_eco,period_ns,8.695
+mbf_top_eco,power_mw,54.8983
+mbf_top_eco,setup_slack_ns,0.208956
+mbf_top_eco,synth_cells,19847
+mbf_top_eco,timed_endpoints,35213
+mbf_top_eco,wire_length_um,4.40226e+06
