@@ -59,7 +59,17 @@ proc gate_cell {name} {
 proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} { error "patch: [$inst getName]/$pin is not connected" }
+  if {$pin eq "Q" && ![info exists ::source_slack([$net getName])]} {
+    set ::source_slack([$net getName]) [list $inst [pin_slack $inst Q]]
+  }
   return $net
+}
+
+# Setup slack at a pin, on release 1.2's extracted wires until the patch
+# touches them
+proc pin_slack {inst pin} {
+  set slack [get_property [get_pins "[$inst getName]/$pin"] slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
 }
 
 proc centre {inst} {
@@ -278,6 +288,43 @@ foreach net $touched_nets {
     $iterm disconnect
     $iterm connect $tap
   }
+}
+
+# Registers on a path with less than 1 ns of setup slack drive the patch
+# through a buffer beside them, which adds one short pin to their net. Their
+# scan input, or else a load with over 2 ns of slack, moves behind it too, so
+# that the register keeps the load that it drove before where it can.
+foreach name [array names source_slack] {
+  lassign $source_slack($name) register slack
+  if {$slack >= 1.0} { continue }
+  set net [pin_net $register Q]
+  set patch_loads {}
+  set donor NULL
+  set donor_slack -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set load [[$iterm getInst] getName]
+    if {[string match eco_tap_* $load]} { continue }
+    if {[string match eco_* $load]} {
+      lappend patch_loads $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+      set donor $iterm
+      set donor_slack 1e9
+    } elseif {$donor_slack < 1e9} {
+      set load_slack [load_slack $iterm]
+      if {$load_slack > $donor_slack && $load_slack > 2.0} {
+        set donor $iterm
+        set donor_slack $load_slack
+      }
+    }
+  }
+  if {[llength $patch_loads] == 0} { continue }
+  set tap [new_cell sg13g2_buf_1 eco_tap_[llength $added_cells] [list A $net] $register]
+  foreach iterm [concat $patch_loads [expr {$donor eq "NULL" ? {} : [list $donor]}]] {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  puts [format "patch: %s keeps its load, %.3f ns of slack" [$register getName] $slack]
 }
 
 puts "patch: [llength $added_cells] cells added, [llength $removed_cells] removed, [llength $touched_nets] nets touched"
