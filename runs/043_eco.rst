@@ -62,7 +62,9 @@ sg13g2_sdfrbpq_1   1      ``u_pos.head_fresh``, the mark
 sg13g2_and4_1      1      release due
 sg13g2_and3_1      3      release of each emitter
 sg13g2_nor2b_1     12     held bit cleared by the release
-sg13g2_buf_1       3      fanout: loads moved off registers that drove 8
+sg13g2_buf_1       13     loads of the patch on registers that drove 8
+                          pins (3) or lie on paths with under 1 ns of
+                          setup slack (10)
 =================  =====  =============================================
 
 The summary of the patch is given below.
@@ -70,16 +72,16 @@ The summary of the patch is given below.
 =========================================  ====================================
 Item                                       Result
 =========================================  ====================================
-Instances added                            34
+Instances added                            44
 Instances removed, resized, moved          0, 0, 0
-Nets rerouted                              90 (every net whose pins changed)
+Nets rerouted                              100 (every net whose pins changed)
 New register                               on the head group's gated clock,
                                            scan chain 3 (477 flops), reset
                                            from the position input's reset
 Partition pins and abstract (LEF)          unchanged, byte for byte
 Timing views                               written again, tables differ
 Top netlist and DEF                        equal to run 041, byte for byte
-Setup, hold (flow, func, slow and fast)    +0.146, +0.107 ns (release 1.2:
+Setup, hold (flow, func, slow and fast)    +0.145, +0.107 ns (release 1.2:
                                            +0.151, +0.106 ns)
 Repair                                     none, no mode missed
 =========================================  ====================================
@@ -90,6 +92,16 @@ ECO says so. Its clock and scan enable come from the least loaded leaf of the
 head group, so no net goes over the fanout limit of 8. Three registers that
 already drove 8 pins give the patch's input and one load with over 6 ns of
 slack, or their scan path, to a buffer.
+
+A first layout of the revised form put the patch's inputs straight on the
+registers' nets. Flat timing then read +0.099 ns, against the project's target
+of +0.10 ns, on a path from beam 3's ``u_fetch.skid_valid`` to its
+``g_source[1].row_held[15]``, whose register had gained the load of an OR
+placed at the centre of its four inputs. Every register on a path with less
+than 1 ns of setup slack in release 1.2 now drives the patch through a buffer
+beside it, with its scan input or a load with over 2 ns of slack where it has
+one. Flat setup is then +0.110 ns, on the floor gate's enable in beam 2, the
+path that was the worst at release 1.2 (+0.113 ns).
 
 The root gate's enable is the partition's latest path (+0.151 ns). The revised
 change adds nothing to any gate enable. A trial of the first form that put an
