@@ -1542,6 +1542,30 @@ whose draw there differs by the mutants set aside, and 22 of 30 in the
 partition, so neither level meets the release bar of 26. The release runs of
 release 1.2 (run 041) gave the same counts, on the same RTL.
 
+Release 1.3's patch changes the partition's RTL, so both draws are new. In
+the partition's draw over all modules, survivor 29 inverts row bit 6 of read
+entry 1 in the floor's compare, like survivor 28 before, and the run held from
+row 16 no longer puts the floor-holding read into entry 1 when the registers
+start at all ones, as the mutants check starts them. A third held run,
+``+video_hold=14:128:11:1920``, holds the video for 11 cycles after each of
+1,920 beats from row 14 word 128, and beam 0's read of row 16 word 238 then
+sets the floor from entry 1 from that start, so the floor check catches it.
+Which entry holds that read depends on the timing of the run, so a change of
+the RTL or the testbench can move it again. Survivor 15 is stage 2's term of
+the blue emitter's gate, the same kind as survivor 14 before, and no run
+reaches a blue position alone at that stage. The other survivors of the
+partition's draw are 2, 10 and 11, as before, and those in control 91 and 101.
+The figures of release 1.3 in run 044 are listed below.
+
+===========  ========  ================  ================
+Level        Draw      Testbench alone   Both
+===========  ========  ================  ================
+Top          All       23 of 30          27 of 30
+Top          Control   17 of 20          17 of 20
+Partition    All       22 of 30          26 of 30
+Partition    Control   17 of 20          18 of 20
+===========  ========  ================  ================
+
 The draw over all modules stays below its bar with the testbench alone at both
 levels. Every mutant of that draw that the testbench misses either shows only
 in the second testbench's probes of the clock gates and its planted SRAM
