@@ -33,4 +33,4 @@ EQUIV_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_5
 
 # Equivalence job that must find a difference, exit 1 alone: $(call equiv_differs,FOLDER,JOB)
 equiv_differs = cd "$$(realpath $(1))" && { $(EQUIV_TOOL) --config $(2).yaml > $(2).log 2>&1; status=$$?; \
-                test $$status -eq 1 && grep -q 'Verdict: NOT EQUIVALENT' $(2).log || { tail -5 $(2).log; exit 1; }; }
+                test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(2).log || { tail -5 $(2).log; exit 1; }; }
