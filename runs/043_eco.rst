@@ -32,6 +32,15 @@ repeated prefetch was marked too and released the prefetch's words. The mark
 now skips a position after a marked entry (finding E5). The patch is
 ``eco/rtl.patch``, applied by ``make eco-sources``.
 
+The same comparison of RTL activity was made again for the final form, after
+its first layout had been made. In the windows of the three loaded power
+runs the gate openings of each level rose by at most 0.02% and the register
+edges by at most 0.03%, and the SRAMs took 8 to 10 more enables in each, from
+the repeated restart prefetch, which now reads its words again. The idle and
+bist windows had the same gate openings and register edges in both releases. The estimate put partial load
+at 64.51% to 64.54% of full load, and the power check of run 044 measured
+64.56% on the final netlists.
+
 Base of the ECO
 ===============
 

@@ -35,3 +35,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 037,mbf_top,final,0.209,0.000,0.109,0,0,6097377
 041,mbf_beam,final,0.148,0.000,0.117,0,0,670278
 041,mbf_top,final,0.209,0.000,0.109,0,0,6097377
+043,mbf_beam,eco,0.145,0.000,0.107,0,0,670770
+044,mbf_beam,final,0.144,0.000,0.117,0,0,670770
+044,mbf_top,final,0.209,0.000,0.109,0,0,6097377
