@@ -6,7 +6,7 @@
 It rebuilt release 1.2's partition and top from their frozen sources, applied release 1.3's patch to the
 routed partition, ran the sign-off command on release 1.3's partition and on the top around it, wrote
 the hand-off views and ran every project check with its bad case, in 126 minutes, from 10:52 to
-12:58, with other runs beside it. Release 1.3 is the commit that records this run. It differs from 49eee78
+12:58, with other runs beside it. Release 1.3 is commit 58856e2, which records this run. It differs from 49eee78
 in documents and run records, and in the one tools commit e4d4183 described below. CI (``.ci/run``) passed on a clean clone of 49eee78 in 25 minutes, at low
 priority beside this run.
 
