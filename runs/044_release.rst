@@ -141,5 +141,7 @@ mbf_top_eco     SIGNOFF FAIL: 31 passed, mutants failed (24 of 30 caught by the 
 Not run or not checked
 ======================
 
-The top's DRC ran the kit's main rules. Its extra rules ran on release 1.2's GDS in run 039 and were
-not run on release 1.3's. The beam_wrap and sram_fills runs ran on the RTL only.
+The top's DRC ran the kit's main rules. Its extra rules ran on release 1.2's GDS in run 039, with the
+partitions as black boxes, and were not run again, since the top's own layout is unchanged. The
+partition's DRC ran all 862 rules on release 1.3's partition. The beam_wrap and sram_fills runs ran on
+the RTL only.
