@@ -13,13 +13,23 @@ include eco/eco.mk
 # Release
 # ----------------------------------------------------------------------------
 
-# Release 1.3 is release 1.2's layout with the partition's ECO. The project's
-# checks and the hand-off views read the ECO partition beside the unchanged
-# top, and the RTL runs read the patched sources. RELEASE=1.2 points them back
-# at release 1.2's views and sources.
-RELEASE ?= 1.3
+# Release 1.4 is release 1.3's layout with a second ECO on the partition, and
+# release 1.3 is release 1.2's layout with the first. The project's checks and
+# the hand-off views read the release's partition beside the unchanged top,
+# and the RTL runs read its patched sources. RELEASE=1.3 or RELEASE=1.2 points
+# them back at an earlier release.
+RELEASE ?= 1.4
 
-ifeq ($(RELEASE),1.3)
+ifeq ($(RELEASE),1.4)
+RELEASE_BEAM         := build/mbf_beam_eco14
+RELEASE_TOP_GDS      := build/mbf_top_eco14/final.gds
+RELEASE_SOURCES      := $(ECO14_SRC)
+RELEASE_SOURCE_FILES := $(ECO14_SRC)/done
+RELEASE_DESIGN       := designs/mbf_top_eco14.json
+RELEASE_BEAM_RUN     := mbf_beam_eco14
+RELEASE_TOP_RUN      := mbf_top_eco14
+RELEASE_SIGNOFF      := signoff-beam-eco14 signoff-top-eco14
+else ifeq ($(RELEASE),1.3)
 RELEASE_BEAM         := build/mbf_beam_eco
 RELEASE_TOP_GDS      := build/mbf_top_eco/final.gds
 RELEASE_SOURCES      := $(ECO_SRC)
@@ -38,7 +48,7 @@ RELEASE_BEAM_RUN     := mbf_beam
 RELEASE_TOP_RUN      := mbf_top
 RELEASE_SIGNOFF      := signoff-beam signoff-top
 else
-$(error RELEASE is 1.3 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.4, 1.3 or 1.2, not $(RELEASE))
 endif
 
 include tools/tools.mk
@@ -60,7 +70,7 @@ help:
 	@echo "make ci          checks of every landing"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     release 1.3 from the checkout to GDS, signed off (RELEASE=1.2 for release 1.2)"
+	@echo "make signoff     release 1.4 from the checkout to GDS, signed off (RELEASE=1.3 or 1.2 for those)"
 	@echo "make synth-mbf_beam | flow-mbf_beam-place | flow-mbf_top-place | flow-pictures"
 
 cases:
@@ -137,9 +147,11 @@ OWN_CHECKS := check-scan check-four-state check-power check-ir check-tm2 check-f
               check-floorplan-final check-bist-netlist check-power-bad check-scan-bad check-four-state-bad \
               check-flat-bad check-insertion-bad check-bist-netlist-bad ci-floorplan-bad check-row-wrap \
               check-row-wrap-bad check-beam-wrap check-beam-wrap-early check-beam-wrap-bad check-sram-fills \
-              check-sram-fills-bad eco-equiv eco-equiv-bad
+              check-sram-fills-bad check-reset-seeds check-reset-seeds-bad check-beam-sparse check-beam-sparse-bad \
+              eco-equiv eco-equiv-bad eco14-equiv eco14-equiv-bad
 
-.PHONY: signoff signoff-beam signoff-top signoff-beam-eco signoff-top-eco check-floorplan-final
+.PHONY: signoff signoff-beam signoff-top signoff-beam-eco signoff-top-eco signoff-beam-eco14 signoff-top-eco14
+.PHONY: check-floorplan-final
 
 # SIGNOFF_FLAGS=--release holds both levels to the release bars
 SIGNOFF_FLAGS ?=
@@ -162,6 +174,17 @@ signoff-beam-eco: eco-sources
 signoff-top-eco: eco-sources
 	$(MAKE) flow-mbf_top-final flow-mbf_top_eco-gds
 	signoff run signoff/mbf_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_top_eco
+
+# Release 1.4: the second ECO on release 1.3's routed partition, and the
+# top's own layout merged with it
+signoff-beam-eco14: eco-sources
+	$(MAKE) flow-mbf_beam-final flow-mbf_beam_eco-final synth-mbf_beam_eco14 flow-mbf_beam_eco14-final \
+	  flow-mbf_beam_eco14-gds build/mbf_beam_eco14/mbf_beam.lef
+	signoff run signoff/mbf_beam_eco14.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_beam_eco14
+
+signoff-top-eco14: eco-sources
+	$(MAKE) flow-mbf_top-final flow-mbf_top_eco14-gds
+	signoff run signoff/mbf_top_eco14.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_top_eco14
 
 # The ECO keeps the partition's floorplan, so its final layout is held to
 # release 1.2's start, with the scan chains that the ECO reports

@@ -25,7 +25,8 @@ BIST_JOBS         ?= 1
 
 .PHONY: check-scan check-four-state check-bist-netlist check-scan-bad check-four-state-bad check-bist-netlist-bad
 .PHONY: check-row-wrap check-row-wrap-bad check-beam-wrap check-beam-wrap-bad check-beam-wrap-early
-.PHONY: check-sram-fills check-sram-fills-bad
+.PHONY: check-beam-sparse check-beam-sparse-bad
+.PHONY: check-sram-fills check-sram-fills-bad check-reset-seeds check-reset-seeds-bad
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -52,11 +53,11 @@ check-bist-netlist: $(RELEASE_SOURCE_FILES)
 	    > $(NETLIST_CHECKS_DIR)/bist_netlist.rpt 2>&1; \
 	  status=$$?; cat $(NETLIST_CHECKS_DIR)/bist_netlist.rpt; exit $$status
 
-# The long runs test release 1.3, from the patched copy of the RTL and the
+# The long runs test the release, from the patched copy of the RTL and the
 # testbench (eco/eco.mk). Their bad cases take the same testbench with the
-# RTL of release 1.2 or with a planted patch.
-RELEASE_RTL    = $(addprefix $(ECO_SRC)/,$(ROW_WRAP_RTL))
-RELEASE_BENCH  = $(ECO_SRC)/tb/mbf_tb.sv $(ECO_SRC)/tb/mbf_inside_tb.sv
+# RTL of an earlier release or with a planted patch.
+RELEASE_RTL    = $(addprefix $(RELEASE_SOURCES)/,$(ROW_WRAP_RTL))
+RELEASE_BENCH  = $(RELEASE_SOURCES)/tb/mbf_tb.sv $(RELEASE_SOURCES)/tb/mbf_inside_tb.sv
 
 # The row wrap run of the second testbench on the RTL, built as the sign-off
 # command builds its benches. It takes about a minute, too long for the
@@ -69,12 +70,15 @@ ROW_WRAP_MODELS  = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bis
                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    tests/power/sg13g2_slgcp_1.v
 
-# Build and run on the sources given: $(call row_wrap_run,RTL_FILES,FOLDER)
-row_wrap_run = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+# Build of the second testbench on the sources given: $(call inside_build,RTL_FILES,FOLDER)
+inside_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
                  -Wno-ZERODLY -Wno-INITIALDLY +define+FUNCTIONAL --timescale 1ns/1ps --x-assign unique \
                  --x-initial unique -j $(ROW_WRAP_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(2)/obj \
                  --top-module mbf_inside_tb $(ROW_WRAP_MODELS) $(1) $(RELEASE_BENCH) \
-                 > $(2)/build.log 2>&1 && \
+                 > $(2)/build.log 2>&1
+
+# Build and run on the sources given: $(call row_wrap_run,RTL_FILES,FOLDER)
+row_wrap_run = $(call inside_build,$(1),$(2)) && \
                $(2)/obj/Vmbf_inside_tb +verilator+seed+1 +test=row_wrap > $(2)/run.log 2>&1
 
 check-row-wrap: eco-sources
@@ -95,7 +99,7 @@ BEAM_WRAP_DIR   := $(NETLIST_CHECKS_DIR)/beam_wrap
 BEAM_WRAP_FILES  = +define+FUNCTIONAL $(ROW_WRAP_MODELS) tests/power/sram_fill.sv
 
 # Argument file of one run of the testbench: $(call bench_args,RTL_FILES,FILE,PLUSARGS)
-bench_args = mkdir -p $(dir $(2)) && printf '%s\n' $(BEAM_WRAP_FILES) $(1) $(ECO_SRC)/tb/mbf_tb.sv $(3) > $(2)
+bench_args = mkdir -p $(dir $(2)) && printf '%s\n' $(BEAM_WRAP_FILES) $(1) $(RELEASE_SOURCES)/tb/mbf_tb.sv $(3) > $(2)
 
 # Run and require a pass: $(call beam_wrap_pass,FOLDER,PLUSARGS,NAME)
 define beam_wrap_pass
@@ -114,6 +118,12 @@ check-beam-wrap: eco-sources
 # section 2.2), and its staged words must still be released.
 check-beam-wrap-early: eco-sources
 	$(call beam_wrap_pass,$(BEAM_WRAP_DIR)/early,+off_end=2044,check-beam-wrap-early)
+
+# Beam 1 keeps its emitters on through the gap with one position a line, so
+# its other entries of frame 0 are met again only if nothing releases them
+# (finding D6)
+check-beam-sparse: eco-sources
+	$(call beam_wrap_pass,$(BEAM_WRAP_DIR)/sparse,+gap_feed=sparse,check-beam-sparse)
 
 # Samples after a grid load must not depend on what the grids held at power
 # up. The runs whose video starts before or during the grid load are made
@@ -143,6 +153,43 @@ check-sram-fills: eco-sources
 	  expected=$$(( $(words $(SRAM_FILLS_SEEDS)) * $(words $(SRAM_FILLS_RUNS)) )); \
 	  if [ "$$count" -ne "$$expected" ]; then echo "check-sram-fills FAIL, $$count of $$expected runs passed"; exit 1; fi
 	@echo "check-sram-fills PASS"
+
+# Resets from a random start. The reset_all and resets runs are made from
+# every seed under the main testbench, and under the second testbench's
+# assertions with the start value of every register drawn from the same seed.
+RESET_SEEDS_DIR  := $(NETLIST_CHECKS_DIR)/reset_seeds
+RESET_SEEDS      ?= $(shell seq 1 24)
+RESET_SEEDS_RUNS := reset_all resets
+RESET_SEEDS_JOBS ?= 4
+
+# Every run from every seed: $(call reset_seeds,RTL_FILES,FOLDER)
+define reset_seeds
+	@rm -rf $(2) && mkdir -p $(2)/main $(2)/inside
+	@for seed in $(RESET_SEEDS); do for run in $(RESET_SEEDS_RUNS); do \
+	  $(call bench_args,$(1),$(2)/main/$${run}_$$seed.args,+test=$$run +seed=$$seed); \
+	  echo "$${run}_$$seed"; done; done | \
+	  xargs -P $(RESET_SEEDS_JOBS) -I RUN sh -c 'SIM_THREADS=1 $(SIM_RUN) rtl mbf_tb $(2)/main/RUN.args $(2)/main/RUN.log; \
+	    if grep -q "^BENCH PASS" $(2)/main/RUN.log; then echo "PASS  main    RUN"; else echo "FAIL  main    RUN"; fi' \
+	  > $(2)/summary.rpt
+	@$(call inside_build,$(1),$(2)/inside) || { tail -20 $(2)/inside/build.log; echo "FAIL  inside  build" >> $(2)/summary.rpt; }
+	@if [ -x $(2)/inside/obj/Vmbf_inside_tb ]; then \
+	  for seed in $(RESET_SEEDS); do for run in $(RESET_SEEDS_RUNS); do echo "$$run $$seed"; done; done | \
+	  xargs -P $(RESET_SEEDS_JOBS) -n 2 sh -c '$(2)/inside/obj/Vmbf_inside_tb +verilator+seed+$$1 +test=$$0 +seed=$$1 \
+	      > $(2)/inside/$${0}_$$1.log 2>&1; \
+	    if grep -q "^BENCH PASS" $(2)/inside/$${0}_$$1.log; then echo "PASS  inside  $${0}_$$1"; else echo "FAIL  inside  $${0}_$$1"; fi' \
+	  >> $(2)/summary.rpt; fi
+	@sort -o $(2)/summary.rpt $(2)/summary.rpt
+endef
+
+check-reset-seeds: eco-sources
+	$(call reset_seeds,$(RELEASE_RTL),$(RESET_SEEDS_DIR)/rtl)
+	@grep -v "^PASS" $(RESET_SEEDS_DIR)/rtl/summary.rpt || true
+	@grep -h "^ERROR" $(RESET_SEEDS_DIR)/rtl/main/*.log $(RESET_SEEDS_DIR)/rtl/inside/*.log 2>/dev/null | head -10
+	@count=$$(grep -c "^PASS" $(RESET_SEEDS_DIR)/rtl/summary.rpt); \
+	  expected=$$(( 2 * $(words $(RESET_SEEDS)) * $(words $(RESET_SEEDS_RUNS)) )); \
+	  echo "$$count of $$expected reset runs passed"; \
+	  if [ "$$count" -ne "$$expected" ]; then echo "check-reset-seeds FAIL"; exit 1; fi
+	@echo "check-reset-seeds PASS"
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -229,6 +276,19 @@ check-beam-wrap-bad: eco-sources
 	  { echo "not caught: stale staged words of frame 0 in beam 1's line 1 of frame 4096"; exit 1; }
 	@echo "beam wrap run rejects the RTL of release 1.2"
 
+# Release 1.3 releases a beam's staged words only after a line with every
+# emitter off, so beam 1 fed one position a line meets its entries of frame 0
+check-beam-sparse-bad: eco-sources
+	@rm -rf $(BEAM_WRAP_DIR)/sparse-bad && \
+	  $(call bench_args,$(addprefix $(ECO_SRC)/,$(ROW_WRAP_RTL)),$(BEAM_WRAP_DIR)/sparse-bad/run.args,+test=beam_wrap +gap_feed=sparse)
+	@if $(SIM_RUN) rtl mbf_tb $(BEAM_WRAP_DIR)/sparse-bad/run.args $(BEAM_WRAP_DIR)/sparse-bad/run.log && \
+	    grep -q "^BENCH PASS" $(BEAM_WRAP_DIR)/sparse-bad/run.log; then \
+	  echo "sparse beam wrap run passed the RTL of release 1.3"; exit 1; fi
+	@grep -E "^(ERROR|BENCH)" $(BEAM_WRAP_DIR)/sparse-bad/run.log | head -5
+	@grep -q "^ERROR .* beam 1 line 1 x [0-9]* frame 4096: sample" $(BEAM_WRAP_DIR)/sparse-bad/run.log || \
+	  { echo "not caught: stale staged words of frame 0 in beam 1's line 1 of frame 4096"; exit 1; }
+	@echo "sparse beam wrap run rejects the RTL of release 1.3"
+
 # A grid write that leaves the node cache as it is lets the first positions
 # use nodes read before the grid was loaded
 check-sram-fills-bad: eco-sources
@@ -242,3 +302,30 @@ check-sram-fills-bad: eco-sources
 	@grep -q "^ERROR .* beam [0-3] line [0-9]* x [0-9]* frame [0-9]*: sample" $(SRAM_FILLS_DIR)/bad/*.log || \
 	  { echo "not caught: samples from nodes read before the grid load"; exit 1; }
 	@echo "SRAM fill runs reject a grid write that keeps the node cache"
+
+# The second testbench's settings and grid read rules, as corrected for
+# reset_all, must still fail a settings gate held open and a node cache that
+# misses in the last grid column
+RESET_BAD_PATCHES := tests/cases/bad_settings_gate.patch tests/cases/bad_last_column_reads.patch
+RESET_BAD_CAUGHT  := settings gate of beam [0-3] passed an edge|grid of beam [0-3] read after its line reached the last grid column
+
+check-reset-seeds-bad: eco-sources
+	@rm -rf $(RESET_SEEDS_DIR)/bad && mkdir -p $(RESET_SEEDS_DIR)/bad
+	@for patch in $(RESET_BAD_PATCHES); do \
+	  name=$$(basename $$patch .patch); folder=$(RESET_SEEDS_DIR)/bad/$$name; \
+	  mkdir -p $$folder && cp -r $(RELEASE_SOURCES)/rtl $$folder/rtl && patch -s -p1 -d $$folder < $$patch || exit 1; \
+	done
+	@for patch in $(RESET_BAD_PATCHES); do \
+	  name=$$(basename $$patch .patch); folder=$(RESET_SEEDS_DIR)/bad/$$name; \
+	  ( $(call inside_build,$(addprefix $$folder/,$(ROW_WRAP_RTL)),$$folder) && \
+	    $$folder/obj/Vmbf_inside_tb +verilator+seed+5 +test=reset_all +seed=5 > $$folder/run.log 2>&1 ) & \
+	done; wait
+	@index=1; for patch in $(RESET_BAD_PATCHES); do \
+	  name=$$(basename $$patch .patch); folder=$(RESET_SEEDS_DIR)/bad/$$name; \
+	  pattern=$$(echo "$(RESET_BAD_CAUGHT)" | cut -d'|' -f$$index); index=$$((index + 1)); \
+	  [ -s $$folder/run.log ] || { tail -20 $$folder/build.log; echo "$$name: no run"; exit 1; }; \
+	  grep -E "^(ERROR|BENCH)" $$folder/run.log | head -3; \
+	  if grep -q "^BENCH PASS" $$folder/run.log; then echo "$$name: reset_all passed the planted fault"; exit 1; fi; \
+	  grep -Eq "^ERROR .*$$pattern" $$folder/run.log || { echo "$$name: not caught by its rule"; exit 1; }; \
+	done
+	@echo "the settings and grid read rules reject the planted gate and cache faults"
