@@ -1,13 +1,14 @@
 #!/bin/sh
 # ============================================================================
-# eco_equiv_job.sh : eqcheck job of release 1.2 against 1.3
+# eco_equiv_job.sh : eqcheck job of one release's partition against the next
 # ============================================================================
 
 # Usage: eco_equiv_job.sh FOLDER
-# FOLDER/in holds base.v (release 1.2's routed partition) and eco.v (release
-# 1.3's, with the patch's new term tied low). The patch's one new register
-# has no partner in release 1.2, so registers are free and the designs are
-# compared after the settle ticks, with every other register found by name.
+# FOLDER/in holds base.v (the earlier release's routed partition) and eco.v
+# (the later one's, with its patch's new terms tied to their inactive value).
+# Release 1.3's one new register has no partner in release 1.2, so registers
+# are free and the designs are compared after the settle ticks, with every
+# other register found by name.
 folder=$1
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
