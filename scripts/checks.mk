@@ -25,7 +25,7 @@ BIST_JOBS         ?= 1
 
 .PHONY: check-scan check-four-state check-bist-netlist check-scan-bad check-four-state-bad check-bist-netlist-bad
 .PHONY: check-row-wrap check-row-wrap-bad check-beam-wrap check-beam-wrap-bad check-beam-wrap-early
-.PHONY: check-beam-sparse check-beam-sparse-bad
+.PHONY: check-beam-feeds check-beam-feeds-bad
 .PHONY: check-sram-fills check-sram-fills-bad check-reset-seeds check-reset-seeds-bad
 
 # ----------------------------------------------------------------------------
@@ -119,11 +119,27 @@ check-beam-wrap: eco-sources
 check-beam-wrap-early: eco-sources
 	$(call beam_wrap_pass,$(BEAM_WRAP_DIR)/early,+off_end=2044,check-beam-wrap-early)
 
-# Beam 1 keeps its emitters on through the gap with one position a line, so
-# its other entries of frame 0 are met again only if nothing releases them
-# (finding D6)
-check-beam-sparse: eco-sources
-	$(call beam_wrap_pass,$(BEAM_WRAP_DIR)/sparse,+gap_feed=sparse,check-beam-sparse)
+# Beam 1 stays fed through the gap: one position a line with every emitter
+# on (sparse), lines from x = 0 to 1 (short) and full lines with red alone
+# (red). In the mark feed its last line on before the gap is one position
+# after a line off. Nothing but a release keeps its entries of frame 0 from
+# being met again (findings D6 and G2).
+BEAM_FEEDS_DIR := $(BEAM_WRAP_DIR)/feeds
+BEAM_FEEDS     ?= sparse short red mark
+
+check-beam-feeds: eco-sources
+	@rm -rf $(BEAM_FEEDS_DIR) && mkdir -p $(BEAM_FEEDS_DIR)
+	@for feed in $(BEAM_FEEDS); do \
+	  $(call bench_args,$(RELEASE_RTL),$(BEAM_FEEDS_DIR)/$$feed.args,+test=beam_wrap +gap_feed=$$feed); \
+	  echo $$feed; done | \
+	  xargs -P 2 -I FEED sh -c '$(SIM_RUN) rtl mbf_tb $(BEAM_FEEDS_DIR)/FEED.args $(BEAM_FEEDS_DIR)/FEED.log; \
+	    if grep -q "^BENCH PASS" $(BEAM_FEEDS_DIR)/FEED.log; then echo "PASS  FEED"; else echo "FAIL  FEED"; fi' | \
+	  sort > $(BEAM_FEEDS_DIR)/summary.rpt
+	@cat $(BEAM_FEEDS_DIR)/summary.rpt
+	@grep -h -E "^ERROR|beam wrap:" $(BEAM_FEEDS_DIR)/*.log | head -20
+	@count=$$(grep -c "^PASS" $(BEAM_FEEDS_DIR)/summary.rpt); \
+	  if [ "$$count" -ne $(words $(BEAM_FEEDS)) ]; then echo "check-beam-feeds FAIL, $$count of $(words $(BEAM_FEEDS)) feeds passed"; exit 1; fi
+	@echo "check-beam-feeds PASS"
 
 # Samples after a grid load must not depend on what the grids held at power
 # up. The runs whose video starts before or during the grid load are made
@@ -277,17 +293,24 @@ check-beam-wrap-bad: eco-sources
 	@echo "beam wrap run rejects the RTL of release 1.2"
 
 # Release 1.3 releases a beam's staged words only after a line with every
-# emitter off, so beam 1 fed one position a line meets its entries of frame 0
-check-beam-sparse-bad: eco-sources
-	@rm -rf $(BEAM_WRAP_DIR)/sparse-bad && \
-	  $(call bench_args,$(addprefix $(ECO_SRC)/,$(ROW_WRAP_RTL)),$(BEAM_WRAP_DIR)/sparse-bad/run.args,+test=beam_wrap +gap_feed=sparse)
-	@if $(SIM_RUN) rtl mbf_tb $(BEAM_WRAP_DIR)/sparse-bad/run.args $(BEAM_WRAP_DIR)/sparse-bad/run.log && \
-	    grep -q "^BENCH PASS" $(BEAM_WRAP_DIR)/sparse-bad/run.log; then \
-	  echo "sparse beam wrap run passed the RTL of release 1.3"; exit 1; fi
-	@grep -E "^(ERROR|BENCH)" $(BEAM_WRAP_DIR)/sparse-bad/run.log | head -5
-	@grep -q "^ERROR .* beam 1 line 1 x [0-9]* frame 4096: sample" $(BEAM_WRAP_DIR)/sparse-bad/run.log || \
-	  { echo "not caught: stale staged words of frame 0 in beam 1's line 1 of frame 4096"; exit 1; }
-	@echo "sparse beam wrap run rejects the RTL of release 1.3"
+# emitter off, and keeps the mark set through a gap after a line of one
+# position, so beam 1 meets its entries of frame 0 in the sparse feed (line 1)
+# and in the mark feed (line 5)
+BEAM_FEEDS_BAD := sparse:1 mark:5
+
+check-beam-feeds-bad: eco-sources
+	@rm -rf $(BEAM_FEEDS_DIR)-bad && mkdir -p $(BEAM_FEEDS_DIR)-bad
+	@for case in $(BEAM_FEEDS_BAD); do feed=$${case%%:*}; \
+	  $(call bench_args,$(addprefix $(ECO_SRC)/,$(ROW_WRAP_RTL)),$(BEAM_FEEDS_DIR)-bad/$$feed.args,+test=beam_wrap +gap_feed=$$feed); \
+	  echo $$feed; done | \
+	  xargs -P 2 -I FEED sh -c '$(SIM_RUN) rtl mbf_tb $(BEAM_FEEDS_DIR)-bad/FEED.args $(BEAM_FEEDS_DIR)-bad/FEED.log; true'
+	@for case in $(BEAM_FEEDS_BAD); do feed=$${case%%:*}; line=$${case##*:}; log=$(BEAM_FEEDS_DIR)-bad/$$feed.log; \
+	  grep -E "^(ERROR|BENCH)" $$log | head -3; \
+	  if grep -q "^BENCH PASS" $$log; then echo "$$feed feed passed the RTL of release 1.3"; exit 1; fi; \
+	  grep -q "^ERROR .* beam 1 line $$line x [0-9]* frame 4096: sample" $$log || \
+	    { echo "$$feed feed, not caught: stale staged words of frame 0 in beam 1's line $$line of frame 4096"; exit 1; }; \
+	done
+	@echo "the sparse and mark feeds reject the RTL of release 1.3"
 
 # A grid write that leaves the node cache as it is lets the first positions
 # use nodes read before the grid was loaded

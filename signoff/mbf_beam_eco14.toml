@@ -15,10 +15,13 @@ gds   = "build/mbf_beam_eco14/final.gds"
 [frozen]
 start  = "build/mbf_beam_eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["eco_first"]
 reason = """\
   Ports, pins, pin order and outline stay, because the top places the partition by release 1.2's abstract. \
   The clock tree keeps its cells, places and sinks, since the change adds no register. Placement stays, \
-  because the new cells are placed around the locked ones and no start cell is moved or removed."""
+  because the new cells are placed around the locked ones and no start cell is moved. One cell of release \
+  1.3's patch (eco_first, the NAND of the head's mark) is removed, because the new mark's NAND takes its \
+  place on the path from the position port."""
 
 # Faults planted in the SRAM models, and the clock gate and grid read checks, which look inside the design
 [[extra_bench]]
