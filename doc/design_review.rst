@@ -239,7 +239,8 @@ C4    The floor's return count of the lower   serious   The orders run is made a
 ====  ======================================  ========  ======================================  ================
 
 Release 1.1's own checks on its netlists, and a look at its tests, left the
-findings below. Release 1.2 closes the first four, and release 1.3 closes D5.
+findings below. Release 1.2 closes the first four, release 1.3 closes D5 and
+release 1.4 closes D6.
 
 ====  ======================================  ========  ======================================  ================
 ID    Failing case                            Severity  Fix, or reason for none                 Covered by
@@ -297,7 +298,7 @@ E4    Once the release works, the row_wrap    serious   row_wrap now requires th
 E5    The second form also marked the first   serious   A position after a marked entry is      workload,
       position after a prefetch. When a                 never marked. Every prefetch after the  partial and
       grid write repeats the restart                    gap is, since each may be the first.    enables (fixed
-      prefetch, the position released the                                                      latency)
+      prefetch, the position released the                                                       latency)
       prefetch's words and met latency 17.
 E6    A position of the last line before a    minor     None needed. It misses and reads its    reasoning only
       one-line gap can still be in the                  words again. Its floor stays held, the
@@ -306,14 +307,71 @@ E6    A position of the last line before a    minor     None needed. It misses a
 E7    Logic added to a gate enable lengthens  minor     The revised form adds nothing to any    slack, flat
       the root gate's enable, the                       gate enable. The root gate's enable     timing, run 043
       partition's latest path.                          path is unchanged.
-D6    A beam with emitters on, fed one        minor     Open, by reasoning and not simulated.   none
-      position a line, reads two words a                Its untouched entries keep the tags of
-      line and keeps the other entries of               its last full line, and after exactly
-      its last full line.                               k x 65,536 rows of such lines at the
-                                                        same row they could be met again.
-E8    reset_all with seed 5 under the         minor     Open. The settings gate of every beam   none
-      second testbench's gate assertions                passes an edge 9,832 cycles after the
-      fails on releases 1.2 and 1.3.                    last access or reset. That run is not
-                                                        among the second testbench's listed
-                                                        runs, and the cause was not traced.
+D6    A beam with emitters on, fed one        minor     Release 1.4 releases every entry one    check-beam-
+      position a line, reads up to three                to four 2,048-row blocks behind the     feeds and its
+      words a line and keeps the other                  row floor at its emitter's next clock   bad case, run
+      entries of its last full line. After              (specification, section 7). Release     046
+      exactly 65,536 rows at the same line              1.3 gives 10 wrong samples at the wrap
+      its first samples take stale words.               with one position a line at x = 103.
+E8    reset_all with seed 5 under the         minor     The design is not at fault. The edge    check-reset-
+      second testbench's gate assertions                is the one at which rst_n asserts, in   seeds and its
+      fails on releases 1.2 and 1.3. The                the half cycle after the testbench      bad case, run
+      settings gate of every beam passes an             last counted, and the settings gate is  045
+      edge 9,832 cycles after the last                  open in reset. The rule now counts an
+      access or reset.                                  edge with rst_n low as a reset's. Seed
+                                                        24 also showed the last-column grid
+                                                        read rule applied to positions that a
+                                                        restart discards, which it now leaves
+                                                        out.
+====  ======================================  ========  ======================================  ================
+
+Before release 1.4's change was written, the staging entries of release 1.3
+were reviewed by working feeds through its RTL for every way in which an entry
+can stay held across 65,536 of its beam's rows. The ways found are listed
+below. The runs of the beam_wrap feeds pass 65,536 rows, and each fails on
+release 1.3 where the table says so.
+
+====  ======================================  ========  ======================================  ================
+ID    Failing case                            Severity  Fix, or reason for none                 Covered by
+====  ======================================  ========  ======================================  ================
+G1    A beam with every emitter off for the   none      Closed by release 1.3's release at the  check-beam-wrap,
+      gap, its lines ending at x = 2047 or              marked first entry after the gap. With  check-beam-wrap-
+      earlier, or its last gap line with                one emitter on in the last gap line,    early, run 044;
+      one emitter on.                                   the other two are cleared at that       reasoning for
+                                                        line's first lookup.                    the last case
+G2    A line of one position after a line     serious   Release 1.4 marks an entry right after  beam_wrap feed
+      with every emitter off, then lines                a marked position again. Release 1.3    mark, run 046
+      with every emitter off for 65,536                 left the mark set through the gap, so
+      rows: the entry after the gap was not             the entry after it released nothing.
+      marked and nothing was released.
+G3    One position a line with every          serious   Release by the row floor (D6).          beam_wrap feed
+      emitter on (D6).                                                                          sparse, run 046
+G4    Lines that stop within the first words  serious   Release by the row floor.               beam_wrap feed
+      (x = 0 to 1), a few positions a line                                                      short, run 046
+      or large steps.
+G5    Full lines at a slow rate (a position   serious   Release by the row floor, which needs   reasoning; a
+      every seven cycles or slower, or                  only a lookup of the emitter.           65,536-row run
+      back-pressure that paces the beam):                                                       at that rate
+      the entry behind the window is free                                                       (268 million
+      again before the next word ahead is                                                       cycles) was not
+      fetched, so one entry keeps its tag.                                                      made
+G6    One emitter of three on.                none      The emitters that are off are cleared   beam_wrap feed
+                                                        at every lookup of the beam, and the    red, run 046
+                                                        one that is on is released by the row
+                                                        floor.
+G7    Row jumps, prefetches, dense lines,     none      None of these advances the rows         None beyond the
+      grid writes, height changes, BIST,                without a lookup or keeps entries by    jumps, grid,
+      scan shift and either reset.                      itself. BIST empties the staging by     bist, resets and
+                                                        its flush, and the core reset clears    reset_all runs
+                                                        it asynchronously. Scan shift is
+                                                        followed by a core reset.
+G8    A prefetch marked after a line with     minor     Open. The entry after the gap follows   none
+      every emitter off, whose line an                  a marked prefetch and is not marked.
+      order error then discards, followed               It needs a position order that the
+      by 65,536 rows of lines with every                interface calls an error, and a state
+      emitter off that end early.                       bit that release 1.4 does not add.
+G9    The mark's release skipped because the  minor     None. Work from before the gap holds    reasoning
+      fetch unit still has work after                   the writer, so the beam would have run
+      65,536 rows.                                      65,536 rows ahead of the video, where
+                                                        the line buffer's own rows alias too.
 ====  ======================================  ========  ======================================  ================

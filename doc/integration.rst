@@ -10,19 +10,22 @@ and the memory BIST control, and four placed copies of the hardened partition
 ``mbf_beam``, one per beam, each with its own calibration-grid SRAM. The chip
 sees only the ports of ``mbf_top``, which are defined in section 1.1 of the
 interface specification. These notes give what the chip must provide around
-the block at release 1.3 and what the block hands over.
+the block at release 1.4 and what the block hands over.
 
-Release 1.3 is release 1.2 with one change to the partition, made as an ECO on
-release 1.2's routed partition (run 043): a beam that comes back on after
-lines with every emitter off no longer meets staged words of rows that have
-wrapped. The partition's ports, pins, outline and abstract are unchanged, and
+Release 1.4 is release 1.2's layout with two changes to the partition, each
+made as an ECO on the routed partition of the release before it. Release 1.3
+(run 043) keeps a beam that comes back on after lines with every emitter off
+from meeting staged words of rows that have wrapped, and adds one register to
+the fourth scan chain of each partition. Release 1.4 (run 046) does the same
+for a beam whose emitters stay on and that is fed few positions a line, by
+releasing staged words that lie well behind its row floor, and adds no
+register. The partition's ports, pins, outline and abstract are unchanged, and
 the top's own netlist, DEF and database are those of release 1.2 byte for
 byte. What changes for the chip is the partition's netlist, parasitics,
-timing views and GDS, the top's merged GDS, and one scan chain of each
-partition, which is one flop longer. Release 1.3 is built and checked from a
-clean clone in run 044, and the verdicts of its sign-off are given in the
-README. The figures in these notes are those of run 036 unless another run is
-named. The layouts carry no metal fill (section 9).
+timing views and GDS, and the top's merged GDS. Release 1.4 is built and
+checked from a clean clone in run 047, and the verdicts of its sign-off are
+given in the README. The figures in these notes are those of run 036 unless
+another run is named. The layouts carry no metal fill (section 9).
 
 -----------------------
 1 Placement and pins
@@ -406,6 +409,7 @@ Scan ports   Clock     Logic                            Flops a chain
 
 The lengths are those of the final netlists of run 036, with the register
 that release 1.3 adds to the fourth chain of each partition (run 043).
+Release 1.4 adds no register.
 
 The scan controls are held as listed below in each mode.
 
@@ -426,7 +430,7 @@ tester controls the resets, and ``scan_en`` opens all clock gates through their
 test enables. ``scan_out`` is tied low in the RTL and the chains are stitched by
 location after placement, so only the routed netlist has them. Shift through
 all chains on the final netlists of both levels is part of the sign-off of
-release 1.3, whose verdicts are given in the README. Capture is
+release 1.4, whose verdicts are given in the README. Capture is
 not one of the signed-off modes, and neither its timing nor the fault coverage
 has been analysed.
 
@@ -656,12 +660,13 @@ and idle runs, gated flops, idle SRAM enables                           power_br
 Static IR drop of both levels                   ``make check-ir``       build/power (ir.rpt, ir.json)
 IR map at full load                             ``make ir-map``         build/power/ir_map.png, copied to
                                                                         doc/images/mbf_top_ir.png
-BIST pass on the final netlist                  ``make signoff-top``    build/signoff/mbf_top, the bist run of the
-                                                                        sign-off command's gate-level check
+BIST pass on the final netlist                  ``make signoff``        build/signoff/mbf_top_eco14, the bist run
+                                                                        of the sign-off command's gate-level check,
+                                                                        and build/checks (``check-bist-netlist``)
 Scan shift on the final netlists                ``make check-scan``     build/checks/scan.rpt
 ==============================================  ======================  ============================================
 
 ``make ir-map`` runs the power and IR-drop checks first when their results
-are missing. In the clean rebuild of release 1.3 (run 044), ``make signoff``
-writes the hand-off views, the partition's from its ECO database, and the
-verdicts of release 1.3 are given in the README.
+are missing. In the clean rebuild of release 1.4 (run 047), ``make signoff``
+writes the hand-off views, the partition's from its second ECO's database,
+and the verdicts of release 1.4 are given in the README.

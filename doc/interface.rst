@@ -586,6 +586,15 @@ every emitter off                                 released before the first look
                                                   back on, so none is met after the global row count
                                                   has wrapped, however long the beam was off
                                                   (finding D5, release 1.3).
+Beam fed few positions a line for 65,536 rows     Every sample is right, whether the beam gets one
+or more                                           position a line, lines that stop early or full
+                                                  lines at any rate. A staged word is released once
+                                                  its row lies well behind the beam's floor, so none
+                                                  is met after the global row count has wrapped
+                                                  (finding D6, release 1.4). One case is open: a
+                                                  prefetch discarded by an order error, then 65,536
+                                                  rows of lines with every emitter off that end
+                                                  early (finding G8).
 CAL_ERR cleared as a clamp sets it                The bit stays set, because a set wins over a clear.
 GRIDS_LOST cleared as a run sets it               The bit stays set, for the same reason (section
                                                   8.1).

@@ -573,20 +573,36 @@ a marked entry waits in the boundary register and the fetch unit has nothing
 in flight, every staging entry of each emitter that the entry has on is
 released. The root gate and those emitters' gates are open for the entry in
 that cycle in any case, so the release opens no gate that release 1.2 kept
-closed. A position after a marked entry is never marked, so a line's first
-position keeps the words that its prefetch staged and meets the fixed latency.
-An emitter that is off in the new line keeps its entries until the first
-lookup, which releases them as before.
+closed. A position right after a marked prefetch is not marked, so a line's
+first position keeps the words that its prefetch staged and meets the fixed
+latency. An entry right after a marked position is marked again, because the
+lines with every emitter off that can lie between them never reach the
+boundary register (release 1.4, finding G2). An emitter that is off in the new
+line keeps its entries until the first lookup, which releases them as before.
 
-If the fetch unit still has work when the marked entry waits, nothing is
-released. That work belongs to positions taken before the gap, whose floors
-hold the writer back, so the gap was shorter than the eight rows of the ring.
-A beam that stays off longer is released when it comes back, however long the
-gap and whether its lines end at x = 2047 or earlier (runs 042 and 043), so
-none of its tags meets a global row number that has wrapped. A beam whose
-emitters stay on replaces its entries as its positions advance. A beam fed one
-position a line keeps the entries that its last full line left beyond the
-words it reads, which is listed as finding D6 (section 13.3).
+A beam whose emitters stay on releases its entries by the row floor. Nothing
+reads a row below the floor (section 5.3), so an entry below it would be met
+again only once its 16-bit row comes round. At every clock of an emitter's
+staging entries, each entry whose row lies one to four blocks of 2,048 rows
+(counted modulo 8) behind the floor's block is released, unless it is
+allocated in that cycle (release 1.4). A live entry lies less than 4,096 rows
+above the floor, since a jump reaches the next frame at most, so it is never
+more than two blocks on and never released by this rule. While every line has
+an emitter on, the floor moves less than 4,096 rows between two lookups, so it
+stops within those four blocks at a lookup. An entry left behind is then
+released within 6,144 rows, whether the beam is fed one position a line, lines
+that stop early, or full lines at any rate (findings D6, G3 to G5, run 046). A
+line with every emitter off is followed by the marked entry above. The comparison takes bits 13 to 11 of the tag and of the floor,
+so the release changes no lookup, no allocation and no gate enable.
+
+If the fetch unit still has work when a marked entry waits, the mark releases
+nothing. That work belongs to positions taken before the gap, whose floors
+hold the writer back, so the beam's rows can have come round only if it ran
+65,536 rows ahead of the video, where the line buffer's own row numbers alias
+too (finding G9). A marked prefetch whose line is then discarded by an order
+error, followed by 65,536 rows of lines with every emitter off that end early,
+leaves the prefetch's words held, because the entry after the gap follows a
+marked prefetch and is not marked (finding G8, open).
 ``cfg_height`` and ``cfg_grid_shift`` are registered at the boundary on the
 clock ahead of the root gate, so the copies follow the ports within two cycles
 even while the gate is closed. The top may change them only while no
@@ -1234,6 +1250,10 @@ resets            Each reset alone in mid-traffic with the ports offered    S3, 
 reset_all         Every reset at its minimum length, together, from a       R9,
                   random point and in each cycle of a transfer between      requirements
                   clocks.
+reset seeds       The resets and reset_all runs from seeds 1 to 24, under   requirements,
+                  the main testbench and under the second testbench's       finding E8
+                  assertions, whose registers then start from the seed's
+                  random values. Made by ``make check-reset-seeds``.
 bist              BIST started under load while a read waits for video.     R7, S4, S5,
                   The ports stay quiet during the run, every SRAM passes,   cex_bist, L6
                   GRIDS_LOST is set, every grid reads 0 after the whole
@@ -1301,6 +1321,14 @@ beam_wrap         The global row count wraps. Beam 1 stages the first       sect
                   the gap's lines ending at x = 2044 by
                   ``make check-beam-wrap-early``. Release 1.2's RTL fails
                   it (run 042).
+beam_wrap feeds   The beam_wrap run with beam 1 fed through the gap:        section 7,
+                  one position a line at x = 103 with every emitter on      findings D6,
+                  (``+gap_feed=sparse``), lines from x = 0 to 1             G2 to G6
+                  (``short``), full lines with red alone on (``red``),
+                  and one position after an off line before an off gap
+                  (``mark``). Made by ``make check-beam-feeds``. Release
+                  1.3's RTL fails the sparse, short and mark feeds
+                  (run 046).
 sram_fills        The main testbench's runs whose video starts before or    interface,
                   during the grid load (workload, partial with both         requests that
                   patterns, idle, latency, edges, limits, enables,          meet; finding
@@ -1323,7 +1351,14 @@ gate assertions   Each partition's root gate closes within 12 cycles of     R5,
                   The grid output register is clocked only in the cycle
                   after a grid read, and no grid node is read from the
                   first position of the last grid column, taken in the
-                  stated order, to the end of its line.
+                  stated order, to the end of its line. Positions that a
+                  restart or an order error discards are left out of that
+                  rule, since they use no node while the restart prefetch
+                  reads column 0. A partition's settings gate passes no
+                  edge more than 16 cycles after an APB access or a core
+                  reset, and an edge with ``rst_n`` low counts as one of
+                  a reset, because ``rst_n`` asserts at any time and the
+                  gate is open in reset (finding E8).
 closed gates      No clock gate of either level passes a rising edge while  sections
                   ``scan_en`` is low and its enable was low before that     12.3, 12.4
                   edge, as the cell's latch holds it.
@@ -1805,5 +1840,11 @@ release 1.2's RTL and requires the stale samples of beam 1's line 1 in frame
 4096 (run 042). The sram_fills runs take about 30 s, and
 ``make check-sram-fills-bad`` requires every run to fail with
 ``tests/cases/bad_grid_cache_write.patch``, which keeps the node cache through
-a grid write. These runs do not belong to the benches of the sign-off
-configurations, so the mutant draws do not see them.
+a grid write. The four beam_wrap feeds of release 1.4 take about 90 to 110 s
+each, two at a time, and ``make check-beam-feeds-bad`` requires the stale
+samples of beam 1's line 1 (sparse) and line 5 (mark) in frame 4096 on
+release 1.3's RTL. The reset runs from 24 seeds take a few seconds each in the
+team's simulator and about 8 s each under Verilator, after its build, and the
+check took about 9 minutes beside other runs (run 045). Its bad case builds the
+second testbench twice more. These runs do not belong to the benches of the
+sign-off configurations, so the mutant draws do not see them.
