@@ -43,6 +43,28 @@ mbf_beam_eco,setup_slack_ns,0.143844
 mbf_beam_eco,synth_cells,24571
 mbf_beam_eco,timed_endpoints,25779
 mbf_beam_eco,wire_length_um,1.28942e+06
+mbf_beam_eco14,bench_bist_end_ns,351189
+mbf_beam_eco14,bench_bist_start_ns,213189
+mbf_beam_eco14,bench_emit_en,4095
+mbf_beam_eco14,bench_idle_end_ns,303514
+mbf_beam_eco14,bench_idle_start_ns,277426
+mbf_beam_eco14,bench_line_cycles,4147
+mbf_beam_eco14,bench_load_end_ns,421292
+mbf_beam_eco14,bench_load_start_ns,130497
+mbf_beam_eco14,bench_partial_end_ns,347115
+mbf_beam_eco14,bench_partial_start_ns,130497
+mbf_beam_eco14,cell_area_um2,521992
+mbf_beam_eco14,core_area_um2,1.01935e+06
+mbf_beam_eco14,die_area_um2,1.06453e+06
+mbf_beam_eco14,excepted_endpoints,0
+mbf_beam_eco14,exceptions,4
+mbf_beam_eco14,hold_slack_ns,0.116792
+mbf_beam_eco14,period_ns,8.695
+mbf_beam_eco14,power_mw,8.46046
+mbf_beam_eco14,setup_slack_ns,0.136803
+mbf_beam_eco14,synth_cells,24564
+mbf_beam_eco14,timed_endpoints,25779
+mbf_beam_eco14,wire_length_um,1.30115e+06
 mbf_top,bench_bist_end_ns,351189
 mbf_top,bench_bist_start_ns,213189
 mbf_top,bench_emit_en,4095
