@@ -111,3 +111,26 @@ mbf_top_eco,setup_slack_ns,0.208956
 mbf_top_eco,synth_cells,19847
 mbf_top_eco,timed_endpoints,35213
 mbf_top_eco,wire_length_um,4.40226e+06
+mbf_top_eco14,bench_bist_end_ns,351189
+mbf_top_eco14,bench_bist_start_ns,213189
+mbf_top_eco14,bench_emit_en,4095
+mbf_top_eco14,bench_idle_end_ns,303514
+mbf_top_eco14,bench_idle_start_ns,277426
+mbf_top_eco14,bench_line_cycles,4147
+mbf_top_eco14,bench_load_end_ns,421292
+mbf_top_eco14,bench_load_start_ns,130497
+mbf_top_eco14,bench_partial_end_ns,347115
+mbf_top_eco14,bench_partial_start_ns,130497
+mbf_top_eco14,cell_area_um2,638429
+mbf_top_eco14,core_area_um2,1.06131e+07
+mbf_top_eco14,die_area_um2,1.0759e+07
+mbf_top_eco14,excepted_endpoints,6556
+mbf_top_eco14,exceptions,18
+mbf_top_eco14,hold_slack_ns,0.10906
+mbf_top_eco14,max_delays_ns,118.695
+mbf_top_eco14,period_ns,8.695
+mbf_top_eco14,power_mw,54.9454
+mbf_top_eco14,setup_slack_ns,0.208956
+mbf_top_eco14,synth_cells,19847
+mbf_top_eco14,timed_endpoints,35213
+mbf_top_eco14,wire_length_um,4.40226e+06
