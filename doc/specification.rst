@@ -1601,6 +1601,27 @@ Partition    All       22 of 30          26 of 30
 Partition    Control   17 of 20          18 of 20
 ===========  ========  ================  ================
 
+Release 1.4's patch changes the partition's RTL again, so both draws are new.
+Their survivors are those of release 1.3 (2, 10, 11 and 15 over all modules, 91
+and 101 in control), and none lies in the lines that release 1.4 adds. Those
+lines act only when a floor has moved 2,048 rows, which no run of the benches
+reaches, so a mutant there would be caught only by the beam_wrap feeds, which
+the mutants check does not run. The figures of release 1.4 in run 047 are
+listed below.
+
+===========  ========  ================  ================
+Level        Draw      Testbench alone   Both
+===========  ========  ================  ================
+Top          All       23 of 30          27 of 30
+Top          Control   17 of 20          17 of 20
+Partition    All       22 of 30          26 of 30
+Partition    Control   17 of 20          18 of 20
+===========  ========  ================  ================
+
+The release runs of release 1.4, which redraw the mutants set aside, caught 24
+of 30 at the top and 22 of 30 in the partition with the testbench alone, as
+those of release 1.3 did.
+
 The draw over all modules stays below its bar with the testbench alone at both
 levels. Every mutant of that draw that the testbench misses either shows only
 in the second testbench's probes of the clock gates and its planted SRAM
