@@ -7,7 +7,7 @@ It rebuilt release 1.2's partition and top from their frozen sources, applied re
 then release 1.4's to the routed partition, ran the sign-off command on release 1.4's partition and on
 the top around it, wrote the hand-off views and ran every project check with its bad case, in
 127 minutes (7,632 s), from 16:57 to 19:04. Until about 17:40 it ran beside CI and until about
-18:05 beside the two ``--release`` runs below, at a load of up to 36 on 15 cores. Release 1.4 is the commit that
+18:05 beside the two ``--release`` runs below, at a load of up to 36 on 15 cores. Release 1.4 is commit 9509d37, which
 records this run, and it differs from 8f6996e only in documents and run records. CI (``.ci/run``) passed on
 a clean clone of 8f6996e in about 42 minutes, at low priority beside this run.
 
