@@ -41,6 +41,9 @@ module fetch_ctrl #(
   input  logic [2:0][IDX_BITS-1:0]          room_ahead_idx,
   input  logic [2:0]                        holds_any,
   output logic [2:0]                        clear_go,
+  input  logic                              release_due,
+  input  logic [2:0]                        release_en,
+  output logic [2:0]                        release_go,
   // Staging allocation
   output logic [2:0]                        alloc_go,
   output logic [2:0][IDX_BITS-1:0]          alloc_idx,
@@ -422,6 +425,13 @@ module fetch_ctrl #(
     assign alloc_idx[g]    = alloc_needed[g] ? room_needed_idx[g] : room_ahead_idx[g];
     assign clear_go[g]     = s_valid && !s_en[g] && holds_any[g] && !flush;
   end
+
+  // A beam with every emitter off looks nothing up, so its entries would wait
+  // for as long as it stays off and could meet a row number that has wrapped.
+  // They are released while its first entry after that waits at the head,
+  // where the gates of the entry's emitters are already open, once nothing is
+  // in flight here.
+  assign release_go = {3{release_due && !busy}} & release_en & holds_any;
 
   logic [15:0] pick_row;
   logic        pick_same;

@@ -151,6 +151,7 @@ module mbf_beam #(
 
   logic        credit_ok;
   logic        keep;
+  logic        release_due;
   logic        grid_written;
   logic        cell_ready;
   logic        front_hold;
@@ -222,6 +223,7 @@ module mbf_beam #(
     .row_floor    (row_floor),
     .order_clr    (cfg_order_clr),
     .order_err    (cfg_order_err),
+    .release_due  (release_due),
     .busy         (pos_busy),
     .busy_emit    (pos_busy_emit)
   );
@@ -387,6 +389,7 @@ module mbf_beam #(
   logic [2:0][IDX_BITS-1:0]     room_ahead_idx;
   logic [2:0]                   holds_any;
   logic [2:0]                   clear_go;
+  logic [2:0]                   release_go;
   logic [2:0]                   alloc_go;
   logic [2:0][IDX_BITS-1:0]     alloc_idx;
   logic [2:0][15:0]             alloc_row;
@@ -449,6 +452,9 @@ module mbf_beam #(
     .room_ahead_idx  (room_ahead_idx),
     .holds_any       (holds_any),
     .clear_go        (clear_go),
+    .release_due     (release_due),
+    .release_en      (head_en),
+    .release_go      (release_go),
     .alloc_go        (alloc_go),
     .alloc_idx       (alloc_idx),
     .alloc_row       (alloc_row),
@@ -525,6 +531,8 @@ module mbf_beam #(
       .room_ahead_idx  (room_ahead_idx[e]),
       .holds_any       (holds_any[e]),
       .clear_go        (clear_go[e]),
+      .release_all     (release_go[e]),
+      .floor_block     (row_floor[23:21]),
       .alloc_go        (alloc_go[e]),
       .alloc_idx       (alloc_idx[e]),
       .alloc_row       (alloc_row[e]),

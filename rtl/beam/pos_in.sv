@@ -52,6 +52,7 @@ module pos_in #(
   output logic [25:0] row_floor,
   input  logic        order_clr,
   output logic        order_err,
+  output logic        release_due,
   output logic        busy,
   output logic [2:0]  busy_emit
 );
@@ -514,6 +515,7 @@ module pos_in #(
   logic   head_free;
   logic   head_valid_next;
   logic   skid_valid_next;
+  logic   head_fresh;
 
   assign head_advance = head_valid && cell_ready && !front_hold;
   assign head_free    = !head_valid || head_advance;
@@ -587,11 +589,26 @@ module pos_in #(
     head_info        <= head_next.info;
   end
 
+  // The first entry after a line with every emitter off, which includes the
+  // first after a reset, and every prefetch until the next line starts. A
+  // position right after a released prefetch keeps the words that the
+  // prefetch staged. A released position may be followed by lines that never
+  // reach the head, so the entry after it is marked again.
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_fresh <= 1'b0;
+    end else begin
+      head_fresh <= (line_en == 3'b000) && (head_next.phantom || !head_fresh || !head_pos_phantom);
+    end
+  end
+
   assign head = {head_pos_x, head_pos_eol, head_pos_phantom, head_info};
 
   always_ff @(posedge skid_clk) begin
     skid <= in_entry;
   end
+
+  assign release_due  = head_valid && head_fresh;
 
   assign head_x       = head.x;
   assign head_line    = head.info.line;

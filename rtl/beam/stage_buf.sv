@@ -27,6 +27,8 @@ module stage_buf #(
   output logic [IDX_BITS-1:0]    room_ahead_idx,
   output logic                   holds_any,
   input  logic                   clear_go,
+  input  logic                   release_all,
+  input  logic [2:0]             floor_block,
   // Allocation
   input  logic                   alloc_go,
   input  logic [IDX_BITS-1:0]    alloc_idx,
@@ -130,6 +132,23 @@ module stage_buf #(
     end
   end
 
+  // Entries behind the row floor
+  // Nothing reads below the floor, so such an entry would be met again only
+  // once its 16-bit row comes round. Tags and floor are compared by 2,048-row
+  // block modulo 8. A live entry lies less than 4,096 rows above the floor, at
+  // most two blocks on, and an entry one to four blocks behind is released.
+  logic [STAGE_WORDS-1:0] behind;
+  logic [STAGE_WORDS-1:0] kept;
+
+  for (genvar j = 0; j < STAGE_WORDS; j++) begin : g_behind
+    logic [2:0] block_gap;
+
+    assign block_gap = tag_row[j][13:11] - floor_block;
+    assign behind[j] = block_gap[2];
+  end
+
+  assign kept = held & ~behind;
+
   assign room_needed = |free_needed;
   assign room_ahead  = |free_ahead;
   assign holds_any   = |held;
@@ -148,8 +167,9 @@ module stage_buf #(
       upper_valid <= '0;
       lower_valid <= '0;
     end else begin
+      held <= kept;
       if (clear_go) begin
-        held <= held & (pending | in_use);
+        held <= kept & (pending | in_use);
       end
       if (alloc_go) begin
         held[alloc_idx]        <= 1'b1;
@@ -161,6 +181,9 @@ module stage_buf #(
       end
       if (lower_go) begin
         lower_valid[lower_idx] <= 1'b1;
+      end
+      if (release_all) begin
+        held <= '0;
       end
     end
   end
