@@ -7,38 +7,13 @@ PYTHON  ?= python3
 
 .DEFAULT_GOAL := help
 
-include eco/eco.mk
-
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 
-# Release 1.4 is release 1.3's layout with a second ECO on the partition, and
-# release 1.3 is release 1.2's layout with the first. The project's checks and
-# the hand-off views read the release's partition beside the unchanged top,
-# and the RTL runs read its patched sources. RELEASE=1.3 or RELEASE=1.2 points
-# them back at an earlier release.
-RELEASE ?= 1.4
-
-ifeq ($(RELEASE),1.4)
-RELEASE_BEAM         := build/mbf_beam_eco14
-RELEASE_TOP_GDS      := build/mbf_top_eco14/final.gds
-RELEASE_SOURCES      := $(ECO14_SRC)
-RELEASE_SOURCE_FILES := $(ECO14_SRC)/done
-RELEASE_DESIGN       := designs/mbf_top_eco14.json
-RELEASE_BEAM_RUN     := mbf_beam_eco14
-RELEASE_TOP_RUN      := mbf_top_eco14
-RELEASE_SIGNOFF      := signoff-beam-eco14 signoff-top-eco14
-else ifeq ($(RELEASE),1.3)
-RELEASE_BEAM         := build/mbf_beam_eco
-RELEASE_TOP_GDS      := build/mbf_top_eco/final.gds
-RELEASE_SOURCES      := $(ECO_SRC)
-RELEASE_SOURCE_FILES := $(ECO_SRC)/done
-RELEASE_DESIGN       := designs/mbf_top_eco.json
-RELEASE_BEAM_RUN     := mbf_beam_eco
-RELEASE_TOP_RUN      := mbf_top_eco
-RELEASE_SIGNOFF      := signoff-beam-eco signoff-top-eco
-else ifeq ($(RELEASE),1.2)
+# Release 1.5 is a new layout of both levels from rtl/ and tb/. The ECOs of
+# releases 1.3 and 1.4 (eco/, flow/eco.mk and the partition's patch scripts)
+# run at the commit of release 1.4 and are outside this build.
 RELEASE_BEAM         := build/mbf_beam
 RELEASE_TOP_GDS      := build/mbf_top/final.gds
 RELEASE_SOURCES      := .
@@ -47,9 +22,6 @@ RELEASE_DESIGN       := design.json
 RELEASE_BEAM_RUN     := mbf_beam
 RELEASE_TOP_RUN      := mbf_top
 RELEASE_SIGNOFF      := signoff-beam signoff-top
-else
-$(error RELEASE is 1.4, 1.3 or 1.2, not $(RELEASE))
-endif
 
 include tools/tools.mk
 include flow/flow.mk
@@ -58,7 +30,6 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/timing.mk
-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Model and cases
@@ -70,7 +41,7 @@ help:
 	@echo "make ci          checks of every landing"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     release 1.4 from the checkout to GDS, signed off (RELEASE=1.3 or 1.2 for those)"
+	@echo "make signoff     both levels from the checkout to GDS, signed off"
 	@echo "make synth-mbf_beam | flow-mbf_beam-place | flow-mbf_top-place | flow-pictures"
 
 cases:
@@ -104,14 +75,13 @@ ci-function: $(RELEASE_SOURCE_FILES)
 	signoff run signoff/$(RELEASE_TOP_RUN).toml  --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/top
 	signoff run signoff/$(RELEASE_BEAM_RUN).toml --only lock,design                --out $(SIGNOFF_CI)/beam
 
-# The flow part stays on release 1.2's sources, because release 1.2's routed
-# database is what make rebuilds as the ECO's start: the partition through
-# global placement, its checks and its equivalence with the frozen RTL.
+# The partition through global placement, its checks and its equivalence
+# with the RTL
 ci-flow:
 	$(MAKE) flow-ci
 	$(MAKE) flow-equiv
 
-# Constraints of each level of release 1.2 on its placed DEF or synthesized netlist
+# Constraints of each level on its placed DEF or synthesized netlist
 ci-early: build/mbf_beam/global.def build/mbf_top/synth.v
 	signoff run signoff/mbf_beam.toml --early build/mbf_beam/global.def --out $(SIGNOFF_CI)/beam-early
 	signoff run signoff/mbf_top.toml  --early build/mbf_top/synth.v     --out $(SIGNOFF_CI)/top-early
@@ -147,16 +117,13 @@ OWN_CHECKS := check-scan check-four-state check-power check-ir check-tm2 check-f
               check-floorplan-final check-bist-netlist check-power-bad check-scan-bad check-four-state-bad \
               check-flat-bad check-insertion-bad check-bist-netlist-bad ci-floorplan-bad check-row-wrap \
               check-row-wrap-bad check-beam-wrap check-beam-wrap-early check-beam-wrap-bad check-sram-fills \
-              check-sram-fills-bad check-reset-seeds check-reset-seeds-bad check-beam-feeds check-beam-feeds-bad \
-              eco-equiv eco-equiv-bad eco14-equiv eco14-equiv-bad
+              check-sram-fills-bad check-reset-seeds check-reset-seeds-bad check-beam-feeds check-beam-feeds-bad
 
-.PHONY: signoff signoff-beam signoff-top signoff-beam-eco signoff-top-eco signoff-beam-eco14 signoff-top-eco14
-.PHONY: check-floorplan-final
+.PHONY: signoff signoff-beam signoff-top check-floorplan-final
 
 # SIGNOFF_FLAGS=--release holds both levels to the release bars
 SIGNOFF_FLAGS ?=
 
-# Release 1.2
 signoff-beam:
 	$(MAKE) flow-mbf_beam-final flow-mbf_beam-gds build/mbf_beam/mbf_beam.lef
 	signoff run signoff/mbf_beam.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_beam
@@ -165,29 +132,8 @@ signoff-top:
 	$(MAKE) flow-mbf_top-final flow-mbf_top-gds
 	signoff run signoff/mbf_top.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_top
 
-# Release 1.3: the ECO on release 1.2's routed partition, then the top's own
-# layout of release 1.2 merged with it
-signoff-beam-eco: eco-sources
-	$(MAKE) flow-mbf_beam-final synth-mbf_beam_eco flow-mbf_beam_eco-final flow-mbf_beam_eco-gds build/mbf_beam_eco/mbf_beam.lef
-	signoff run signoff/mbf_beam_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_beam_eco
-
-signoff-top-eco: eco-sources
-	$(MAKE) flow-mbf_top-final flow-mbf_top_eco-gds
-	signoff run signoff/mbf_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_top_eco
-
-# Release 1.4: the second ECO on release 1.3's routed partition, and the
-# top's own layout merged with it
-signoff-beam-eco14: eco-sources
-	$(MAKE) flow-mbf_beam-final flow-mbf_beam_eco-final synth-mbf_beam_eco14 flow-mbf_beam_eco14-final \
-	  flow-mbf_beam_eco14-gds build/mbf_beam_eco14/mbf_beam.lef
-	signoff run signoff/mbf_beam_eco14.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_beam_eco14
-
-signoff-top-eco14: eco-sources
-	$(MAKE) flow-mbf_top-final flow-mbf_top_eco14-gds
-	signoff run signoff/mbf_top_eco14.toml $(SIGNOFF_FLAGS) --out build/signoff/mbf_top_eco14
-
-# The ECO keeps the partition's floorplan, so its final layout is held to
-# release 1.2's start, with the scan chains that the ECO reports
+# Each final layout is held to its own floorplan, with the scan chains that
+# the flow reports
 check-floorplan-final:
 	$(PYTHON) scripts/check_floorplan.py --level mbf_beam --stage final --def $(RELEASE_BEAM)/final.def \
 	  --synth $(RELEASE_BEAM)/synth.v --start-def build/mbf_beam/floorplan.def --chains $(RELEASE_BEAM)/scan_chains.rpt

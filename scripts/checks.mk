@@ -6,8 +6,7 @@ PYTHON             ?= python3
 SIM_RUN            ?= tools/sim_run.sh
 NETLIST_CHECKS_DIR := build/checks
 
-# Netlists and sources of the release (RELEASE_* in the Makefile). The
-# partition's ECO adds no flop, so its chains are those stitched at release 1.2.
+# Netlists and sources of the release (RELEASE_* in the Makefile)
 SCAN_BEAM_NETLIST ?= $(RELEASE_BEAM)/final.v
 SCAN_TOP_NETLIST  ?= build/mbf_top/final.v
 SCAN_BEAM_CHAINS  ?= $(RELEASE_BEAM)/scan_chains.rpt
@@ -53,9 +52,8 @@ check-bist-netlist: $(RELEASE_SOURCE_FILES)
 	    > $(NETLIST_CHECKS_DIR)/bist_netlist.rpt 2>&1; \
 	  status=$$?; cat $(NETLIST_CHECKS_DIR)/bist_netlist.rpt; exit $$status
 
-# The long runs test the release, from the patched copy of the RTL and the
-# testbench (eco/eco.mk). Their bad cases take the same testbench with the
-# RTL of an earlier release or with a planted patch.
+# The long runs test the release's RTL and testbench. Their bad cases take
+# the same testbench with a planted patch on the RTL.
 RELEASE_RTL    = $(addprefix $(RELEASE_SOURCES)/,$(ROW_WRAP_RTL))
 RELEASE_BENCH  = $(RELEASE_SOURCES)/tb/mbf_tb.sv $(RELEASE_SOURCES)/tb/mbf_inside_tb.sv
 
@@ -81,7 +79,7 @@ inside_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-
 row_wrap_run = $(call inside_build,$(1),$(2)) && \
                $(2)/obj/Vmbf_inside_tb +verilator+seed+1 +test=row_wrap > $(2)/run.log 2>&1
 
-check-row-wrap: eco-sources
+check-row-wrap:
 	@rm -rf $(ROW_WRAP_DIR)/rtl && mkdir -p $(ROW_WRAP_DIR)/rtl
 	@$(call row_wrap_run,$(RELEASE_RTL),$(ROW_WRAP_DIR)/rtl); \
 	  status=$$?; \
@@ -111,12 +109,12 @@ define beam_wrap_pass
 	@echo "$(3) PASS"
 endef
 
-check-beam-wrap: eco-sources
+check-beam-wrap:
 	$(call beam_wrap_pass,$(BEAM_WRAP_DIR)/rtl,,check-beam-wrap)
 
 # The lines of the gap end at x = 2044. A line may stop early (interface,
 # section 2.2), and its staged words must still be released.
-check-beam-wrap-early: eco-sources
+check-beam-wrap-early:
 	$(call beam_wrap_pass,$(BEAM_WRAP_DIR)/early,+off_end=2044,check-beam-wrap-early)
 
 # Beam 1 stays fed through the gap: one position a line with every emitter
@@ -127,7 +125,7 @@ check-beam-wrap-early: eco-sources
 BEAM_FEEDS_DIR := $(BEAM_WRAP_DIR)/feeds
 BEAM_FEEDS     ?= sparse short red mark
 
-check-beam-feeds: eco-sources
+check-beam-feeds:
 	@rm -rf $(BEAM_FEEDS_DIR) && mkdir -p $(BEAM_FEEDS_DIR)
 	@for feed in $(BEAM_FEEDS); do \
 	  $(call bench_args,$(RELEASE_RTL),$(BEAM_FEEDS_DIR)/$$feed.args,+test=beam_wrap +gap_feed=$$feed); \
@@ -160,7 +158,7 @@ sram_fills = for seed in $(SRAM_FILLS_SEEDS); do for run in $(SRAM_FILLS_RUNS); 
                if grep -q "^BENCH PASS" $(2)/RUN.log; then echo "PASS  RUN"; else echo "FAIL  RUN"; fi' \
              | sort > $(2)/summary.rpt
 
-check-sram-fills: eco-sources
+check-sram-fills:
 	@rm -rf $(SRAM_FILLS_DIR)/rtl && mkdir -p $(SRAM_FILLS_DIR)/rtl
 	@$(call sram_fills,$(RELEASE_RTL),$(SRAM_FILLS_DIR)/rtl)
 	@cat $(SRAM_FILLS_DIR)/rtl/summary.rpt
@@ -197,7 +195,7 @@ define reset_seeds
 	@sort -o $(2)/summary.rpt $(2)/summary.rpt
 endef
 
-check-reset-seeds: eco-sources
+check-reset-seeds:
 	$(call reset_seeds,$(RELEASE_RTL),$(RESET_SEEDS_DIR)/rtl)
 	@grep -v "^PASS" $(RESET_SEEDS_DIR)/rtl/summary.rpt || true
 	@grep -h "^ERROR" $(RESET_SEEDS_DIR)/rtl/main/*.log $(RESET_SEEDS_DIR)/rtl/inside/*.log 2>/dev/null | head -10
@@ -268,9 +266,9 @@ check-bist-netlist-bad: $(RELEASE_SOURCE_FILES)
 # With the release tied off, beam 1 keeps its entries of frame 0 through the
 # gap, and with row bit 9 left out of the staging tag compare they pass for
 # those of frame 32, so its first samples there are wrong
-check-row-wrap-bad: eco-sources
+check-row-wrap-bad:
 	@rm -rf $(ROW_WRAP_DIR)/bad && mkdir -p $(ROW_WRAP_DIR)/bad
-	cp -r $(ECO_SRC)/rtl $(ROW_WRAP_DIR)/bad/rtl
+	cp -r rtl $(ROW_WRAP_DIR)/bad/rtl
 	patch -s -p1 -d $(ROW_WRAP_DIR)/bad < $(ROW_WRAP_PATCH)
 	@if $(call row_wrap_run,$(addprefix $(ROW_WRAP_DIR)/bad/,$(ROW_WRAP_RTL)),$(ROW_WRAP_DIR)/bad); then \
 	  grep -E "^(ERROR|BENCH)" $(ROW_WRAP_DIR)/bad/run.log; echo "row wrap run passed the bad RTL"; exit 1; fi
@@ -282,7 +280,7 @@ check-row-wrap-bad: eco-sources
 
 # Release 1.2 never releases the staged words of a beam with every emitter
 # off, so beam 1's first samples after the gap take the words of frame 0
-check-beam-wrap-bad: eco-sources
+check-beam-wrap-bad:
 	@rm -rf $(BEAM_WRAP_DIR)/bad && $(call bench_args,$(ROW_WRAP_RTL),$(BEAM_WRAP_DIR)/bad/run.args,+test=beam_wrap)
 	@if $(SIM_RUN) rtl mbf_tb $(BEAM_WRAP_DIR)/bad/run.args $(BEAM_WRAP_DIR)/bad/run.log && \
 	    grep -q "^BENCH PASS" $(BEAM_WRAP_DIR)/bad/run.log; then \
@@ -298,7 +296,7 @@ check-beam-wrap-bad: eco-sources
 # and in the mark feed (line 5)
 BEAM_FEEDS_BAD := sparse:1 mark:5
 
-check-beam-feeds-bad: eco-sources
+check-beam-feeds-bad:
 	@rm -rf $(BEAM_FEEDS_DIR)-bad && mkdir -p $(BEAM_FEEDS_DIR)-bad
 	@for case in $(BEAM_FEEDS_BAD); do feed=$${case%%:*}; \
 	  $(call bench_args,$(addprefix $(ECO_SRC)/,$(ROW_WRAP_RTL)),$(BEAM_FEEDS_DIR)-bad/$$feed.args,+test=beam_wrap +gap_feed=$$feed); \
@@ -314,9 +312,9 @@ check-beam-feeds-bad: eco-sources
 
 # A grid write that leaves the node cache as it is lets the first positions
 # use nodes read before the grid was loaded
-check-sram-fills-bad: eco-sources
+check-sram-fills-bad:
 	@rm -rf $(SRAM_FILLS_DIR)/bad && mkdir -p $(SRAM_FILLS_DIR)/bad
-	cp -r $(ECO_SRC)/rtl $(SRAM_FILLS_DIR)/bad/rtl
+	cp -r rtl $(SRAM_FILLS_DIR)/bad/rtl
 	patch -s -p1 -d $(SRAM_FILLS_DIR)/bad < $(SRAM_FILLS_BAD)
 	@$(call sram_fills,$(addprefix $(SRAM_FILLS_DIR)/bad/,$(ROW_WRAP_RTL)),$(SRAM_FILLS_DIR)/bad)
 	@cat $(SRAM_FILLS_DIR)/bad/summary.rpt
@@ -332,7 +330,7 @@ check-sram-fills-bad: eco-sources
 RESET_BAD_PATCHES := tests/cases/bad_settings_gate.patch tests/cases/bad_last_column_reads.patch
 RESET_BAD_CAUGHT  := settings gate of beam [0-3] passed an edge|grid of beam [0-3] read after its line reached the last grid column
 
-check-reset-seeds-bad: eco-sources
+check-reset-seeds-bad:
 	@rm -rf $(RESET_SEEDS_DIR)/bad && mkdir -p $(RESET_SEEDS_DIR)/bad
 	@for patch in $(RESET_BAD_PATCHES); do \
 	  name=$$(basename $$patch .patch); folder=$(RESET_SEEDS_DIR)/bad/$$name; \

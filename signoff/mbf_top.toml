@@ -33,7 +33,8 @@ plusargs = ["+test=bist_fault +fail_mask=aa4 +faults=2:sa1:5:17,5:sa0:500:40,7:c
             "+test=order_errors",
             "+test=jumps",
             "+test=orders +video_hold=10:0:5:2560",
-            "+test=orders +video_hold=16:0:16:768"]
+            "+test=orders +video_hold=16:0:16:768",
+            "+test=orders +video_hold=14:128:11:1920"]
 
 # Scan ports outside shift carry nothing: half the core period
 [[timing.port]]
@@ -121,10 +122,9 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location"
 
-# Supply taps on TopMetal2, three on one edge and two on the other per rail
+# Fed over the supply taps, the block pins that the layout puts on TopMetal2, three on one edge and two on
+# the other per rail
 [power]
-mode        = "func"
-corner      = "typ_1p20V_25C"
-workload    = "test=workload"
-sources.VDD = [["TopMetal2", 223.08, 2471.34], ["TopMetal2", 669.24, 2471.34], ["TopMetal2", 3844.87, 2471.34], ["TopMetal2", 446.16, 71.34], ["TopMetal2", 3612.89, 71.34]]
-sources.VSS = [["TopMetal2", 446.16, 2511.34], ["TopMetal2", 3612.89, 2511.34], ["TopMetal2", 223.08, 31.34], ["TopMetal2", 669.24, 31.34], ["TopMetal2", 3844.87, 31.34]]
+mode     = "func"
+corner   = "typ_1p20V_25C"
+workload = "test=workload"
