@@ -278,37 +278,45 @@ check-row-wrap-bad:
 	  { echo "not caught: stale staged words of frame 0 in beam 1's line 1 of frame 32"; exit 1; }
 	@echo "row wrap run rejects entries kept through the gap and a tag compare without row bit 9"
 
-# Release 1.2 never releases the staged words of a beam with every emitter
-# off, so beam 1's first samples after the gap take the words of frame 0
+# With both releases tied off (the one after lines with every emitter off and
+# the one behind the row floor), beam 1's first samples after the gap take
+# the words of frame 0
+BEAM_WRAP_BAD := tests/cases/bad_gap_release.patch
+
 check-beam-wrap-bad:
-	@rm -rf $(BEAM_WRAP_DIR)/bad && $(call bench_args,$(ROW_WRAP_RTL),$(BEAM_WRAP_DIR)/bad/run.args,+test=beam_wrap)
+	@rm -rf $(BEAM_WRAP_DIR)/bad && mkdir -p $(BEAM_WRAP_DIR)/bad
+	cp -r rtl $(BEAM_WRAP_DIR)/bad/rtl
+	patch -s -p1 -d $(BEAM_WRAP_DIR)/bad < $(BEAM_WRAP_BAD)
+	@$(call bench_args,$(addprefix $(BEAM_WRAP_DIR)/bad/,$(ROW_WRAP_RTL)),$(BEAM_WRAP_DIR)/bad/run.args,+test=beam_wrap)
 	@if $(SIM_RUN) rtl mbf_tb $(BEAM_WRAP_DIR)/bad/run.args $(BEAM_WRAP_DIR)/bad/run.log && \
 	    grep -q "^BENCH PASS" $(BEAM_WRAP_DIR)/bad/run.log; then \
-	  echo "beam wrap run passed the RTL of release 1.2"; exit 1; fi
+	  echo "beam wrap run passed the RTL with both releases tied off"; exit 1; fi
 	@grep -E "^(ERROR|BENCH)" $(BEAM_WRAP_DIR)/bad/run.log | head -5
 	@grep -q "^ERROR .* beam 1 line 1 x [0-9]* frame 4096: sample" $(BEAM_WRAP_DIR)/bad/run.log || \
 	  { echo "not caught: stale staged words of frame 0 in beam 1's line 1 of frame 4096"; exit 1; }
-	@echo "beam wrap run rejects the RTL of release 1.2"
+	@echo "beam wrap run rejects the RTL with both releases tied off"
 
-# Release 1.3 releases a beam's staged words only after a line with every
-# emitter off, and keeps the mark set through a gap after a line of one
-# position, so beam 1 meets its entries of frame 0 in the sparse feed (line 1)
-# and in the mark feed (line 5)
-BEAM_FEEDS_BAD := sparse:1 mark:5
+# With the release behind the row floor tied off and the head's mark cleared
+# after a marked position, beam 1 meets its entries of frame 0 in the sparse
+# feed (line 1) and in the mark feed (line 5)
+BEAM_FEEDS_BAD       := sparse:1 mark:5
+BEAM_FEEDS_BAD_PATCH := tests/cases/bad_floor_release.patch
 
 check-beam-feeds-bad:
 	@rm -rf $(BEAM_FEEDS_DIR)-bad && mkdir -p $(BEAM_FEEDS_DIR)-bad
+	cp -r rtl $(BEAM_FEEDS_DIR)-bad/rtl
+	patch -s -p1 -d $(BEAM_FEEDS_DIR)-bad < $(BEAM_FEEDS_BAD_PATCH)
 	@for case in $(BEAM_FEEDS_BAD); do feed=$${case%%:*}; \
-	  $(call bench_args,$(addprefix $(ECO_SRC)/,$(ROW_WRAP_RTL)),$(BEAM_FEEDS_DIR)-bad/$$feed.args,+test=beam_wrap +gap_feed=$$feed); \
+	  $(call bench_args,$(addprefix $(BEAM_FEEDS_DIR)-bad/,$(ROW_WRAP_RTL)),$(BEAM_FEEDS_DIR)-bad/$$feed.args,+test=beam_wrap +gap_feed=$$feed); \
 	  echo $$feed; done | \
 	  xargs -P 2 -I FEED sh -c '$(SIM_RUN) rtl mbf_tb $(BEAM_FEEDS_DIR)-bad/FEED.args $(BEAM_FEEDS_DIR)-bad/FEED.log; true'
 	@for case in $(BEAM_FEEDS_BAD); do feed=$${case%%:*}; line=$${case##*:}; log=$(BEAM_FEEDS_DIR)-bad/$$feed.log; \
 	  grep -E "^(ERROR|BENCH)" $$log | head -3; \
-	  if grep -q "^BENCH PASS" $$log; then echo "$$feed feed passed the RTL of release 1.3"; exit 1; fi; \
+	  if grep -q "^BENCH PASS" $$log; then echo "$$feed feed passed the planted fault"; exit 1; fi; \
 	  grep -q "^ERROR .* beam 1 line $$line x [0-9]* frame 4096: sample" $$log || \
 	    { echo "$$feed feed, not caught: stale staged words of frame 0 in beam 1's line $$line of frame 4096"; exit 1; }; \
 	done
-	@echo "the sparse and mark feeds reject the RTL of release 1.3"
+	@echo "the sparse and mark feeds reject the release behind the floor tied off"
 
 # A grid write that leaves the node cache as it is lets the first positions
 # use nodes read before the grid was loaded
