@@ -530,10 +530,12 @@ section 8).
 
 Software switches emitters through EMIT_EN (APB offset 0x008), in which bit
 3b + c enables colour c (0 red, 1 green, 2 blue) of beam b. The reset value
-0xFFF enables all twelve. A change takes effect at the next position with sol,
-so a beam switches at a line start. A change made after the last position of a
-line (x = 2047) has been taken applies one line later. A disabled emitter's
-field of the sample is 0.
+0xFFF enables all twelve. A change takes effect at the next line, so a beam
+switches at a line start. A change made after the partition has taken the last
+position of a line (x = 2047) applies one line later. The partition takes a
+position one cycle after ``pos{b}`` takes it, unless the partition is stalled
+(interface specification, section 2.5). A disabled emitter's field of the
+sample is 0.
 
 A beam with all three emitters off emits nothing but still takes its
 positions, and its row floor still holds back the line-buffer writer

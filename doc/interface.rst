@@ -247,10 +247,17 @@ its frame base to ra and rb to form the global rows of its reads.
 2.5 Emitter enables
 ~~~~~~~~~~~~~~~~~~~
 
-The emitter enables are sampled at each position with sol and hold for that
-line. A disabled emitter's field of the sample is 0, and its clamps do not set
-``cfg_cal_err``. A beam with all three emitters disabled emits nothing, while
-its positions are still accepted and its floor still rises.
+The emitter enables of a line are sampled when the partition takes the last
+position (x = 2047) of the line before. After a line that ended early or an
+order error, they are sampled when it takes the line's position with sol. The
+partition takes a position from the top's east position register one cycle
+after ``pos{b}`` takes it, unless the partition is stalled. The enables hold
+for the whole line. The first line after a restart takes the enables in force
+in the cycle after the writer takes its first ``vid_sof`` beat, or at a later
+grid write before the line's first position. A disabled emitter's field of the
+sample is 0, and its clamps do not set ``cfg_cal_err``. A beam with all three
+emitters disabled emits nothing, while its positions are still accepted and
+its floor still rises.
 
 -------------------------
 3 Configuration transfer
@@ -576,11 +583,14 @@ BIST started during traffic                       Positions accepted and not yet
                                                   discarded, and reads that were not granted are
                                                   cancelled. Video and positions wait with ready low,
                                                   and the engine restarts after the run.
-Emitter enables changed in mid-line               The change takes effect at the next position with
-                                                  sol. A change made after the last position of a
-                                                  line (x = 2047) has been taken applies one line
+Emitter enables changed in mid-line               The change takes effect at the next line. A change
+                                                  made after the partition has taken the last
+                                                  position of a line (x = 2047) applies one line
                                                   later, because the next line's words are staged
-                                                  with the enables in force at that moment.
+                                                  with the enables in force at that moment. The
+                                                  partition takes a position one cycle after
+                                                  ``pos{b}``, or later when it is stalled (section
+                                                  2.5).
 Beam switched on after any number of lines with   Every sample is right. The beam's staged words are
 every emitter off                                 released before the first lookup of its first line
                                                   back on, so none is met after the global row count
