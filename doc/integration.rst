@@ -384,7 +384,8 @@ The following rules apply to the chip:
 The grids hold no defined contents after power-up, so software loads all four
 through the APB before the first frame. The engine then starts on the first
 video beat with ``vid_sof`` and, in each beam, on the first position with sof
-after it (specification, section 5.5).
+that ``pos{b}`` takes at or after that beat's clock edge (specification,
+section 5.5).
 
 --------
 6 Scan

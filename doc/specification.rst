@@ -437,7 +437,10 @@ writer accepts and discards video until a beat with ``vid_sof``, then writes
 that frame from global row 0 and raises ``cfg_vsync``. Each partition accepts
 and discards positions until ``cfg_vsync`` is high and a position with sof
 arrives. That position starts frame base 0, so the writer's row count and the
-partitions' row counts restart together.
+partitions' row counts restart together. ``cfg_vsync`` rises at the clock edge
+that takes the first ``vid_sof`` beat, so at the top a position with sof taken
+at ``pos{b}`` at that edge or later starts the frame, and one taken earlier is
+discarded with its frame.
 
 After an order error (section 5.3) only the partition restarts, and neither the
 writer nor ``cfg_vsync`` is involved. The partition takes and discards positions
