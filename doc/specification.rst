@@ -871,14 +871,14 @@ two thirds, where the top's TopMetal1 straps run north to south. The taps are
 listed below, west to east, so each rail has three taps on one edge and two on
 the other.
 
-========  ======  ========================================================
-Edge      Rails   Tap centres, x (um)
-========  ======  ========================================================
-north     VDD     223.08, 669.24, 3844.87
-north     VSS     446.16, 3612.89
-south     VSS     223.08, 669.24, 3844.87
-south     VDD     446.16, 3612.89
-========  ======  ========================================================
+========  ======  ========  ==============================================
+Edge      Rails   y (um)    Tap centres, x (um)
+========  ======  ========  ==============================================
+north     VDD     2551.34   221.76, 665.28, 3913.835
+north     VSS     2511.34   443.52, 3677.845
+south     VSS     31.34     221.76, 665.28, 3913.835
+south     VDD     71.34     443.52, 3677.845
+========  ======  ========  ==============================================
 
 The static IR-drop limit is 2% per rail at 1.25 times full-load power, which
 is 1.6% at the full-load workload because a static drop scales with current.
