@@ -556,13 +556,13 @@ without a register access. The idle figure below was measured with ``clk`` and
 ~~~~~~~~~~~~~~~~~~
 
 Four states were measured. Full load is the workload run with all emitters on
-and the worst-case grid. Partial load is the pattern of review finding R5, in
-which red beams 0 and 1, green beams 1 and 2 and blue beams 2 and 3 are off.
-The third state has beams 2 and 3 off in all colours, and idle is retrace
-with no positions and no video. The power of each is listed below, for the
-standard cells of the final netlists with extracted wires at the typical
-corner and the core period, with the twelve SRAM macros' own power beside
-them. The share is that of the standard-cell power at full load.
+and grid w (specification, section 1). Partial load is the pattern of review
+finding R5, in which red beams 0 and 1, green beams 1 and 2 and blue beams 2
+and 3 are off. The third state has beams 2 and 3 off in all colours, and idle
+is retrace with no positions and no video. The power of each is listed below,
+for the standard cells of the final netlists with extracted wires at the
+typical corner and the core period, with the twelve SRAM macros' own power
+beside them. The share is that of the standard-cell power at full load.
 
 ==================  =======  =========  ==========  ==========  =========  ======  =====  ===
 State               EMIT_EN  Top cells  Partitions  All cells   SRAMs      Share   Limit  Run

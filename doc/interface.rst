@@ -207,8 +207,10 @@ Bits    Field      Meaning
 ======  =========  ==========================================================
 
 The spread of dx between the three colours of one node is at most 64 (4
-pixels) for the stated throughput. Larger spreads give correct samples at a
-lower rate.
+pixels) for the stated throughput. The stated throughput and latency also need
+dx of each emitter to change by at most 256 (16 pixels) between neighbouring
+nodes of a row, and its dy to cross a whole row at most once in two columns.
+A grid outside these limits gives correct samples at a lower rate.
 
 2.4 Sample computation
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,11 @@ Every emitter receives one 10-bit sample every two cycles, so a line of 2,048
 samples takes 4,096 cycles. The specification's limit is 4,300 cycles a line
 under the worst calibration, measured as ``FIGURE line_cycles`` (the cycles
 from a sweep's first accepted position to its last sample) in the workload run
-of section 13.
+of section 13. The worst calibration is a grid at the limits of section 2.3 of
+the interface specification. The workload run uses grid w, which has the
+colour spread at that limit but changes dx by at most 3/16 pixel between
+neighbouring nodes and crosses a row only in beam 3, about once in four
+columns.
 
 The design has two levels. The top ``mbf_top`` holds the line buffer (eight
 banks of one source row each), the bank scheduler, the return crossbar, the
@@ -930,7 +934,7 @@ at the typical corner and the core period, in the three runs below.
 ==========  ==============================================================
 Run         Activity
 ==========  ==============================================================
-full        All emitters on, worst-case calibration grid
+full        All emitters on, grid w of the workload run
 partial     Red beams 0 and 1, green beams 1 and 2 and blue beams 2 and 3
             off, so every partition keeps an emitter (the hardest pattern
             for gating). Beams 2 and 3 off in every colour is measured
@@ -1184,9 +1188,9 @@ models (cex_NAME) or the requirement that it covers.
 ================  ========================================================  ==============
 Test              What it does and checks                                   Covers
 ================  ========================================================  ==============
-workload          Full load on the worst-case grid (three beams reading     R1, R3, R10,
-                  one row, colours at least 2 pixels apart, the middle      cex_tail
-                  beam's colours on both sides of a row) over two frames.
+workload          Full load on grid w (three beams reading one row,         R1, R3, R10,
+                  colours at least 2 pixels apart, the middle beam's        cex_tail
+                  colours on both sides of a row) over two frames.
                   Beam 0 at negative dy reads the tail of a row after its
                   bank has taken the next row, the sweep gap is the
                   minimum and no video arrives in retrace. ``FIGURE
