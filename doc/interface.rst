@@ -203,7 +203,8 @@ Bits    Field      Meaning
                    row)
 49:40   dy_green   As dy_red
 59:50   dy_blue    As dy_red
-63:60              Reserved, ignored
+63:60              Reserved, stored and read back by GRID_READ, ignored
+                   by the engine
 ======  =========  ==========================================================
 
 The spread of dx between the three colours of one node is at most 64 (4
@@ -285,14 +286,15 @@ only while no positions or video flow.
 -------------------------
 
 A beam takes one position every two cycles at full rate and gives one sample
-for each, unless all its emitters are disabled. ``pos{b}_ready`` is low in
-the cycle after a position is taken, so a position is never taken ahead of
-the rate and never waits inside without contention. A partition holds at most
-eight positions between acceptance and the sample being taken. The uncontended
-latency is 15 cycles for every position and every beam. A position taken at
-edge t (valid and ready high) gives a sample that is valid after edge t + 14
-and is taken at edge t + 15 when ``emit{b}_ready`` is high. The
-specification's limit is 18 cycles.
+for each, unless all its emitters are disabled. ``pos{b}_ready`` is low in the
+cycle after a position is taken, so a position is never taken ahead of the
+rate and never waits inside without contention. A partition holds at most
+eight positions between acceptance and the sample being taken. The top's east
+position register holds two more, so at most ten positions of a beam lie
+between ``pos{b}`` and ``emit{b}``. The uncontended latency is 15 cycles for
+every position and every beam. A position taken at edge t (valid and ready
+high) gives a sample that is valid after edge t + 14 and is taken at edge
+t + 15 when ``emit{b}_ready`` is high. The specification's limit is 18 cycles.
 
 Contention only adds cycles. Its causes are a bank conflict, a word that the
 writer has not reached, back-pressure on ``emit{b}_ready``, a sweep gap
@@ -362,7 +364,10 @@ Offset    Name          Dom     Fields
 0x000     ID            pclk    Read only, 0x4D42_4601. A write has no effect.
 0x004     CTRL          core    Read-write. [10:0] HEIGHT, reset 1080, legal values are
                                 multiples of 4 from 8 to 2044. [18:16] GRID_SHIFT, reset
-                                4, where 7 acts as 6.
+                                4, where 7 acts as 6. A new HEIGHT takes effect only
+                                from a restart (specification, section 5.5). Write it
+                                after a core reset, before video starts. A change
+                                without a restart is not supported.
 0x008     EMIT_EN       core    Read-write. [11:0] enables, bit 3b + c for beam b and
                                 colour c (0 red, 1 green, 2 blue), reset 0xFFF.
 0x00C     STATUS        core    [3:0] CAL_ERR per beam, write 1 to clear. [4]
@@ -370,23 +375,24 @@ Offset    Name          Dom     Fields
                                 reset (section 8.1), write 1 to clear. [5] VSYNC, read
                                 only, 0 during a BIST run. [11:8] ORDER_ERR per beam
                                 (section 2.2), write 1 to clear. Reset 0.
-0x010     GRID_ADDR     core    Read-write. [8:0] NODE, [13:12] BEAM.
-0x014     GRID_LO       core    Read-write, node buffer bits 31:0.
+0x010     GRID_ADDR     core    Read-write. [8:0] NODE, [13:12] BEAM. Reset 0.
+0x014     GRID_LO       core    Read-write, node buffer bits 31:0. Reset 0.
 0x018     GRID_HI       core    Read-write, node buffer bits 63:32. A write then writes
                                 the 64-bit buffer to node NODE of the grid of beam BEAM,
-                                and NODE increments (wrapping from 511 to 0).
+                                and NODE increments (wrapping from 511 to 0). Reset 0.
 0x01C     GRID_READ     core    Any write reads node NODE of the grid of beam BEAM into
                                 the node buffer. Reads return 0.
 ========  ============  ======  ========================================================
 
-An access to any other offset, or to an address that is not a multiple of 4,
-ends with PSLVERR, reads 0 and has no effect. ``apb_pstrb`` masks the bytes of
-a write to a read-write register, and a GRID_HI write with any strobe commits
-the buffer. ``apb_pprot`` is ignored. Only a GRID_HI write moves NODE. CTRL
-stores any value, and the engine's behaviour is specified only for legal ones.
-A STATUS bit is cleared only when the strobe of its byte is set, and a set in
-the same cycle as a clear wins. The read data of a
-write is 0. A GRID_HI or GRID_READ write during a BIST run ends with PSLVERR
+Bits not listed read 0 and ignore writes. An access to any other offset, or to
+an address that is not a multiple of 4, ends with PSLVERR, reads 0 and has no
+effect. ``apb_pstrb`` masks the bytes of a write to a read-write register. A
+GRID_HI write commits the buffer, and a GRID_READ write reads the node,
+whatever the strobes, all four low included. ``apb_pprot`` is ignored. Only a
+GRID_HI write moves NODE. CTRL stores any value, and the engine's behaviour is
+specified only for legal ones. A STATUS bit is cleared only when the strobe of
+its byte is set, and a set in the same cycle as a clear wins. The read data of
+a write is 0. A GRID_HI or GRID_READ write during a BIST run ends with PSLVERR
 and has no effect, the node buffer and NODE included.
 
 ID is held on ``pclk``, so it can be read while the core is in reset. ID and
@@ -457,7 +463,7 @@ then runs the steps below.
 4. It holds the enables low for two cycles, drops ``A_BIST_EN`` and holds
    them low for two more cycles.
 5. It drops ``bist_hold`` and busy, and the engine restarts (specification,
-   section 5.5).
+   section 5.5). CAL_ERR and ORDER_ERR keep their values.
 
 The guard cycles are one more than the SRAM's datasheet needs. A core reset
 abandons a run and stops every SRAM pin and ``A_BIST_EN`` at the same edge, so
