@@ -384,7 +384,8 @@ The following rules apply to the chip:
 The grids hold no defined contents after power-up, so software loads all four
 through the APB before the first frame. The engine then starts on the first
 video beat with ``vid_sof`` and, in each beam, on the first position with sof
-after it (specification, section 5.5).
+that ``pos{b}`` takes at or after that beat's clock edge (specification,
+section 5.5).
 
 --------
 6 Scan
@@ -530,10 +531,12 @@ section 8).
 
 Software switches emitters through EMIT_EN (APB offset 0x008), in which bit
 3b + c enables colour c (0 red, 1 green, 2 blue) of beam b. The reset value
-0xFFF enables all twelve. A change takes effect at the next position with sol,
-so a beam switches at a line start. A change made after the last position of a
-line (x = 2047) has been taken applies one line later. A disabled emitter's
-field of the sample is 0.
+0xFFF enables all twelve. A change takes effect at the next line, so a beam
+switches at a line start. A change made after the partition has taken the last
+position of a line (x = 2047) applies one line later. The partition takes a
+position one cycle after ``pos{b}`` takes it, unless the partition is stalled
+(interface specification, section 2.5). A disabled emitter's field of the
+sample is 0.
 
 A beam with all three emitters off emits nothing but still takes its
 positions, and its row floor still holds back the line-buffer writer
@@ -553,13 +556,13 @@ without a register access. The idle figure below was measured with ``clk`` and
 ~~~~~~~~~~~~~~~~~~
 
 Four states were measured. Full load is the workload run with all emitters on
-and the worst-case grid. Partial load is the pattern of review finding R5, in
-which red beams 0 and 1, green beams 1 and 2 and blue beams 2 and 3 are off.
-The third state has beams 2 and 3 off in all colours, and idle is retrace
-with no positions and no video. The power of each is listed below, for the
-standard cells of the final netlists with extracted wires at the typical
-corner and the core period, with the twelve SRAM macros' own power beside
-them. The share is that of the standard-cell power at full load.
+and grid w (specification, section 1). Partial load is the pattern of review
+finding R5, in which red beams 0 and 1, green beams 1 and 2 and blue beams 2
+and 3 are off. The third state has beams 2 and 3 off in all colours, and idle
+is retrace with no positions and no video. The power of each is listed below,
+for the standard cells of the final netlists with extracted wires at the
+typical corner and the core period, with the twelve SRAM macros' own power
+beside them. The share is that of the standard-cell power at full load.
 
 ==================  =======  =========  ==========  ==========  =========  ======  =====  ===
 State               EMIT_EN  Top cells  Partitions  All cells   SRAMs      Share   Limit  Run

@@ -18,7 +18,11 @@ Every emitter receives one 10-bit sample every two cycles, so a line of 2,048
 samples takes 4,096 cycles. The specification's limit is 4,300 cycles a line
 under the worst calibration, measured as ``FIGURE line_cycles`` (the cycles
 from a sweep's first accepted position to its last sample) in the workload run
-of section 13.
+of section 13. The worst calibration is a grid at the limits of section 2.3 of
+the interface specification. The workload run uses grid w, which has the
+colour spread at that limit but changes dx by at most 3/16 pixel between
+neighbouring nodes and crosses a row only in beam 3, about once in four
+columns.
 
 The design has two levels. The top ``mbf_top`` holds the line buffer (eight
 banks of one source row each), the bank scheduler, the return crossbar, the
@@ -437,7 +441,10 @@ writer accepts and discards video until a beat with ``vid_sof``, then writes
 that frame from global row 0 and raises ``cfg_vsync``. Each partition accepts
 and discards positions until ``cfg_vsync`` is high and a position with sof
 arrives. That position starts frame base 0, so the writer's row count and the
-partitions' row counts restart together.
+partitions' row counts restart together. ``cfg_vsync`` rises at the clock edge
+that takes the first ``vid_sof`` beat, so at the top a position with sof taken
+at ``pos{b}`` at that edge or later starts the frame, and one taken earlier is
+discarded with its frame.
 
 After an order error (section 5.3) only the partition restarts, and neither the
 writer nor ``cfg_vsync`` is involved. The partition takes and discards positions
@@ -868,14 +875,14 @@ two thirds, where the top's TopMetal1 straps run north to south. The taps are
 listed below, west to east, so each rail has three taps on one edge and two on
 the other.
 
-========  ======  ========================================================
-Edge      Rails   Tap centres, x (um)
-========  ======  ========================================================
-north     VDD     223.08, 669.24, 3844.87
-north     VSS     446.16, 3612.89
-south     VSS     223.08, 669.24, 3844.87
-south     VDD     446.16, 3612.89
-========  ======  ========================================================
+========  ======  ========  ==============================================
+Edge      Rails   y (um)    Tap centres, x (um)
+========  ======  ========  ==============================================
+north     VDD     2551.34   221.76, 665.28, 3913.835
+north     VSS     2511.34   443.52, 3677.845
+south     VSS     31.34     221.76, 665.28, 3913.835
+south     VDD     71.34     443.52, 3677.845
+========  ======  ========  ==============================================
 
 The static IR-drop limit is 2% per rail at 1.25 times full-load power, which
 is 1.6% at the full-load workload because a static drop scales with current.
@@ -927,7 +934,7 @@ at the typical corner and the core period, in the three runs below.
 ==========  ==============================================================
 Run         Activity
 ==========  ==============================================================
-full        All emitters on, worst-case calibration grid
+full        All emitters on, grid w of the workload run
 partial     Red beams 0 and 1, green beams 1 and 2 and blue beams 2 and 3
             off, so every partition keeps an emitter (the hardest pattern
             for gating). Beams 2 and 3 off in every colour is measured
@@ -1181,9 +1188,9 @@ models (cex_NAME) or the requirement that it covers.
 ================  ========================================================  ==============
 Test              What it does and checks                                   Covers
 ================  ========================================================  ==============
-workload          Full load on the worst-case grid (three beams reading     R1, R3, R10,
-                  one row, colours at least 2 pixels apart, the middle      cex_tail
-                  beam's colours on both sides of a row) over two frames.
+workload          Full load on grid w (three beams reading one row,         R1, R3, R10,
+                  colours at least 2 pixels apart, the middle beam's        cex_tail
+                  colours on both sides of a row) over two frames.
                   Beam 0 at negative dy reads the tail of a row after its
                   bank has taken the next row, the sweep gap is the
                   minimum and no video arrives in retrace. ``FIGURE
