@@ -37,6 +37,7 @@ CASES = [
     ("x", 7, "a"),
     ("r", 3, "a"),
     ("n", 1, "a"),
+    ("k", 1, "a"),
 ]
 
 
@@ -131,6 +132,14 @@ def node_values(kind, beam, r, c, rng):
         base = (-150, 120, 60, -90)[beam] + 25 * c - 10 * r
         centre = (-60, 150, -200, 90)[beam] + 20 * c + 15 * r
         return (base - 20, base, base + 20), (centre - 7, centre, centre + 7)
+    if kind == "k":
+        # Every beam at the calibration limits of the interface: colours 4 px
+        # apart, dx of each emitter 16 px up and down between neighbouring
+        # nodes, and dy of 0.4 row changing sign where dx rises, which is
+        # once in two columns. The beams are in step.
+        base = -128 if c % 2 == 0 else 128
+        centre = 100 if (c + 1) // 2 % 2 == 0 else -100
+        return (base - 32, base, base + 32), (centre - 3, centre, centre + 3)
     if kind == "t":
         # Grid rows 14 and 15 far apart in dx and dy, all legal
         sign = 1 if r == 14 else -1
@@ -207,7 +216,7 @@ def main(folder):
     folder.mkdir(parents=True, exist_ok=True)
     images = {"a": make_image(101), "b": make_image(202)}
     grids = {kind: make_grid(kind, seed)
-             for kind, seed in (("w", 11), ("l", 12), ("e", 13), ("x", 14), ("r", 15))}
+             for kind, seed in (("w", 11), ("l", 12), ("e", 13), ("x", 14), ("r", 15), ("k", 18))}
     grids["n"] = make_rewritten_grid(grids["w"], 17)
 
     for name, image in images.items():
