@@ -77,6 +77,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=limit_grid",
       "+test=partial",
       "+test=idle",
       "+test=latency",

@@ -2328,6 +2328,41 @@ module mbf_tb;
     expect_cal_err(4'h0, "CAL_ERR after order errors");
   endtask
 
+  // Full load for one frame at the minimum sweep gap on grid k, whose beams
+  // sit in step at every calibration limit of the interface.
+  // Only image a has samples of grid k, so the frame plan stays on it.
+  localparam int LIMIT_LINE_CYCLES = 4300;
+
+  task automatic run_limit_grid();
+    longint worst = 0;
+    load_case("k", 1, 1'b0);
+    for (int f = 0; f < FRAMES; f++) frame_plan[f] = 0;
+    power_up(1'b0);
+    configure(12'hFFF);
+    video_add(0, 0, FRAME_BEATS);
+    video_add(0, 0, FRAME_BEATS);
+    vid_on = 1'b1;
+    load_grids(used_nodes(3));
+    wait_vsync();
+    wait_video_ahead();
+
+    rate_check = 1'b1;
+    run_sweeps(0, 3, SWEEP_GAP, 1'b1);
+    drain("limit grid");
+    for (int s = 0; s < sweep_count; s++) begin
+      if (!sweep_full[s] || sweep_last[s] < 0 || sweep_owed[s] != 0) begin
+        fail($sformatf("sweep %0d incomplete", s));
+      end else begin
+        $display("sweep %0d: %0d cycles", s, sweep_last[s] - sweep_first[s]);
+        if (sweep_last[s] - sweep_first[s] > worst) worst = sweep_last[s] - sweep_first[s];
+      end
+    end
+    $display("line time at the calibration limits: %0d cycles", worst);
+    if (worst > LIMIT_LINE_CYCLES)
+      fail($sformatf("line time of %0d cycles at the calibration limits, above %0d", worst, LIMIT_LINE_CYCLES));
+    expect_cal_err(exp0[FRAME_SAMPLES][3:0], "CAL_ERR after the limit grid");
+  endtask
+
   // Beam 1 stages the first words of its line 1 in frame 0 and stops that
   // line at x = 7. Every beam then has every emitter off for 4,096 frames,
   // exactly 65,536 rows, with positions every two cycles in steps of four
@@ -2835,6 +2870,7 @@ module mbf_tb;
       "jumps":        run_jumps();
       "row_wrap":     wait (wrapper_done);
       "beam_wrap":    run_beam_wrap();
+      "limit_grid":   run_limit_grid();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
