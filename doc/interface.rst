@@ -456,6 +456,11 @@ the guard cycles are not kept then. A grid may then hold any mix of the test
 patterns, so GRIDS_LOST stays set through that reset and the grids must be
 reloaded after it.
 
+No run starts at the release of a core reset. A start request that is still
+high then, because ``tck`` stopped after Update-DR, is acknowledged without a
+run. The TAP drops it once ``tck`` runs again, and the next MBIST_RUN starts
+one run.
+
 March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0),
 on all 64 bits with the full mask.
 

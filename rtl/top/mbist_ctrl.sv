@@ -67,10 +67,11 @@ module mbist_ctrl
   logic [11:0] fail_q;
   logic        all_done_q;
 
-  // Start request from the test clock
+  // Start request from the test clock. The synchronizer resets to 1, so a
+  // request still high at the release is never seen to rise.
   cdc_sync #(
     .WIDTH     (1),
-    .RESET_VAL (1'b0)
+    .RESET_VAL (1'b1)
   ) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -89,11 +90,13 @@ module mbist_ctrl
     .gclk    (gclk)
   );
 
-  // A request already high when the core leaves reset is never acted on
+  // The acknowledge resets high. A request already high when the core
+  // leaves reset is then acknowledged without a run, and the TAP can drop
+  // it even if tck was stopped through the reset.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       req_prev <= 1'b1;
-      run_ack  <= 1'b0;
+      run_ack  <= 1'b1;
     end else begin
       req_prev <= req_sync;
       run_ack  <= req_sync && (run_ack || !req_prev);
