@@ -322,7 +322,7 @@ Reset           Minimum length      Effect alone
                                     whose access phase starts later is held with
                                     ``apb_pready`` low and completes normally. An
                                     access in flight is abandoned, and its core-side
-                                    action may or may not have taken effect.
+                                    action takes effect as written or not at all.
                                     The core logic and the TAP are not affected.
                                     The APB flag of GRIDS_LOST is cleared (section
                                     8.1).

@@ -201,8 +201,9 @@ behind it is in reset.
 ~~~~~~~~~~~~~
 
 Every crossing between the clock domains is listed below. A request crosses by
-a four-phase handshake through ``cdc_sync``, and the fields that go with it
-are held stable from before the request rises until its acknowledge is seen.
+a four-phase handshake through ``cdc_sync``. The fields that go with a request
+or its acknowledge are loaded at the edge at which it rises and held until the
+next access starts.
 
 ===============================  ============  ============  ==================================
 Signal                           From          To            Scheme
@@ -210,11 +211,11 @@ Signal                           From          To            Scheme
 Synchronized core reset          ``clk``       ``pclk``      ``cdc_sync`` in ``apb_regs``
 Synchronized core reset          ``clk``       ``tck``       ``cdc_sync`` in ``tap_ctrl``
 APB request                      ``pclk``      ``clk``       ``cdc_sync`` in ``cfg_bridge``
-APB index, write, data, strobes  ``pclk``      ``clk``       Held stable, read after the
-                                                             synchronized request
+APB index, write, data, strobes  ``pclk``      ``clk``       Held, read as the synchronized
+                                                             request rises
 APB acknowledge                  ``clk``       ``pclk``      ``cdc_sync`` in ``apb_regs``
-APB read data and error          ``clk``       ``pclk``      Held stable while the acknowledge
-                                                             is high
+APB read data and error          ``clk``       ``pclk``      Held, read while the synchronized
+                                                             acknowledge is high
 MBIST_RUN request                ``tck``       ``clk``       ``cdc_sync`` in ``mbist_ctrl``
 MBIST_RUN acknowledge            ``clk``       ``tck``       ``cdc_sync`` in ``tap_ctrl``
 BIST status, 26 bits             ``clk``       ``tck``       ``cdc_sync`` of each bit
@@ -222,10 +223,27 @@ BIST busy                        ``clk``       ``pclk``      ``cdc_sync`` in ``a
 ===============================  ============  ============  ==================================
 
 Each status bit changes at most twice in a run, and done is set several cycles
-before busy falls, so a status read after busy has fallen is complete. The APB
-and test resets need no synchronizer in the core, because they clear the
-request that the core follows. Synchronizers run on the free clock, so they
-never hold a stale value.
+before busy falls, so a status read after busy has fallen is complete.
+Synchronizers run on the free clock, so they never hold a stale value.
+
+The fields of the APB handshake take no reset, so a reset of one domain never
+changes them while the other may read them. An access that ``presetn``
+abandons keeps its fields, and the core either acts on it as written or never
+sees its request. A request that the core's synchronizer has taken when
+``presetn`` falls is acted on within three core cycles, and the access ends
+with the acknowledge low within about ten (87 ns). ``presetn`` lasts at least 160 ns, so the core is idle
+before the APB slave leaves reset and loads the next access. A core reset
+leaves the read data as it was, so the APB slave ends its access with the data
+of that access or with PSLVERR (interface specification, section 5).
+
+The requests, the acknowledges and busy are single bits, each taken as a level
+through its own synchronizer, so a reset of either side may change them at any
+time. The APB and test resets reach the core only as a falling request. The
+APB slave drops its request as soon as it sees a core reset, but the TAP cannot
+while ``tck`` is stopped. The core therefore resets its MBIST_RUN synchronizer
+and acknowledge to 1. A request still high at the release is never seen to
+rise and is acknowledged without a run, and the TAP drops it at its next
+``tck`` edges.
 
 3.4 Modes
 ~~~~~~~~~

@@ -71,13 +71,13 @@ reason = "four-phase request and acknowledge of the APB and BIST crossings, and 
 scheme = "qualified"
 from   = ["u_apb.req_index", "u_apb.req_strb", "u_apb.req_wdata", "u_apb.req_write"]
 modes  = ["func", "bist"]
-reason = "APB command held stable from before the request rises until the acknowledge is seen, read by the core after its synchronized request"
+reason = "APB command loaded with the request and held without reset until the next access starts, read by the core as its synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg.ack_rdata", "u_cfg.ack_err"]
 modes  = ["func", "bist"]
-reason = "read data and error held stable while the acknowledge is high, taken by the APB side after its synchronized acknowledge"
+reason = "read data and error loaded before the acknowledge rises and held without reset until the next access starts, taken by the APB side while its synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "other"

@@ -182,14 +182,11 @@ module apb_regs (
     end
   end
 
-  // Request fields, stable from before req rises until the acknowledge
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_index <= 3'd0;
-      req_write <= 1'b0;
-      req_wdata <= 32'd0;
-      req_strb  <= 4'd0;
-    end else if (start && is_core) begin
+  // Request fields, stable from before req rises until the next access.
+  // They take no reset, because the core may still act on an access that
+  // presetn abandons, and a clear would reach it bit by bit.
+  always_ff @(posedge gclk) begin
+    if (start && is_core) begin
       req_index <= paddr[4:2];
       req_write <= pwrite;
       req_wdata <= pwdata;

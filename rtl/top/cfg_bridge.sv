@@ -124,8 +124,6 @@ module cfg_bridge
       req_prev      <= 1'b1;
       state         <= IDLE;
       ack           <= 1'b0;
-      ack_rdata     <= 32'd0;
-      ack_err       <= 1'b0;
       cfg_req       <= '0;
       grid_is_write <= 1'b0;
     end else begin
@@ -134,8 +132,6 @@ module cfg_bridge
       case (state)
         IDLE: begin
           if (start) begin
-            ack_rdata <= req_write ? 32'd0 : read_value;
-            ack_err   <= grid_refused;
             if ((grid_write || grid_read) && !grid_refused) begin
               state         <= GRID;
               grid_is_write <= grid_write;
@@ -166,6 +162,16 @@ module cfg_bridge
   end
 
   assign cfg_we = grid_is_write;
+
+  // Read data and error, held from the start of an access until the next.
+  // They take no reset, so a core reset never changes them under the APB
+  // slave, which may read them until it sees the reset.
+  always_ff @(posedge gclk) begin
+    if (rst_n && start) begin
+      ack_rdata <= req_write ? 32'd0 : read_value;
+      ack_err   <= grid_refused;
+    end
+  end
 
   // Registers
   always_ff @(posedge gclk) begin
