@@ -415,7 +415,8 @@ BYPASS          1111    1         Bypass, also selected by every unused code
 The MBIST_STATUS register is listed below, with bit 0 shifted out first. The
 SRAM index is 0 to 7 for the banks and 8 to 11 for the grids of beams 0 to 3.
 Done and fail are sticky until the next run starts or a core reset. The status
-crosses to ``tck`` bit by bit, so it is read once busy is low.
+crosses to ``tck`` bit by bit, so it is read once busy is low. While the TAP
+sees the core in reset, MBIST_STATUS captures 0.
 
 ========  ============  ================================================
 Bits      Field         Meaning

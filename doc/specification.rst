@@ -218,7 +218,8 @@ APB read data and error          ``clk``       ``pclk``      Held, read while th
                                                              acknowledge is high
 MBIST_RUN request                ``tck``       ``clk``       ``cdc_sync`` in ``mbist_ctrl``
 MBIST_RUN acknowledge            ``clk``       ``tck``       ``cdc_sync`` in ``tap_ctrl``
-BIST status, 26 bits             ``clk``       ``tck``       ``cdc_sync`` of each bit
+BIST status, 26 bits             ``clk``       ``tck``       ``cdc_sync`` of each bit, read
+                                                             while the TAP sees no core reset
 BIST busy                        ``clk``       ``pclk``      ``cdc_sync`` in ``apb_regs``
 ===============================  ============  ============  ==================================
 
@@ -231,10 +232,18 @@ changes them while the other may read them. An access that ``presetn``
 abandons keeps its fields, and the core either acts on it as written or never
 sees its request. A request that the core's synchronizer has taken when
 ``presetn`` falls is acted on within three core cycles, and the access ends
-with the acknowledge low within about ten (87 ns). ``presetn`` lasts at least 160 ns, so the core is idle
-before the APB slave leaves reset and loads the next access. A core reset
-leaves the read data as it was, so the APB slave ends its access with the data
-of that access or with PSLVERR (interface specification, section 5).
+with the acknowledge low within about ten (87 ns). ``presetn`` lasts at least
+160 ns, so the core is idle before the APB slave leaves reset and loads the
+next access. A core reset leaves the read data as it was, so the APB slave
+ends its access with the data of that access or with PSLVERR (interface
+specification, section 5).
+
+The BIST status is cleared by a core reset, as MBIST_STATUS must be. The pin
+reset clears it at the fourth ``clk`` edge after ``rst_n`` falls, while the
+synchronized core reset falls at once. The TAP takes the core reset through
+the same synchronizer as the status and captures MBIST_STATUS as 0 while its
+copy is low. ``rst_n`` lasts at least 400 ns (eight ``tck`` cycles), so that
+copy is low at every ``tck`` edge at which the clear can arrive.
 
 The requests, the acknowledges and busy are single bits, each taken as a level
 through its own synchronizer, so a reset of either side may change them at any

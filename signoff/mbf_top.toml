@@ -65,7 +65,7 @@ sdc  = ["constraints/mbf_top/bist.sdc"]
 scheme = "synchroniser"
 from   = ["u_apb.req", "u_cfg.ack", "u_mbist.all_done_q", "u_mbist.busy", "u_mbist.done_q", "u_mbist.fail_q", "u_mbist.run_ack", "u_tap.run_req"]
 modes  = ["func", "bist"]
-reason = "four-phase request and acknowledge of the APB and BIST crossings, and the BIST status bits, each through a two-flop cdc_sync"
+reason = "four-phase request and acknowledge of the APB and BIST crossings, and the BIST status bits, each through a two-flop cdc_sync. The TAP captures the status only while the core reset, synchronized beside it, is high, because a core reset clears it"
 
 [[crossing]]
 scheme = "qualified"

@@ -54,7 +54,9 @@ module tap_ctrl (
   logic        tdo_q;
 
   // Core-side signals; each status bit is a level that holds for the whole
-  // read, and done is set before busy falls
+  // read, and done is set before busy falls. The core reset arrives at least
+  // three clk cycles before it clears the status, so a capture that may see
+  // part of the clear also sees core_up low.
   cdc_sync #(
     .WIDTH     (28),
     .RESET_VAL (1'b0)
@@ -135,7 +137,7 @@ module tap_ctrl (
       case (ir)
         IR_IDCODE:       dr <= IDCODE_VALUE;
         IR_MBIST_RUN:    dr <= {31'd0, status_sync[24]};
-        IR_MBIST_STATUS: dr <= {6'd0, status_sync};
+        IR_MBIST_STATUS: dr <= core_up ? {6'd0, status_sync} : 32'd0;
         default:         dr <= 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin
