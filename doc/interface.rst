@@ -333,7 +333,7 @@ Reset           Minimum length      Effect alone
                                     whose access phase starts later is held with
                                     ``apb_pready`` low and completes normally. An
                                     access in flight is abandoned, and its core-side
-                                    action may or may not have taken effect.
+                                    action takes effect as written or not at all.
                                     The core logic and the TAP are not affected.
                                     The APB flag of GRIDS_LOST is cleared (section
                                     8.1).
@@ -430,7 +430,8 @@ BYPASS          1111    1         Bypass, also selected by every unused code
 The MBIST_STATUS register is listed below, with bit 0 shifted out first. The
 SRAM index is 0 to 7 for the banks and 8 to 11 for the grids of beams 0 to 3.
 Done and fail are sticky until the next run starts or a core reset. The status
-crosses to ``tck`` bit by bit, so it is read once busy is low.
+crosses to ``tck`` bit by bit, so it is read once busy is low. While the TAP
+sees the core in reset, MBIST_STATUS captures 0.
 
 ========  ============  ================================================
 Bits      Field         Meaning
@@ -470,6 +471,11 @@ abandons a run and stops every SRAM pin and ``A_BIST_EN`` at the same edge, so
 the guard cycles are not kept then. A grid may then hold any mix of the test
 patterns, so GRIDS_LOST stays set through that reset and the grids must be
 reloaded after it.
+
+No run starts at the release of a core reset. A start request that is still
+high then, because ``tck`` stopped after Update-DR, is acknowledged without a
+run. The TAP drops it once ``tck`` runs again, and the next MBIST_RUN starts
+one run.
 
 March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0),
 on all 64 bits with the full mask.
