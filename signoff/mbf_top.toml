@@ -33,7 +33,9 @@ plusargs = ["+test=bist_fault +fail_mask=aa4 +faults=2:sa1:5:17,5:sa0:500:40,7:c
             "+test=order_errors",
             "+test=jumps",
             "+test=orders +video_hold=10:0:5:2560",
-            "+test=orders +video_hold=16:0:16:768"]
+            "+test=orders +video_hold=16:0:16:768",
+            "+test=late_jump",
+            "+test=row_switch"]
 
 # Scan ports outside shift carry nothing: half the core period
 [[timing.port]]

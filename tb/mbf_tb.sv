@@ -89,20 +89,25 @@ module mbf_tb;
 
   // The interface lets tck stop in functional use, so runs that never use
   // the test port, and feed no power run, leave it low to save simulator
-  // time steps.
+  // time steps. A run may also stop it low with tck_stop.
+  bit tck_stop = 1'b0;
+
   initial begin
     string name;
     #13.937;
     if ($value$plusargs("test=%s", name) && !tap_clocked(name)) begin
       $display("tck held low in run %s", name);
     end else begin
-      forever #(TCK_PERIOD / 2.0) tck = ~tck;
+      forever begin
+        #(TCK_PERIOD / 2.0);
+        if (tck || !tck_stop) tck = ~tck;
+      end
     end
   end
 
   function automatic bit tap_clocked(input string name);
     return !(name inside {"latency", "edges", "limits", "enables", "backpressure", "grid", "orders", "order_errors",
-                          "jumps", "row_wrap", "beam_wrap"});
+                          "jumps", "row_wrap", "beam_wrap", "late_jump", "row_switch"});
   endfunction
 
   // ==========================================================================
@@ -218,6 +223,7 @@ module mbf_tb;
   string test_name = "";
   int    seed      = 1;
   int    grid_shift;
+  int    frame_height = HEIGHT;
 
   // Images a and b always; the samples of image b only where the case has
   // them. The last word of each file is preset so that a missing or short
@@ -271,6 +277,88 @@ module mbf_tb;
     if (slot < 0 || x >= TALL_SAMPLES) return -1;
     return slot * TALL_SAMPLES + x;
   endfunction
+
+  // ==========================================================================
+  // Computed samples
+  // ==========================================================================
+
+  // Runs on frame heights and grids without case files compute each sample
+  // by the interface specification (section 2.4). Their video carries row r
+  // mod 16 of image a in frame row r, and their grids are held in nodes.
+  bit          computed = 1'b0;
+  logic [63:0] nodes [4][512];
+
+  function automatic int clamp(input int value, input int low, input int high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  function automatic int node_field(input int b, input int r, input int c, input int lsb);
+    logic [63:0] node = nodes[b][32 * r + c];
+    logic [9:0]  field = node[lsb +: 10];
+    return int'($signed(field));
+  endfunction
+
+  function automatic int offset(input int b, input int lsb, input int r0, input int r1, input int c0, input int c1,
+                                input int fx, input int fy);
+    int top    = node_field(b, r0, c0, lsb) * (64 - fx) + node_field(b, r0, c1, lsb) * fx;
+    int bottom = node_field(b, r1, c0, lsb) * (64 - fx) + node_field(b, r1, c1, lsb) * fx;
+    return (top * (64 - fy) + bottom * fy) >>> 12;
+  endfunction
+
+  function automatic int colour(input int row, input int column, input int e);
+    logic [63:0] word = img0[(row % HEIGHT) * ROW_BEATS + column / 2];
+    logic [29:0] pixel = column % 2 ? word[61:32] : word[29:0];
+    logic [9:0]  value = pixel[20 - 10 * e +: 10];
+    return int'(value);
+  endfunction
+
+  function automatic logic [29:0] computed_sample(input int b, input int line, input int x);
+    int s  = line >> 2;
+    int gs = grid_shift > 6 ? 6 : grid_shift;
+    int c0 = x >> 6;
+    int c1 = c0 < 31 ? c0 + 1 : 31;
+    int fx = x & 63;
+    int r0 = clamp(s >> gs, 0, 15);
+    int r1 = r0 < 15 ? r0 + 1 : 15;
+    int fy = (s & ((1 << gs) - 1)) << (6 - gs);
+    int dx;
+    int dy;
+    int xs;
+    int ys;
+    int wx;
+    int wy;
+    int pa;
+    int pb;
+    int ra;
+    int rb;
+    int value;
+    logic [29:0] sample;
+    for (int e = 0; e < 3; e++) begin
+      dx = offset(b, 10 * e, r0, r1, c0, c1, fx, fy);
+      dy = clamp(offset(b, 30 + 10 * e, r0, r1, c0, c1, fx, fy), -256, 255);
+      xs = 8 * x + dx;
+      ys = 256 * line + dy;
+      wx = xs & 15;
+      wy = (ys >>> 4) & 15;
+      pa = clamp(xs >>> 4, 0, 1023);
+      pb = clamp((xs >>> 4) + 1, 0, 1023);
+      ra = clamp(ys >>> 8, 0, frame_height - 1);
+      rb = clamp((ys >>> 8) + 1, 0, frame_height - 1);
+      value = ((colour(ra, pa, e) * (16 - wx) + colour(ra, pb, e) * wx) * (16 - wy)
+               + (colour(rb, pa, e) * (16 - wx) + colour(rb, pb, e) * wx) * wy + 128) >> 8;
+      sample[20 - 10 * e +: 10] = value[9:0];
+    end
+    return sample;
+  endfunction
+
+  // Grid rows first to last of a beam, from nodes
+  task automatic load_nodes(input int b, input int first, input int last);
+    apb_write(A_GRID_ADDR, (b << 12) | (32 * first));
+    for (int n = 32 * first; n < 32 * (last + 1); n++) begin
+      apb_write(A_GRID_LO, nodes[b][n][31:0]);
+      apb_write(A_GRID_HI, nodes[b][n][63:32]);
+    end
+  endtask
 
   // ==========================================================================
   // Error reporting
@@ -404,6 +492,7 @@ module mbf_tb;
   function automatic logic [29:0] expected_sample(input int b, input int line, input int x);
     int sel;
     int index = line * LINE + x;
+    if (computed) return computed_sample(b, line, x);
     if (tall_mode) begin
       index = tall_index(line, x);
       if (index < 0 || frame_index[b] != 0) begin
@@ -425,7 +514,7 @@ module mbf_tb;
   // a line end below the first row of the beam's next line. Nothing but a
   // position with sof may follow the last line of a frame.
   function automatic bit goes_back(input int b, input int line, input int x);
-    int height = tall_mode ? TALL_HEIGHT : HEIGHT;
+    int height = frame_height;
     int row = line > 0 ? line - 1 : 0;
     int word = x / 4 > 20 ? x / 4 - 20 : 0;
     int last_row = order_line[b] > 0 ? order_line[b] - 1 : 0;
@@ -645,6 +734,81 @@ module mbf_tb;
     end
   endfunction
 
+  // Position plans
+
+  // A plan gives each beam its own list of spans, and the beams run their
+  // lists side by side while plan_on is set. A span is one line from x0 to x1
+  // in steps of one, whose first position carries sol, and sof where asked.
+  // It starts once its beam has taken no position for gap cycles.
+  typedef struct {
+    int line;
+    int x0;
+    int x1;
+    bit sof;
+    int gap;
+  } span_t;
+
+  span_t  plan [4][$];
+  bit     plan_on = 1'b0;
+  int     plan_x    [4] = '{-1, -1, -1, -1};
+  longint plan_last [4] = '{0, 0, 0, 0};
+
+  function automatic void plan_add(input int b, input int line, input int x0, input int x1, input bit sof, input int gap);
+    span_t span;
+    span.line = line;
+    span.x0   = x0;
+    span.x1   = x1;
+    span.sof  = sof;
+    span.gap  = gap;
+    plan[b].push_back(span);
+  endfunction
+
+  function automatic bit plan_busy();
+    return plan_on && plan[0].size() + plan[1].size() + plan[2].size() + plan[3].size() != 0;
+  endfunction
+
+  task automatic plan_start();
+    for (int b = 0; b < 4; b++) begin
+      plan_x[b] = -1;
+      plan_last[b] = cycle;
+    end
+    plan_on = 1'b1;
+  endtask
+
+  task automatic plan_wait();
+    while (plan_busy()) @(posedge clk);
+  endtask
+
+  task automatic plan_step(input int b);
+    logic [31:0] word;
+    if (pos_valid[b] && pos_ready[b]) begin
+      if (in_reset()) fail($sformatf("beam %0d: position taken while rst_n is asserted", b));
+      accept_position(b, pos_data[b], -1, 1'b0);
+      last_accept = cycle;
+      plan_last[b] = cycle;
+      if (plan[b].size() != 0 && plan_x[b] < plan[b][0].x1) begin
+        plan_x[b]++;
+      end else begin
+        if (plan[b].size() != 0) void'(plan[b].pop_front());
+        plan_x[b] = -1;
+      end
+    end
+    if (!pos_valid[b] || pos_ready[b]) begin
+      if (plan[b].size() != 0 && plan_x[b] < 0 && cycle >= plan_last[b] + plan[b][0].gap) plan_x[b] = plan[b][0].x0;
+      if (plan[b].size() != 0 && plan_x[b] >= 0) begin
+        word[10:0]  = plan_x[b][10:0];
+        word[21:11] = plan[b][0].line[10:0];
+        word[22]    = plan_x[b] == plan[b][0].x0;
+        word[23]    = word[22] && plan[b][0].sof;
+        word[31:24] = $urandom_range(255);
+        pos_valid[b] <= 1'b1;
+        pos_data[b]  <= word;
+      end else begin
+        pos_valid[b] <= 1'b0;
+      end
+    end
+  endtask
+
   always @(posedge clk) begin : position_engine
     cycle <= cycle + 1;
 
@@ -670,6 +834,10 @@ module mbf_tb;
     end
 
     for (int b = 0; b < 4; b++) begin
+      if (plan_on) begin
+        plan_step(b);
+        continue;
+      end
       if (pos_valid[b] && pos_ready[b]) begin
         if (in_reset()) fail($sformatf("beam %0d: position taken while rst_n is asserted", b));
         accept_position(b, pos_data[b], eng_sweep, eng_gapped);
@@ -695,7 +863,7 @@ module mbf_tb;
 
     if (eng_run && !eng_active[0] && !eng_active[1] && !eng_active[2] && !eng_active[3]) begin
       eng_run  = 1'b0;
-      if (cmd_x1 == LINE - 1) next_line = (cmd_sweep_line + 4) % HEIGHT;
+      if (cmd_x1 == LINE - 1) next_line = (cmd_sweep_line + 4) % frame_height;
       cmd_done = cmd_seq;
     end
   end
@@ -770,12 +938,17 @@ module mbf_tb;
     end
 
     if (|(pos_valid & pos_ready)) last_progress = cycle;
-    if (!stall_check || bist_window || (!eng_run && pend_total() == 0)) last_progress = cycle;
+    if (!stall_check || bist_window || (!eng_run && !plan_busy() && pend_total() == 0)) last_progress = cycle;
     // A stall ends the run, which would otherwise wait for the watchdog.
     if (cycle - last_progress > 40000) begin
-      for (int b = 0; b < 4; b++)
-        $display("beam %0d: %0d samples owed, %s at line %0d x %0d, pos_ready %b", b, pend_count(b),
-                 eng_run && eng_active[b] ? "offering" : "done", cmd_sweep_line + b, eng_x[b], pos_ready[b]);
+      for (int b = 0; b < 4; b++) begin
+        if (plan_on)
+          $display("beam %0d: %0d samples owed, %s, pos_ready %b", b, pend_count(b), plan[b].size() == 0 ? "plan done"
+                   : $sformatf("offering line %0d x %0d", plan[b][0].line, plan_x[b]), pos_ready[b]);
+        else
+          $display("beam %0d: %0d samples owed, %s at line %0d x %0d, pos_ready %b", b, pend_count(b),
+                   eng_run && eng_active[b] ? "offering" : "done", cmd_sweep_line + b, eng_x[b], pos_ready[b]);
+      end
       fail($sformatf("no position taken and no sample given for 40000 cycles (%0d samples owed)", pend_total()));
       stop_failed("stall");
     end
@@ -789,6 +962,7 @@ module mbf_tb;
   int     seg_image [16];
   int     seg_first [16];
   int     seg_end   [16];
+  int     seg_sof   [16];
   int     seg_head  = 0;
   int     seg_tail  = 0;
   int     vid_beat  = 0;
@@ -801,16 +975,30 @@ module mbf_tb;
   int     vid_blocked = 0;
   longint vid_count = 0;
 
-  function automatic void video_add(input int image, input int first, input int last);
+  // The beat numbered sof carries vid_sof, and -1 sends none.
+  function automatic void video_add(input int image, input int first, input int last, input int sof = 0);
     seg_image[seg_tail % 16] = image;
     seg_first[seg_tail % 16] = first;
     seg_end[seg_tail % 16]   = last;
+    seg_sof[seg_tail % 16]   = sof;
     if (seg_head == seg_tail) vid_beat = first;
     seg_tail++;
   endfunction
 
   function automatic void video_clear();
     seg_head = seg_tail;
+  endfunction
+
+  // Frame rows first to first + count - 1 of a computed run, the first beat
+  // with sof if asked
+  function automatic void video_rows(input int first, input int count, input bit sof);
+    int row = first;
+    while (row < first + count) begin
+      int image_row = row % HEIGHT;
+      int rows = first + count - row < HEIGHT - image_row ? first + count - row : HEIGHT - image_row;
+      video_add(0, image_row * ROW_BEATS, (image_row + rows) * ROW_BEATS, sof && row == first ? image_row * ROW_BEATS : -1);
+      row += rows;
+    end
   endfunction
 
   function automatic logic [63:0] beat_data(input int image, input int beat);
@@ -842,10 +1030,10 @@ module mbf_tb;
 
     if (!vid_valid || vid_ready) begin
       s = seg_head % 16;
-      if (vid_on && seg_head != seg_tail && !(vid_hold_sof && vid_beat == 0) && vid_beat != vid_stop_beat
+      if (vid_on && seg_head != seg_tail && !(vid_hold_sof && vid_beat == seg_sof[s]) && vid_beat != vid_stop_beat
           && $urandom_range(99) >= vid_gap_pct) begin
         vid_valid <= 1'b1;
-        vid_sof   <= vid_beat == 0;
+        vid_sof   <= vid_beat == seg_sof[s];
         vid_data  <= beat_data(seg_image[s], vid_beat);
       end else begin
         vid_valid <= 1'b0;
@@ -1342,6 +1530,7 @@ module mbf_tb;
   task automatic drain(input string what);
     int n = 0;
     sweep_wait();
+    plan_wait();
     while (pend_total() != 0 && n < 50000) begin
       @(posedge clk);
       n++;
@@ -1656,6 +1845,7 @@ module mbf_tb;
     apb_write(A_CTRL, 32'(TALL_HEIGHT));
     apb_expect(A_CTRL, 32'h0007_07FF, 32'(TALL_HEIGHT), "CTRL of the tall frame");
     tall_mode = 1'b1;
+    frame_height = TALL_HEIGHT;
     video_clear();
     for (int i = 0; i < TALL_HEIGHT / HEIGHT; i++) video_add(0, 0, FRAME_BEATS);
     video_add(0, 0, (TALL_HEIGHT % HEIGHT) * ROW_BEATS);
@@ -2516,6 +2706,125 @@ module mbf_tb;
   endtask
 
   // ==========================================================================
+  // Line jumps and row switches
+  // ==========================================================================
+
+  function automatic logic [63:0] node_word(input int dx_red, input int dx_green, input int dx_blue, input int dy_red,
+                                            input int dy_green, input int dy_blue);
+    return {4'd0, 10'(dy_blue), 10'(dy_green), 10'(dy_red), 10'(dx_blue), 10'(dx_green), 10'(dx_red)};
+  endfunction
+
+  // Rise and fall from -top to +top in steps of step, starting at phase
+  function automatic int triangle(input int c, input int phase, input int top, input int step);
+    int period = 4 * top / step;
+    int k = (c + phase) % period;
+    return k < period / 2 ? -top + step * k : top - step * (k - period / 2);
+  endfunction
+
+  // Beam 0 takes line 0 in full, line 16 from x = 1500 and, after 136
+  // cycles without a position, line 28, while beams 1 to 3 take every line
+  // of the frame. The prefetch of line 20 sets beam 0's floor at row 19 when
+  // line 16 ends, and line 28 waits for rows 27 to 29, which the writer may
+  // fill only once that floor has moved on. Every position must still give
+  // its sample. The grids keep dy of one sign, so no row pair changes
+  // within a line.
+  localparam int JUMP_HEIGHT = 36;
+
+  task automatic run_late_jump();
+    load_case("w", 1, 1'b0);
+    computed = 1'b1;
+    frame_height = JUMP_HEIGHT;
+    grid_shift = 1;
+    for (int b = 0; b < 4; b++)
+      for (int n = 0; n < 192; n++)
+        nodes[b][n] = node_word(4 * ((n + 3 * b) % 9) - 32, 4 * ((n + b) % 7), 4 * ((n + 2 * b) % 11) + 24,
+                                20 + 9 * ((n + b) % 23), 30 + 7 * ((n + 2 * b) % 29), 10 + 11 * ((n + 3 * b) % 19));
+    power_up(1'b0);
+    apb_write(A_CTRL, {13'd0, 3'(grid_shift), 5'd0, 11'(JUMP_HEIGHT)});
+    set_emit_en(12'hFFF);
+    video_rows(0, JUMP_HEIGHT, 1'b1);
+    vid_on = 1'b1;
+    for (int b = 0; b < 4; b++) load_nodes(b, 0, 5);
+    wait_vsync();
+    wait_video_ahead();
+    first_latency_check = 1'b0;
+
+    plan_add(0, 0, 0, LINE - 1, 1'b1, 0);
+    plan_add(0, 16, 1500, LINE - 1, 1'b0, SWEEP_GAP);
+    plan_add(0, 28, 0, LINE - 1, 1'b0, 136);
+    for (int b = 1; b < 4; b++)
+      for (int line = b; line < JUMP_HEIGHT; line += 4) plan_add(b, line, 0, LINE - 1, line == b, SWEEP_GAP);
+    plan_start();
+    drain("line 28 after a late line 16");
+    plan_on = 1'b0;
+    expect_order_err(4'h0, "ORDER_ERR after a late line and a jump");
+    expect_cal_err(4'h0, "CAL_ERR after a late line and a jump");
+  endtask
+
+  // Beam 0 alone on lines 0 and 4 of an 8-line frame at grid shift 0. The
+  // video stops at row 8, where the floors of the idle beams hold the
+  // writer, so nothing competes and every position must meet the fixed
+  // latency while the emitters change row pair within the line. The grids
+  // keep dx of each emitter within 256 of its neighbour in a row, and dy
+  // crosses a whole row at most once in two columns:
+  // steps    dx -32, 0 and +32, dy +40 in columns 0 to 15 and -40 after
+  // smooth   dy rising and falling by 30 a column, each emitter a column on
+  // w0, w3   the nodes of beams 0 and 3 of grid w
+  localparam int SWITCH_HEIGHT = 8;
+
+  task automatic switch_lines(input string grid_name);
+    int worst = worst_exact;
+    worst_exact = 0;
+    for (int n = 0; n < 96; n++) begin
+      int c = n % 32;
+      int r = n / 32;
+      int dx = triangle(c, r, 96, 24);
+      case (grid_name)
+        "steps":  nodes[0][n] = node_word(-32, 0, 32, c < 16 ? 40 : -40, c < 16 ? 40 : -40, c < 16 ? 40 : -40);
+        "smooth": nodes[0][n] = node_word(dx - 32, dx, dx + 32, triangle(c, r, 120, 30), triangle(c, r + 1, 120, 30),
+                                          triangle(c, r + 2, 120, 30));
+        "w0":     nodes[0][n] = grid[n];
+        "w3":     nodes[0][n] = grid[3 * GRID_NODES + n];
+        default:  stop_failed($sformatf("no row switch grid %s", grid_name));
+      endcase
+    end
+
+    vid_on = 1'b0;
+    assert_rst_n();
+    #(RST_MIN);
+    rst_n = 1'b1;
+    wait_clk(10);
+    apb_write(A_CTRL, {13'd0, 3'(grid_shift), 5'd0, 11'(SWITCH_HEIGHT)});
+    set_emit_en(12'hFFF);
+    video_clear();
+    video_rows(0, SWITCH_HEIGHT, 1'b1);
+    vid_on = 1'b1;
+    load_nodes(0, 0, 2);
+    wait_vsync();
+    wait_video_ahead();
+
+    latency_exact = 1'b1;
+    path_start(0, span(0, LINE - 1, 1), 1'b1, SWEEP_GAP, 4'b0001);
+    path_start(1, span(0, LINE - 1, 1), 1'b0, SWEEP_GAP, 4'b0001);
+    drain($sformatf("row switches on grid %s", grid_name));
+    latency_exact = 1'b0;
+    $display("row switch grid %s: worst latency %0d", grid_name, worst_exact > 0 ? worst_exact : LATENCY);
+    if (worst > worst_exact) worst_exact = worst;
+  endtask
+
+  task automatic run_row_switch();
+    load_case("w", 1, 1'b0);
+    computed = 1'b1;
+    frame_height = SWITCH_HEIGHT;
+    grid_shift = 0;
+    power_up(1'b0);
+    switch_lines("steps");
+    switch_lines("smooth");
+    switch_lines("w0");
+    switch_lines("w3");
+  endtask
+
+  // ==========================================================================
   // Memory BIST
   // ==========================================================================
 
@@ -2835,6 +3144,8 @@ module mbf_tb;
       "jumps":        run_jumps();
       "row_wrap":     wait (wrapper_done);
       "beam_wrap":    run_beam_wrap();
+      "late_jump":    run_late_jump();
+      "row_switch":   run_row_switch();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
