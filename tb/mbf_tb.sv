@@ -3074,6 +3074,155 @@ module mbf_tb;
     resume_traffic(1, "after a core reset in BIST");
   endtask
 
+  // BIST start held over a core reset
+  // The test port may stop tck in Run-Test/Idle, so the start request of a
+  // finished run can still be high when rst_n falls. Without traffic only a
+  // BIST run holds vid_ready and every pos_ready low for long, so such a
+  // stretch out of reset counts as a run, a complete one if it lasts the
+  // three groups of March C-.
+  localparam int QUIET_RUN   = 1000;
+  localparam int MARCH_RUN   = 3 * 10 * 512;
+  localparam int RESET_SPELL = 1000;
+
+  bit     quiet_watch = 1'b0;
+  longint quiet_now   = 0;
+  longint quiet_runs [$];
+
+  always @(posedge clk) begin : quiet_ports
+    if (quiet_watch && rst_n && vid_ready === 1'b0 && pos_ready === 4'h0) begin
+      quiet_now++;
+    end else begin
+      if (quiet_now >= QUIET_RUN) quiet_runs.push_back(quiet_now);
+      quiet_now = 0;
+    end
+  end
+
+  // Nodes 0, 47 and 94 of every beam, which a run leaves at 0
+  task automatic check_some_nodes(input string what);
+    logic [63:0] value;
+    for (int b = 0; b < 4; b++) begin
+      for (int n = 0; n < GRID_NODES; n += 47) begin
+        grid_read(b, n, value);
+        if (value[59:0] !== grid[b * GRID_NODES + n][59:0])
+          fail($sformatf("%s: node %0d of beam %0d reads %016h, expected %016h", what, n, b, value,
+                         grid[b * GRID_NODES + n]));
+      end
+    end
+  endtask
+
+  // MBIST_RUN with Update-DR, then tck stopped low in Run-Test/Idle
+  task automatic start_and_stop_tck();
+    tap_instruction(IR_RUN);
+    bist_start();
+    tck_stop = 1'b1;
+  endtask
+
+  task automatic wait_quiet(input int cycles, input string what);
+    int n = 0;
+    while (quiet_now < cycles && n < 4 * MARCH_RUN) begin
+      @(posedge clk);
+      n++;
+    end
+    if (quiet_now < cycles) stop_failed($sformatf("%s: no BIST run started", what));
+  endtask
+
+  task automatic wait_quiet_runs(input int count, input string what);
+    int n = 0;
+    while (quiet_runs.size() < count && n < 4 * MARCH_RUN) begin
+      @(posedge clk);
+      n++;
+    end
+    if (quiet_runs.size() < count) fail($sformatf("%s: no BIST run ended within %0d cycles", what, 4 * MARCH_RUN));
+  endtask
+
+  // rst_n alone for 1 us, then long enough for a whole run
+  task automatic core_reset_spell(input string what);
+    int runs;
+    assert_rst_n();
+    #(RESET_SPELL);
+    runs = quiet_runs.size();
+    rst_n = 1'b1;
+    wait_clk(MARCH_RUN + 1000);
+    if (quiet_runs.size() != runs || quiet_now != 0)
+      fail($sformatf("%s: a BIST run started after rst_n rose (ports quiet for %0d cycles)", what,
+                     quiet_runs.size() != runs ? quiet_runs[$] : quiet_now));
+  endtask
+
+  // tck running again, no run since the reset, and MBIST_RUN gives exactly
+  // one complete run
+  task automatic one_more_run(input string what);
+    logic [25:0] status;
+    int polls = 0;
+    int runs;
+    tck_stop = 1'b0;
+    tap_idle(4);
+    tap_instruction(IR_STATUS);
+    bist_status(status);
+    if (status !== 26'd0) fail($sformatf("%s: MBIST_STATUS %07h before the next start, expected 0", what, status));
+    runs = quiet_runs.size();
+    tap_instruction(IR_RUN);
+    bist_start();
+    tap_instruction(IR_STATUS);
+    do begin
+      bist_status(status);
+      polls++;
+    end while (!(status[25] && !status[24]) && polls < 400);
+    bist_status(status);
+    wait_clk(2000);
+    if (!status[25]) fail($sformatf("%s: the BIST run started from the test port never finished", what));
+    if (status[11:0] !== 12'hFFF || status[23:12] !== 12'h000 || status[24] !== 1'b0)
+      fail($sformatf("%s: BIST status %07h after the run, expected done fff and no fail", what, status));
+    if (quiet_runs.size() != runs + 1 || quiet_now != 0)
+      fail($sformatf("%s: %0d BIST runs after one start, expected one", what, quiet_runs.size() - runs + int'(quiet_now != 0)));
+    else if (quiet_runs[$] < MARCH_RUN)
+      fail($sformatf("%s: the BIST run held the ports for %0d cycles, less than a whole run", what, quiet_runs[$]));
+    $display("%s: %0d BIST runs so far, the last %0d cycles", what, quiet_runs.size(), quiet_runs[$]);
+  endtask
+
+  task automatic run_bist_reset();
+    int runs;
+    load_case("w", 1, 1'b1);
+    power_up(1'b0);
+    tap_reset();
+    load_grids(GRID_NODES);
+    quiet_watch = 1'b1;
+
+    // A whole run, then reset
+    start_and_stop_tck();
+    wait_quiet_runs(1, "run from the test port");
+    if (quiet_runs.size() == 1 && quiet_runs[0] < MARCH_RUN)
+      fail($sformatf("the first BIST run held the ports for %0d cycles, less than a whole run", quiet_runs[0]));
+    load_grids(GRID_NODES);
+    apb_write(A_STATUS, 32'h0000_0010);
+    apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0000, "GRIDS_LOST cleared after the grids were reloaded");
+    core_reset_spell("rst_n after a run, tck stopped");
+    apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0000, "GRIDS_LOST after rst_n with tck stopped");
+    check_some_nodes("grids after rst_n with tck stopped");
+    one_more_run("after rst_n with tck stopped");
+
+    // Reset in a run, which abandons it for good
+    load_grids(GRID_NODES);
+    apb_write(A_STATUS, 32'h0000_0010);
+    start_and_stop_tck();
+    wait_quiet(4000, "run cut by rst_n");
+    runs = quiet_runs.size();
+    core_reset_spell("rst_n in a run, tck stopped");
+    if (quiet_runs.size() <= runs || quiet_runs[runs] >= MARCH_RUN)
+      fail("bench: the run cut by rst_n was not seen as a short run");
+    apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0010, "GRIDS_LOST after rst_n in a run");
+    one_more_run("after rst_n in a run with tck stopped");
+
+    // Traffic on reloaded grids
+    quiet_watch = 1'b0;
+    restart_expected();
+    for (int i = 0; i < FRAMES; i++) frame_plan[i] = i % 2;
+    configure(12'hFFF);
+    video_frames(0, 2);
+    vid_on = 1'b1;
+    load_grids(used_nodes(0));
+    resume_traffic(1, "after the BIST runs");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3146,6 +3295,7 @@ module mbf_tb;
       "beam_wrap":    run_beam_wrap();
       "late_jump":    run_late_jump();
       "row_switch":   run_row_switch();
+      "bist_reset":   run_bist_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
