@@ -2727,10 +2727,14 @@ module mbf_tb;
   // line 16 ends, and line 28 waits for rows 27 to 29, which the writer may
   // fill only once that floor has moved on. Every position must still give
   // its sample. The grids keep dy of one sign, so no row pair changes
-  // within a line.
+  // within a line. With +jump=frame beam 0 jumps from line 16 to line 0 of
+  // the next frame instead, which reads rows 36 and 37.
   localparam int JUMP_HEIGHT = 36;
 
   task automatic run_late_jump();
+    string jump = "line";
+    if ($value$plusargs("jump=%s", jump) && !(jump inside {"line", "frame"}))
+      stop_failed($sformatf("+jump takes line or frame, not %s", jump));
     load_case("w", 1, 1'b0);
     computed = 1'b1;
     frame_height = JUMP_HEIGHT;
@@ -2743,6 +2747,7 @@ module mbf_tb;
     apb_write(A_CTRL, {13'd0, 3'(grid_shift), 5'd0, 11'(JUMP_HEIGHT)});
     set_emit_en(12'hFFF);
     video_rows(0, JUMP_HEIGHT, 1'b1);
+    if (jump == "frame") video_rows(0, 8, 1'b1);
     vid_on = 1'b1;
     for (int b = 0; b < 4; b++) load_nodes(b, 0, 5);
     wait_vsync();
@@ -2751,11 +2756,12 @@ module mbf_tb;
 
     plan_add(0, 0, 0, LINE - 1, 1'b1, 0);
     plan_add(0, 16, 1500, LINE - 1, 1'b0, SWEEP_GAP);
-    plan_add(0, 28, 0, LINE - 1, 1'b0, 136);
+    if (jump == "frame") plan_add(0, 0, 0, LINE - 1, 1'b1, 136);
+    else plan_add(0, 28, 0, LINE - 1, 1'b0, 136);
     for (int b = 1; b < 4; b++)
       for (int line = b; line < JUMP_HEIGHT; line += 4) plan_add(b, line, 0, LINE - 1, line == b, SWEEP_GAP);
     plan_start();
-    drain("line 28 after a late line 16");
+    drain(jump == "frame" ? "line 0 of frame 1 after a late line 16" : "line 28 after a late line 16");
     plan_on = 1'b0;
     expect_order_err(4'h0, "ORDER_ERR after a late line and a jump");
     expect_cal_err(4'h0, "CAL_ERR after a late line and a jump");
