@@ -961,6 +961,158 @@ module mbf_inside_tb;
   end
 
   // ==========================================================================
+  // APB reset in a request
+  // ==========================================================================
+
+  // presetn falls after the core's request synchronizer has taken a write
+  // and before the edge at which the core acts on it. The clear of the
+  // command fields is held back from some of their bits, as a clear whose
+  // arrival spreads across that edge would be, and those bits keep the
+  // value of the access until three core edges after presetn falls. The
+  // core must then see the whole access or none of it. Zero-delay reset
+  // alone clears every bit at once, which shows nothing.
+  localparam int FIELD_HOLD_EDGES = 3;
+
+  logic [2:0]  held_index;
+  logic        held_write;
+  logic [31:0] held_wdata;
+  logic [3:0]  held_strb;
+
+  // late bits: grid_read index[2:1] and write, emit_en all but the data,
+  // ctrl all but data bits 4:0
+  task automatic hold_fields(input string late);
+    held_index = bench.dut.cfg_req_index;
+    held_write = bench.dut.cfg_req_write;
+    held_wdata = bench.dut.cfg_req_wdata;
+    held_strb  = bench.dut.cfg_req_strb;
+    case (late)
+      "grid_read": begin
+        force bench.dut.cfg_req_index[2:1] = held_index[2:1];
+        force bench.dut.cfg_req_write = held_write;
+      end
+      "emit_en": begin
+        force bench.dut.cfg_req_index = held_index;
+        force bench.dut.cfg_req_write = held_write;
+        force bench.dut.cfg_req_strb = held_strb;
+      end
+      "ctrl": begin
+        force bench.dut.cfg_req_index = held_index;
+        force bench.dut.cfg_req_write = held_write;
+        force bench.dut.cfg_req_strb = held_strb;
+        force bench.dut.cfg_req_wdata[31:5] = held_wdata[31:5];
+      end
+      default: bench.stop_failed($sformatf("no field hold %s", late));
+    endcase
+  endtask
+
+  task automatic free_fields(input string late);
+    case (late)
+      "grid_read": begin
+        release bench.dut.cfg_req_index[2:1];
+        release bench.dut.cfg_req_write;
+      end
+      "emit_en": begin
+        release bench.dut.cfg_req_index;
+        release bench.dut.cfg_req_write;
+        release bench.dut.cfg_req_strb;
+      end
+      default: begin
+        release bench.dut.cfg_req_index;
+        release bench.dut.cfg_req_write;
+        release bench.dut.cfg_req_strb;
+        release bench.dut.cfg_req_wdata[31:5];
+      end
+    endcase
+  endtask
+
+  // A write with presetn asserted 1 ns after core edge 1 or 2 of its
+  // request synchronizer
+  task automatic cut_write(input string late, input logic [11:0] addr, input logic [31:0] data, input int edges);
+    logic [31:0] rdata;
+    bit err;
+    bit lost;
+    fork
+      bench.apb_xfer(1'b1, addr, data, 4'hF, rdata, err, lost);
+      begin
+        @(posedge bench.dut.cfg_req_apb);
+        repeat (edges) @(posedge bench.clk);
+        #1.0;
+        hold_fields(late);
+        bench.presetn = 1'b0;
+        repeat (FIELD_HOLD_EDGES) @(posedge bench.clk);
+        #1.0;
+        free_fields(late);
+        #(bench.PRESET_MIN);
+        bench.presetn = 1'b1;
+      end
+    join
+    if (!lost) bench.fail($sformatf("bench: the %s write was not cut by presetn", late));
+    repeat (4) @(posedge bench.pclk);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [63:0] old_nodes [3];
+    logic [63:0] value;
+    logic [31:0] data;
+    bench.load_case("w", 1, 1'b1);
+    bench.power_up(1'b0);
+    for (int edges = 1; edges <= 2; edges++) begin
+      // GRID_READ of node 20 of beam 1, with the node buffer holding node 19
+      for (int n = 0; n < 3; n++) begin
+        old_nodes[n] = bench.grid[bench.GRID_NODES + 19 + n] ^ 64'(edges << (8 * n));
+        bench.grid_write(1, 19 + n, old_nodes[n]);
+      end
+      bench.grid_write(1, 19, old_nodes[0]);
+      cut_write("grid_read", 12'h01C, 32'd0, edges);
+      bench.apb_expect(12'h010, 32'h0000_31FF, 32'h0000_1014, $sformatf("GRID_ADDR after a cut GRID_READ, edge %0d", edges));
+      bench.apb_read(12'h014, value[31:0]);
+      bench.apb_read(12'h018, value[63:32]);
+      if (value[59:0] !== old_nodes[0][59:0] && value[59:0] !== old_nodes[1][59:0])
+        bench.fail($sformatf("node buffer %016h after a cut GRID_READ, edge %0d, expected %016h or %016h", value, edges,
+                             old_nodes[0], old_nodes[1]));
+      for (int n = 0; n < 3; n++) begin
+        bench.grid_read(1, 19 + n, value);
+        if (value[59:0] !== old_nodes[n][59:0])
+          bench.fail($sformatf("node %0d of beam 1 reads %016h after a cut GRID_READ, edge %0d, expected %016h", 19 + n,
+                               value, edges, old_nodes[n]));
+      end
+
+      // EMIT_EN from fff to 5a5
+      bench.apb_write(12'h008, 32'h0000_0FFF);
+      cut_write("emit_en", 12'h008, 32'h0000_05A5, edges);
+      bench.apb_read(12'h008, data);
+      if (data[11:0] !== 12'hFFF && data[11:0] !== 12'h5A5)
+        bench.fail($sformatf("EMIT_EN reads %03h after a cut write of 5a5, edge %0d, expected fff or 5a5", data[11:0],
+                             edges));
+
+      // CTRL from HEIGHT 16, GRID_SHIFT 1 to HEIGHT 500, GRID_SHIFT 3
+      bench.apb_write(12'h004, 32'h0001_0010);
+      cut_write("ctrl", 12'h004, 32'h0003_01F4, edges);
+      bench.apb_read(12'h004, data);
+      if ((data & 32'h0007_07FF) !== 32'h0001_0010 && (data & 32'h0007_07FF) !== 32'h0003_01F4)
+        bench.fail($sformatf("CTRL reads %08h after a cut write of 000301f4, edge %0d, expected 00010010 or 000301f4", data,
+                             edges));
+    end
+
+    // Traffic on the settings and grids restored
+    for (int n = 0; n < 3; n++) bench.grid_write(1, 19 + n, bench.grid[bench.GRID_NODES + 19 + n]);
+    for (int i = 0; i < bench.FRAMES; i++) bench.frame_plan[i] = i % 2;
+    bench.configure(12'hFFF);
+    bench.video_frames(0, 2);
+    bench.vid_on = 1'b1;
+    bench.load_grids(bench.used_nodes(0));
+    bench.resume_traffic(1, "after cut APB writes");
+  endtask
+
+  initial begin : apb_reset
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "apb_reset") begin
+      run_apb_reset();
+      bench.wrapper_done = 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Summary
   // ==========================================================================
 
