@@ -374,19 +374,35 @@ module mbf_beam_probe (
   // --------------------------------------------------------------------------
 
   // A read is owed from the cycle after its request until it has returned
-  // on both lanes, and each lane returns its reads in order.
+  // on both lanes, and each lane returns its reads in order. Rows compare by
+  // their signed 16-bit difference, and the floor never goes down between
+  // restarts.
   logic [25:0] read_key [$];
   int          back0 = 0;
   int          back1 = 0;
+  logic [25:0] last_floor;
+  bit          floor_known = 1'b0;
+
+  function automatic bit floor_above(input logic [25:0] floor, input logic [25:0] key);
+    logic [15:0] rows = floor[25:10] - key[25:10];
+    return rows != 16'd0 ? !rows[15] : floor[9:0] > key[9:0];
+  endfunction
 
   always @(negedge clock) begin : floor_check
     if (!rst_n || bist_hold || mbf_inside_tb.bench.bist_window) begin
       read_key.delete();
       back0 = 0;
       back1 = 0;
+      floor_known = 1'b0;
     end else begin
+      if (floor_known && floor_above(last_floor, row_floor))
+        mbf_inside_tb.bench.fail_once($sformatf("floor down %0d", beam),
+                                      $sformatf("beam %0d: row floor went down from row %0d word %0d to row %0d word %0d",
+                                                beam, last_floor[25:10], last_floor[9:0], row_floor[25:10], row_floor[9:0]));
+      last_floor = row_floor;
+      floor_known = 1'b1;
       foreach (read_key[i]) begin
-        if (row_floor > read_key[i])
+        if (floor_above(row_floor, read_key[i]))
           mbf_inside_tb.bench.fail_once($sformatf("row floor %0d", beam),
                                         $sformatf("beam %0d: row floor %0d word %0d above a read owed at row %0d word %0d",
                                                   beam, row_floor[25:10], row_floor[9:0], read_key[i][25:10],
@@ -956,6 +972,63 @@ module mbf_inside_tb;
     string name;
     if ($value$plusargs("test=%s", name) && name == "row_wrap") begin
       run_row_wrap();
+      bench.wrapper_done = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Floor at the 16-bit row wrap
+  // ==========================================================================
+
+  // Frames of 2,044 lines, and beam 0 alone. After the restart beam 0 takes
+  // one position with sof in each of frames 0 to 31, with every emitter
+  // off, so frame 32 starts at global row 65,408, and its line 128 then
+  // reads row pair (65535, 0) in red and (0, 1) in green and blue. The
+  // writer's row count is started at row 65,528, which frame row 120 takes,
+  // so that the run needs no more than 16 rows of video. Rows compare by
+  // their signed difference, so the floor must stay at row 65,535 while red
+  // still reads it, and the writer may not replace it with row 65,543.
+  localparam int WRAP_HEIGHT    = 2044;
+  localparam int WRAP_FIRST_ROW = 120;
+  localparam int WRAP_LINE      = 128;
+
+  task automatic run_floor_wrap();
+    bench.load_case("w", 1, 1'b0);
+    bench.computed = 1'b1;
+    bench.frame_height = WRAP_HEIGHT;
+    bench.grid_shift = 4;
+    for (int n = 0; n < 128; n++) bench.nodes[0][n] = bench.node_word(0, 16, -16, -100, 100, 100);
+    bench.power_up(1'b0);
+    bench.apb_write(12'h004, {13'd0, 3'(bench.grid_shift), 5'd0, 11'(WRAP_HEIGHT)});
+    bench.set_emit_en(12'h000);
+    bench.load_nodes(0, 0, 3);
+    bench.first_latency_check = 1'b0;
+
+    // The writer is idle, so its row count holds the value left by the force.
+    force bench.dut.u_writer.row = 16'(16'd65408 + 16'(WRAP_FIRST_ROW));
+    @(posedge bench.clk);
+    release bench.dut.u_writer.row;
+    bench.video_rows(WRAP_FIRST_ROW, 16, 1'b1);
+    bench.vid_on = 1'b1;
+    bench.wait_vsync();
+
+    for (int f = 0; f < 32; f++) bench.path_start(0, '{0}, 1'b1, 2, 4'b0001);
+    bench.sweep_wait();
+    bench.wait_clk(100);
+    bench.set_emit_en(12'h007);
+    bench.wait_clk(20);
+    bench.path_start(WRAP_LINE / 4, bench.span(0, bench.LINE - 1, 1), 1'b1, bench.SWEEP_GAP, 4'b0001);
+    bench.drain($sformatf("line %0d of frame 32", WRAP_LINE));
+    if (bench.frame_index[0] != 32)
+      bench.fail($sformatf("bench: beam 0 ended in frame %0d, expected 32", bench.frame_index[0]));
+    bench.expect_cal_err(4'h0, "CAL_ERR after the row wrap of the floor");
+    bench.expect_order_err(4'h0, "ORDER_ERR after the row wrap of the floor");
+  endtask
+
+  initial begin : floor_wrap
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "floor_wrap") begin
+      run_floor_wrap();
       bench.wrapper_done = 1'b1;
     end
   end

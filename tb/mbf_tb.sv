@@ -107,7 +107,8 @@ module mbf_tb;
 
   function automatic bit tap_clocked(input string name);
     return !(name inside {"latency", "edges", "limits", "enables", "backpressure", "grid", "orders", "order_errors",
-                          "jumps", "row_wrap", "beam_wrap", "late_jump", "row_switch", "apb_reset"});
+                          "jumps", "row_wrap", "beam_wrap", "late_jump", "row_switch", "apb_reset",
+                          "floor_wrap"});
   endfunction
 
   // ==========================================================================
@@ -3299,6 +3300,7 @@ module mbf_tb;
       "jumps":        run_jumps();
       "row_wrap":     wait (wrapper_done);
       "apb_reset":    wait (wrapper_done);
+      "floor_wrap":   wait (wrapper_done);
       "beam_wrap":    run_beam_wrap();
       "late_jump":    run_late_jump();
       "row_switch":   run_row_switch();
