@@ -3090,6 +3090,7 @@ module mbf_tb;
   localparam int QUIET_RUN   = 1000;
   localparam int MARCH_RUN   = 3 * 10 * 512;
   localparam int RESET_SPELL = 1000;
+  localparam int RESET_WATCH = 2000;
 
   bit     quiet_watch = 1'b0;
   longint quiet_now   = 0;
@@ -3104,17 +3105,27 @@ module mbf_tb;
     end
   end
 
-  // Nodes 0, 47 and 94 of every beam, which a run leaves at 0
+  // Nodes 0, 47 and 94 of every beam, which a run leaves at 0 and whose
+  // reads a running BIST refuses
   task automatic check_some_nodes(input string what);
     logic [63:0] value;
+    logic [31:0] rdata;
+    bit          err;
+    bit          lost;
+    int          refused = 0;
+    int          changed = 0;
     for (int b = 0; b < 4; b++) begin
       for (int n = 0; n < GRID_NODES; n += 47) begin
-        grid_read(b, n, value);
-        if (value[59:0] !== grid[b * GRID_NODES + n][59:0])
-          fail($sformatf("%s: node %0d of beam %0d reads %016h, expected %016h", what, n, b, value,
-                         grid[b * GRID_NODES + n]));
+        apb_write(A_GRID_ADDR, (b << 12) | n);
+        apb_xfer(1'b1, A_GRID_READ, 32'd0, 4'hF, rdata, err, lost);
+        apb_read(A_GRID_LO, value[31:0]);
+        apb_read(A_GRID_HI, value[63:32]);
+        if (err || lost) refused++;
+        else if (value[59:0] !== grid[b * GRID_NODES + n][59:0]) changed++;
       end
     end
+    if (refused + changed != 0)
+      fail($sformatf("%s: of 12 nodes, %0d reads refused and %0d nodes changed", what, refused, changed));
   endtask
 
   // MBIST_RUN with Update-DR, then tck stopped low in Run-Test/Idle
@@ -3142,30 +3153,36 @@ module mbf_tb;
     if (quiet_runs.size() < count) fail($sformatf("%s: no BIST run ended within %0d cycles", what, 4 * MARCH_RUN));
   endtask
 
-  // rst_n alone for 1 us, then long enough for a whole run
+  // rst_n alone for 1 us. A run would hold the ports low from its first
+  // cycle, so a short watch after the release shows one.
   task automatic core_reset_spell(input string what);
     int runs;
     assert_rst_n();
     #(RESET_SPELL);
     runs = quiet_runs.size();
     rst_n = 1'b1;
-    wait_clk(MARCH_RUN + 1000);
+    wait_clk(RESET_WATCH);
     if (quiet_runs.size() != runs || quiet_now != 0)
       fail($sformatf("%s: a BIST run started after rst_n rose (ports quiet for %0d cycles)", what,
                      quiet_runs.size() != runs ? quiet_runs[$] : quiet_now));
   endtask
 
-  // tck running again, no run since the reset, and MBIST_RUN gives exactly
-  // one complete run
-  task automatic one_more_run(input string what);
+  // tck running again, and no run since the reset
+  task automatic resume_tap(input string what);
     logic [25:0] status;
-    int polls = 0;
-    int runs;
     tck_stop = 1'b0;
     tap_idle(4);
     tap_instruction(IR_STATUS);
     bist_status(status);
     if (status !== 26'd0) fail($sformatf("%s: MBIST_STATUS %07h before the next start, expected 0", what, status));
+  endtask
+
+  // MBIST_RUN gives exactly one complete run
+  task automatic one_more_run(input string what);
+    logic [25:0] status;
+    int polls = 0;
+    int runs;
+    resume_tap(what);
     runs = quiet_runs.size();
     tap_instruction(IR_RUN);
     bist_start();
@@ -3191,7 +3208,6 @@ module mbf_tb;
     load_case("w", 1, 1'b1);
     power_up(1'b0);
     tap_reset();
-    load_grids(GRID_NODES);
     quiet_watch = 1'b1;
 
     // A whole run, then reset
@@ -3205,13 +3221,11 @@ module mbf_tb;
     core_reset_spell("rst_n after a run, tck stopped");
     apb_expect(A_STATUS, 32'h0000_0010, 32'h0000_0000, "GRIDS_LOST after rst_n with tck stopped");
     check_some_nodes("grids after rst_n with tck stopped");
-    one_more_run("after rst_n with tck stopped");
 
-    // Reset in a run, which abandons it for good
-    load_grids(GRID_NODES);
-    apb_write(A_STATUS, 32'h0000_0010);
+    // MBIST_RUN starts a run again, and a reset in it abandons it for good
+    resume_tap("after rst_n with tck stopped");
     start_and_stop_tck();
-    wait_quiet(4000, "run cut by rst_n");
+    wait_quiet(4000, "MBIST_RUN after rst_n with tck stopped");
     runs = quiet_runs.size();
     core_reset_spell("rst_n in a run, tck stopped");
     if (quiet_runs.size() <= runs || quiet_runs[runs] >= MARCH_RUN)
