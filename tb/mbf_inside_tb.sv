@@ -374,19 +374,35 @@ module mbf_beam_probe (
   // --------------------------------------------------------------------------
 
   // A read is owed from the cycle after its request until it has returned
-  // on both lanes, and each lane returns its reads in order.
+  // on both lanes, and each lane returns its reads in order. Rows compare by
+  // their signed 16-bit difference, and the floor never goes down between
+  // restarts.
   logic [25:0] read_key [$];
   int          back0 = 0;
   int          back1 = 0;
+  logic [25:0] last_floor;
+  bit          floor_known = 1'b0;
+
+  function automatic bit floor_above(input logic [25:0] floor, input logic [25:0] key);
+    logic [15:0] rows = floor[25:10] - key[25:10];
+    return rows != 16'd0 ? !rows[15] : floor[9:0] > key[9:0];
+  endfunction
 
   always @(negedge clock) begin : floor_check
     if (!rst_n || bist_hold || mbf_inside_tb.bench.bist_window) begin
       read_key.delete();
       back0 = 0;
       back1 = 0;
+      floor_known = 1'b0;
     end else begin
+      if (floor_known && floor_above(last_floor, row_floor))
+        mbf_inside_tb.bench.fail_once($sformatf("floor down %0d", beam),
+                                      $sformatf("beam %0d: row floor went down from row %0d word %0d to row %0d word %0d",
+                                                beam, last_floor[25:10], last_floor[9:0], row_floor[25:10], row_floor[9:0]));
+      last_floor = row_floor;
+      floor_known = 1'b1;
       foreach (read_key[i]) begin
-        if (row_floor > read_key[i])
+        if (floor_above(row_floor, read_key[i]))
           mbf_inside_tb.bench.fail_once($sformatf("row floor %0d", beam),
                                         $sformatf("beam %0d: row floor %0d word %0d above a read owed at row %0d word %0d",
                                                   beam, row_floor[25:10], row_floor[9:0], read_key[i][25:10],
@@ -956,6 +972,215 @@ module mbf_inside_tb;
     string name;
     if ($value$plusargs("test=%s", name) && name == "row_wrap") begin
       run_row_wrap();
+      bench.wrapper_done = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Floor at the 16-bit row wrap
+  // ==========================================================================
+
+  // Frames of 2,044 lines, and beam 0 alone. After the restart beam 0 takes
+  // one position with sof in each of frames 0 to 31, with every emitter
+  // off, so frame 32 starts at global row 65,408, and its line 128 then
+  // reads row pair (65535, 0) in red and (0, 1) in green and blue. The
+  // writer's row count is started at row 65,528, which frame row 120 takes,
+  // so that the run needs no more than 16 rows of video. Rows compare by
+  // their signed difference, so the floor must stay at row 65,535 while red
+  // still reads it, and the writer may not replace it with row 65,543.
+  localparam int WRAP_HEIGHT    = 2044;
+  localparam int WRAP_FIRST_ROW = 120;
+  localparam int WRAP_LINE      = 128;
+
+  task automatic run_floor_wrap();
+    bench.load_case("w", 1, 1'b0);
+    bench.computed = 1'b1;
+    bench.frame_height = WRAP_HEIGHT;
+    bench.grid_shift = 4;
+    for (int n = 0; n < 128; n++) bench.nodes[0][n] = bench.node_word(0, 16, -16, -100, 100, 100);
+    bench.power_up(1'b0);
+    bench.apb_write(12'h004, {13'd0, 3'(bench.grid_shift), 5'd0, 11'(WRAP_HEIGHT)});
+    bench.set_emit_en(12'h000);
+    bench.load_nodes(0, 0, 3);
+    bench.first_latency_check = 1'b0;
+
+    // The writer is idle, so its row count holds the value left by the force.
+    force bench.dut.u_writer.row = 16'(16'd65408 + 16'(WRAP_FIRST_ROW));
+    @(posedge bench.clk);
+    release bench.dut.u_writer.row;
+    bench.video_rows(WRAP_FIRST_ROW, 16, 1'b1);
+    bench.vid_on = 1'b1;
+    bench.wait_vsync();
+
+    for (int f = 0; f < 32; f++) bench.path_start(0, '{0}, 1'b1, 2, 4'b0001);
+    bench.sweep_wait();
+    bench.wait_clk(100);
+    bench.set_emit_en(12'h007);
+    bench.wait_clk(20);
+    bench.path_start(WRAP_LINE / 4, bench.span(0, bench.LINE - 1, 1), 1'b1, bench.SWEEP_GAP, 4'b0001);
+    bench.drain($sformatf("line %0d of frame 32", WRAP_LINE));
+    if (bench.frame_index[0] != 32)
+      bench.fail($sformatf("bench: beam 0 ended in frame %0d, expected 32", bench.frame_index[0]));
+    bench.expect_cal_err(4'h0, "CAL_ERR after the row wrap of the floor");
+    bench.expect_order_err(4'h0, "ORDER_ERR after the row wrap of the floor");
+  endtask
+
+  initial begin : floor_wrap
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "floor_wrap") begin
+      run_floor_wrap();
+      bench.wrapper_done = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // APB reset in a request
+  // ==========================================================================
+
+  // presetn falls after the core's request synchronizer has taken a write
+  // and before the edge at which the core acts on it. The clear of the
+  // command fields is held back from some of their bits, as a clear whose
+  // arrival spreads across that edge would be, and those bits keep the
+  // value of the access until three core edges after presetn falls. The
+  // core must then see the whole access or none of it. Zero-delay reset
+  // alone clears every bit at once, which shows nothing.
+  localparam int FIELD_HOLD_EDGES = 3;
+
+  logic [2:0]  held_index;
+  logic        held_write;
+  logic [31:0] held_wdata;
+  logic [3:0]  held_strb;
+
+  // late bits: grid_read index[2:1] and write, emit_en all but the data,
+  // ctrl all but data bits 4:0
+  task automatic hold_fields(input string late);
+    held_index = bench.dut.cfg_req_index;
+    held_write = bench.dut.cfg_req_write;
+    held_wdata = bench.dut.cfg_req_wdata;
+    held_strb  = bench.dut.cfg_req_strb;
+    case (late)
+      "grid_read": begin
+        force bench.dut.cfg_req_index[2:1] = held_index[2:1];
+        force bench.dut.cfg_req_write = held_write;
+      end
+      "emit_en": begin
+        force bench.dut.cfg_req_index = held_index;
+        force bench.dut.cfg_req_write = held_write;
+        force bench.dut.cfg_req_strb = held_strb;
+      end
+      "ctrl": begin
+        force bench.dut.cfg_req_index = held_index;
+        force bench.dut.cfg_req_write = held_write;
+        force bench.dut.cfg_req_strb = held_strb;
+        force bench.dut.cfg_req_wdata[31:5] = held_wdata[31:5];
+      end
+      default: bench.stop_failed($sformatf("no field hold %s", late));
+    endcase
+  endtask
+
+  task automatic free_fields(input string late);
+    case (late)
+      "grid_read": begin
+        release bench.dut.cfg_req_index[2:1];
+        release bench.dut.cfg_req_write;
+      end
+      "emit_en": begin
+        release bench.dut.cfg_req_index;
+        release bench.dut.cfg_req_write;
+        release bench.dut.cfg_req_strb;
+      end
+      default: begin
+        release bench.dut.cfg_req_index;
+        release bench.dut.cfg_req_write;
+        release bench.dut.cfg_req_strb;
+        release bench.dut.cfg_req_wdata[31:5];
+      end
+    endcase
+  endtask
+
+  // A write with presetn asserted 1 ns after core edge 1 or 2 of its
+  // request synchronizer
+  task automatic cut_write(input string late, input logic [11:0] addr, input logic [31:0] data, input int edges);
+    logic [31:0] rdata;
+    bit err;
+    bit lost;
+    fork
+      bench.apb_xfer(1'b1, addr, data, 4'hF, rdata, err, lost);
+      begin
+        @(posedge bench.dut.cfg_req_apb);
+        repeat (edges) @(posedge bench.clk);
+        #1.0;
+        hold_fields(late);
+        bench.presetn = 1'b0;
+        repeat (FIELD_HOLD_EDGES) @(posedge bench.clk);
+        #1.0;
+        free_fields(late);
+        #(bench.PRESET_MIN);
+        bench.presetn = 1'b1;
+      end
+    join
+    if (!lost) bench.fail($sformatf("bench: the %s write was not cut by presetn", late));
+    repeat (4) @(posedge bench.pclk);
+  endtask
+
+  task automatic run_apb_reset();
+    logic [63:0] old_nodes [3];
+    logic [63:0] value;
+    logic [31:0] data;
+    bench.load_case("w", 1, 1'b1);
+    bench.power_up(1'b0);
+    for (int edges = 1; edges <= 2; edges++) begin
+      // GRID_READ of node 20 of beam 1, with the node buffer holding node 19
+      for (int n = 0; n < 3; n++) begin
+        old_nodes[n] = bench.grid[bench.GRID_NODES + 19 + n] ^ 64'(edges << (8 * n));
+        bench.grid_write(1, 19 + n, old_nodes[n]);
+      end
+      bench.grid_write(1, 19, old_nodes[0]);
+      cut_write("grid_read", 12'h01C, 32'd0, edges);
+      bench.apb_expect(12'h010, 32'h0000_31FF, 32'h0000_1014, $sformatf("GRID_ADDR after a cut GRID_READ, edge %0d", edges));
+      bench.apb_read(12'h014, value[31:0]);
+      bench.apb_read(12'h018, value[63:32]);
+      if (value[59:0] !== old_nodes[0][59:0] && value[59:0] !== old_nodes[1][59:0])
+        bench.fail($sformatf("node buffer %016h after a cut GRID_READ, edge %0d, expected %016h or %016h", value, edges,
+                             old_nodes[0], old_nodes[1]));
+      for (int n = 0; n < 3; n++) begin
+        bench.grid_read(1, 19 + n, value);
+        if (value[59:0] !== old_nodes[n][59:0])
+          bench.fail($sformatf("node %0d of beam 1 reads %016h after a cut GRID_READ, edge %0d, expected %016h", 19 + n,
+                               value, edges, old_nodes[n]));
+      end
+
+      // EMIT_EN from fff to 5a5
+      bench.apb_write(12'h008, 32'h0000_0FFF);
+      cut_write("emit_en", 12'h008, 32'h0000_05A5, edges);
+      bench.apb_read(12'h008, data);
+      if (data[11:0] !== 12'hFFF && data[11:0] !== 12'h5A5)
+        bench.fail($sformatf("EMIT_EN reads %03h after a cut write of 5a5, edge %0d, expected fff or 5a5", data[11:0],
+                             edges));
+
+      // CTRL from HEIGHT 16, GRID_SHIFT 1 to HEIGHT 500, GRID_SHIFT 3
+      bench.apb_write(12'h004, 32'h0001_0010);
+      cut_write("ctrl", 12'h004, 32'h0003_01F4, edges);
+      bench.apb_read(12'h004, data);
+      if ((data & 32'h0007_07FF) !== 32'h0001_0010 && (data & 32'h0007_07FF) !== 32'h0003_01F4)
+        bench.fail($sformatf("CTRL reads %08h after a cut write of 000301f4, edge %0d, expected 00010010 or 000301f4", data,
+                             edges));
+    end
+
+    // Traffic on the settings and grids restored
+    for (int n = 0; n < 3; n++) bench.grid_write(1, 19 + n, bench.grid[bench.GRID_NODES + 19 + n]);
+    for (int i = 0; i < bench.FRAMES; i++) bench.frame_plan[i] = i % 2;
+    bench.configure(12'hFFF);
+    bench.video_frames(0, 2);
+    bench.vid_on = 1'b1;
+    bench.load_grids(bench.used_nodes(0));
+    bench.resume_traffic(1, "after cut APB writes");
+  endtask
+
+  initial begin : apb_reset
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "apb_reset") begin
+      run_apb_reset();
       bench.wrapper_done = 1'b1;
     end
   end
