@@ -85,6 +85,13 @@ module pos_in #(
     logic [8:0]  word;
   } floor_t;
 
+  // Rows wrap at 16 bits, so floors are ordered by the signed row difference
+  function automatic logic floor_below(input floor_t a, input floor_t b);
+    logic [15:0] step;
+    step = a.row - b.row;
+    return step[15] || ((step == 16'd0) && (a.word < b.word));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Incoming position
   // ---------------------------------------------------------------------------
@@ -791,10 +798,14 @@ module pos_in #(
   end
 
   // Lowest floor of the reads owed
+  logic read_any;
+
   always_comb begin
-    read_low = '1;
+    read_any = 1'b0;
+    read_low = read_floor[0];
     for (int k = 0; k < READS; k++) begin
-      if (read_owed[k] && ({read_floor[k].row, read_floor[k].word} < {read_low.row, read_low.word})) begin
+      if (read_owed[k] && (!read_any || floor_below(read_floor[k], read_low))) begin
+        read_any = 1'b1;
         read_low = read_floor[k];
       end
     end
@@ -825,7 +836,7 @@ module pos_in #(
     end
   end
 
-  assign floor_target = ({read_low.row, read_low.word} < {pipe_floor.row, pipe_floor.word}) ? read_low : pipe_floor;
+  assign floor_target = (read_any && floor_below(read_low, pipe_floor)) ? read_low : pipe_floor;
 
   // The floor register is clocked only when its value moves
   assign floor_value = {floor_target.row, 1'b0, floor_target.word};
