@@ -82,6 +82,7 @@ module fetch_ctrl #(
   // verilator lint_on UNUSEDSIGNAL
   output logic                              line_done,
   output logic                              line_looked,
+  output logic                              phantom_exit,
   output logic                              busy,
   output logic [2:0]                        busy_emit
 );
@@ -471,8 +472,9 @@ module fetch_ctrl #(
     end
   end
 
-  assign s_exit      = s_valid && lookup_ok && !back_hold && !flush;
-  assign line_looked = s_exit && s_eol;
+  assign s_exit       = s_valid && lookup_ok && !back_hold && !flush;
+  assign line_looked  = s_exit && s_eol;
+  assign phantom_exit = s_exit && s_phantom;
 
   // Request register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -157,7 +157,7 @@ module mbf_beam #(
   logic        front_hold;
   logic        line_done;
   logic        line_looked;
-  logic        pipe_busy;
+  logic        phantom_exit;
   logic        selected;
   logic        head_valid;
   logic        head_advance;
@@ -199,7 +199,7 @@ module mbf_beam #(
     .cell_ready   (cell_ready),
     .front_hold   (front_hold),
     .line_looked  (line_looked),
-    .pipe_busy    (pipe_busy),
+    .phantom_exit (phantom_exit),
     .sel_valid    (selected),
     .req_valid    (xb_req_valid),
     .req_row      (xb_req_row0),
@@ -487,6 +487,7 @@ module mbf_beam #(
     .xb_rsp1_data    (xb_rsp1_data),
     .line_done       (line_done),
     .line_looked     (line_looked),
+    .phantom_exit    (phantom_exit),
     .busy            (fetch_busy),
     .busy_emit       (fetch_busy_emit)
   );
@@ -611,7 +612,6 @@ module mbf_beam #(
   assign work      = pos_busy || off_busy || fetch_busy || fifo_busy || grid_busy || grid_go || cfg_ack
                   || xb_rsp0_valid || xb_rsp1_valid || (|emit_work);
   assign emit_work = pos_busy_emit | off_busy_emit | fetch_busy_emit | fifo_busy_emit | {3{flush}};
-  assign pipe_busy = off_busy || fetch_busy;
   assign selected  = sel_valid;
 
 endmodule

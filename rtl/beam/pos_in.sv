@@ -28,7 +28,7 @@ module pos_in #(
   input  logic        cell_ready,
   input  logic        front_hold,
   input  logic        line_looked,
-  input  logic        pipe_busy,
+  input  logic        phantom_exit,
   input  logic        sel_valid,
   input  logic        req_valid,
   input  logic [15:0] req_row,
@@ -688,29 +688,30 @@ module pos_in #(
     end
   end
 
-  // Prefetch ahead of its lookup
-  // Its floor is the next line's first row, and it counts until a position
-  // behind it passes the select or the pipeline has emptied.
-  logic [15:0]         phantom_row;
-  logic [HELD_CNT-1:0] phantom_ahead;
+  // Prefetches ahead of their lookup
+  // Each holds the floor at the next line's first row until the cycle after
+  // it leaves the lookup, when its last read is among the reads owed. It must
+  // not wait for a position behind it, which may need rows eight or more
+  // above that floor. Grid writes before the first position can repeat the
+  // restart prefetch, so several may be in flight.
+  logic [15:0] phantom_row;
+  logic [2:0]  phantom_count;
+  logic        phantom_exited;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phantom_valid <= 1'b0;
-      phantom_ahead <= '0;
+      phantom_count  <= 3'd0;
+      phantom_exited <= 1'b0;
     end else if (flush) begin
-      phantom_valid <= 1'b0;
-    end else if (inject) begin
-      phantom_valid <= 1'b1;
-      phantom_ahead <= held_count - HELD_CNT'(sel_valid);
-    end else if (phantom_valid && sel_valid && (phantom_ahead == '0)) begin
-      phantom_valid <= 1'b0;
-    end else if (phantom_valid && sel_valid) begin
-      phantom_ahead <= phantom_ahead - 1'b1;
-    end else if (!head_valid && !pipe_busy) begin
-      phantom_valid <= 1'b0;
+      phantom_count  <= 3'd0;
+      phantom_exited <= 1'b0;
+    end else begin
+      phantom_count  <= phantom_count + 3'(inject) - 3'(phantom_exited);
+      phantom_exited <= phantom_exit;
     end
   end
+
+  assign phantom_valid = (phantom_count != 3'd0);
 
   logic phantom_clk;
 
@@ -828,7 +829,7 @@ module pos_in #(
   assign phantom_step = first_floor.row - phantom_row;
 
   always_comb begin
-    if (phantom_valid && (phantom_ahead == '0) && !phantom_step[15]) begin
+    if (phantom_valid && !phantom_step[15]) begin
       pipe_floor.row  = phantom_row;
       pipe_floor.word = 9'd0;
     end else begin
