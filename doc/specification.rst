@@ -311,13 +311,22 @@ workload run.
 ~~~~~~~~~~~~~~~~~~
 
 The line buffer is a ring of eight rows of 512 words. Rows are counted across
-frames as 16-bit global numbers (modulo 65536, compared by their signed 16-bit
-difference). A global row is the frame base plus the frame row. The frame base
-is 0 after a restart and grows by the frame height H at each later frame
-start. Global row R lives in bank R mod 8. A partition's staged words are
-tagged with the same 16-bit rows, so no staged word may live for 65,536 rows.
-Section 7 gives the release rule that holds this, for a beam with every
-emitter off too.
+frames as 16-bit global numbers (modulo 65536). A global row is the frame base
+plus the frame row. The frame base is 0 after a restart and grows by the frame
+height H at each later frame start. Global row R lives in bank R mod 8.
+
+Row R1 lies below row R2 when bit 15 of the 16-bit difference R1 - R2 is set,
+which orders two rows correctly while they lie less than 32,768 rows apart.
+Every order of global rows in both levels is taken this way: a partition's
+lowest read owed, its floor against its positions and prefetches, and the
+writer's release against each floor (section 5.3). Where two floors or reads
+share a row, the lower word is the lower. An unsigned compare of the 16 bits,
+or of row and word as one number, fails at the wrap. A test for an equal row
+compares the bits as they are.
+
+A partition's staged words are tagged with the same 16-bit rows, so no staged
+word may live for 65,536 rows. Section 7 gives the release rule that holds
+this, for a beam with every emitter off too.
 
 An emitter's dy lies in [-1, +1) rows, so beam b on line y+b reads rows y+b-1
 to y+b+1. A sweep of lines y to y+3 therefore reads rows y-1 to y+4, and the
@@ -369,18 +378,34 @@ to spare. The floor is the lowest of the nominal floors of the following:
 
 - the positions taken into the pipeline that have not yet passed the 2 x 2
   select,
-- the prefetch of the next line (section 7), whose floor is that of x = 0,
-  until a position behind it passes the select or the pipeline is empty,
+- each prefetch of a next line (section 7), at the floor of x = 0, from the
+  cycle in which it enters the boundary register to the cycle after it leaves
+  the lookup,
 - the reads still owed on either lane, each at its own upper row and word.
+
+Every read is issued by the position or prefetch at the lookup, whose floor is
+counted in that cycle and lies at or below the read. The read joins the reads
+owed two cycles after its issue, behind the request register. A position stays
+counted until it passes the select, several cycles after its lookup, and a
+prefetch until the cycle after it leaves the lookup. Each read is therefore
+covered from its issue until both lanes have returned it, and no read is
+issued below the floor.
+
+A prefetch never holds the floor for the positions behind it. After a line
+that starts late or stops early, a jump to a later line or to the next frame
+can bring a position that needs rows eight or more above the prefetch's floor,
+which the writer may not write while that floor is held. The prefetch's hold
+therefore ends with its own lookup.
 
 A read holds only the words that it asks for, and a word that a position has
 staged no longer needs the line buffer. A read never carries the floor of the
 positions ahead of it, because after a jump of several lines that floor would
 hold back the rows that the read waits for. Positions enter in the order of
 their nominal floors (interface specification, section 2.2), so ``pos_in``
-needs only the oldest of them, and it takes the lowest of the reads owed. It
-keeps the floors of the positions before the select in a queue of eight, the
-output FIFO's credit, and those of the reads in a queue of ``REQ_CREDITS``.
+needs only the oldest of them, and it takes the lowest of the reads owed by
+the order of section 5.1. It keeps the floors of the positions before the
+select in a queue of eight, the output FIFO's credit, and those of the reads
+in a queue of ``REQ_CREDITS``.
 
 With nothing in flight the floor is the nominal floor of the newest position
 taken. Once the last position of a line (x = 2047) has been taken, it is the
@@ -401,17 +426,18 @@ the positions taken before the error have drained, so the writer is never held
 by a beam that has stopped serving its frame. Section 5.5 gives the restart.
 
 The writer may write word k of global row R when, for every partition p with
-floor (FR_p, FW_p), either R - 8 < FR_p, or R - 8 = FR_p and k < FW_p. All
-four partitions count, enabled or not. A line with every emitter off never
-enters the pipeline. ``pos_in`` takes its positions on the free clock, ahead of
-the root gate, and raises the floor from them, so the root gate stays closed
-once the positions of the line before have drained. Because the enables of a
-line are fixed when the line before it ends, a beam switched off keeps the
-floor of its queued reads until they return, and a beam switched on again
-restarts from a floor that its positions have kept current. ``vid_ready`` is low while the next beat may not be
-written or its bank was not granted. The video stream therefore fills each row
-behind the beams during the sweep, and the first rows of a new frame go in as
-the last sweep of the previous frame passes.
+floor (FR_p, FW_p), either R - 8 lies below FR_p (section 5.1), or R - 8 =
+FR_p and k < FW_p. All four partitions count, enabled or not. A line with
+every emitter off never enters the pipeline. ``pos_in`` takes its positions on
+the free clock, ahead of the root gate, and raises the floor from them, so the
+root gate stays closed once the positions of the line before have drained.
+Because the enables of a line are fixed when the line before it ends, a beam
+switched off keeps the floor of its queued reads until they return, and a beam
+switched on again restarts from a floor that its positions have kept current.
+``vid_ready`` is low while the next beat may not be written or its bank was
+not granted. The video stream therefore fills each row behind the beams during
+the sweep, and the first rows of a new frame go in as the last sweep of the
+previous frame passes.
 
 An emitter's dy is clamped to its legal range before the row is formed, so a
 read never falls below the floor. A clamp sets the partition's sticky
@@ -531,12 +557,12 @@ with the frame base raised by H) enters the boundary register behind it. It
 waits there for its grid cell, then computes offsets, looks up, requests and
 allocates its words like a position, and leaves the delay line at the select
 without a sample. It takes no credit and sets no calibration error, and it
-holds the floor down to its own until a position behind it passes the select
-or the pipeline empties (section 5.3). A prefetch is made only for a line with
-an emitter on. Nothing else reaches the lookup before the next line's first position,
-so that position finds its words staged and meets the fixed latency after the
-sweep gap. A position taken before the prefetch has entered cancels it. After
-a restart the prefetch is for line ``cfg_beam`` of frame 0 and starts once
+holds the floor down to its own until the cycle after it leaves the lookup
+(section 5.3). A prefetch is made only for a line with an emitter on. Nothing
+else reaches the lookup before the next line's first position, so that
+position finds its words staged and meets the fixed latency after the sweep
+gap. A position taken before the prefetch has entered cancels it. After a
+restart the prefetch is for line ``cfg_beam`` of frame 0 and starts once
 ``cfg_vsync`` is high.
 
 The source stage (t + 4) has one skid entry ahead of it, and the offset
