@@ -28,7 +28,7 @@ module pos_in #(
   input  logic        cell_ready,
   input  logic        front_hold,
   input  logic        line_looked,
-  input  logic        pipe_busy,
+  input  logic        phantom_exit,
   input  logic        sel_valid,
   input  logic        req_valid,
   input  logic [15:0] req_row,
@@ -84,6 +84,13 @@ module pos_in #(
     logic [15:0] row;
     logic [8:0]  word;
   } floor_t;
+
+  // Rows wrap at 16 bits, so floors are ordered by the signed row difference
+  function automatic logic floor_below(input floor_t a, input floor_t b);
+    logic [15:0] step;
+    step = a.row - b.row;
+    return step[15] || ((step == 16'd0) && (a.word < b.word));
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Incoming position
@@ -681,29 +688,30 @@ module pos_in #(
     end
   end
 
-  // Prefetch ahead of its lookup
-  // Its floor is the next line's first row, and it counts until a position
-  // behind it passes the select or the pipeline has emptied.
-  logic [15:0]         phantom_row;
-  logic [HELD_CNT-1:0] phantom_ahead;
+  // Prefetches ahead of their lookup
+  // Each holds the floor at the next line's first row until the cycle after
+  // it leaves the lookup, when its last read is among the reads owed. It must
+  // not wait for a position behind it, which may need rows eight or more
+  // above that floor. Grid writes before the first position can repeat the
+  // restart prefetch, so several may be in flight.
+  logic [15:0] phantom_row;
+  logic [2:0]  phantom_count;
+  logic        phantom_exited;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phantom_valid <= 1'b0;
-      phantom_ahead <= '0;
+      phantom_count  <= 3'd0;
+      phantom_exited <= 1'b0;
     end else if (flush) begin
-      phantom_valid <= 1'b0;
-    end else if (inject) begin
-      phantom_valid <= 1'b1;
-      phantom_ahead <= held_count - HELD_CNT'(sel_valid);
-    end else if (phantom_valid && sel_valid && (phantom_ahead == '0)) begin
-      phantom_valid <= 1'b0;
-    end else if (phantom_valid && sel_valid) begin
-      phantom_ahead <= phantom_ahead - 1'b1;
-    end else if (!head_valid && !pipe_busy) begin
-      phantom_valid <= 1'b0;
+      phantom_count  <= 3'd0;
+      phantom_exited <= 1'b0;
+    end else begin
+      phantom_count  <= phantom_count + 3'(inject) - 3'(phantom_exited);
+      phantom_exited <= phantom_exit;
     end
   end
+
+  assign phantom_valid = (phantom_count != 3'd0);
 
   logic phantom_clk;
 
@@ -791,10 +799,14 @@ module pos_in #(
   end
 
   // Lowest floor of the reads owed
+  logic read_any;
+
   always_comb begin
-    read_low = '1;
+    read_any = 1'b0;
+    read_low = read_floor[0];
     for (int k = 0; k < READS; k++) begin
-      if (read_owed[k] && ({read_floor[k].row, read_floor[k].word} < {read_low.row, read_low.word})) begin
+      if (read_owed[k] && (!read_any || floor_below(read_floor[k], read_low))) begin
+        read_any = 1'b1;
         read_low = read_floor[k];
       end
     end
@@ -817,7 +829,7 @@ module pos_in #(
   assign phantom_step = first_floor.row - phantom_row;
 
   always_comb begin
-    if (phantom_valid && (phantom_ahead == '0) && !phantom_step[15]) begin
+    if (phantom_valid && !phantom_step[15]) begin
       pipe_floor.row  = phantom_row;
       pipe_floor.word = 9'd0;
     end else begin
@@ -825,7 +837,7 @@ module pos_in #(
     end
   end
 
-  assign floor_target = ({read_low.row, read_low.word} < {pipe_floor.row, pipe_floor.word}) ? read_low : pipe_floor;
+  assign floor_target = (read_any && floor_below(read_low, pipe_floor)) ? read_low : pipe_floor;
 
   // The floor register is clocked only when its value moves
   assign floor_value = {floor_target.row, 1'b0, floor_target.word};
