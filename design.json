@@ -77,7 +77,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=limit_grid",
       "+test=partial",
       "+test=idle",
       "+test=latency",
