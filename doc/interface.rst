@@ -208,8 +208,8 @@ Bits    Field      Meaning
 ======  =========  ==========================================================
 
 The spread of dx between the three colours of one node is at most 64 (4
-pixels) for the stated throughput. The stated throughput and latency also need
-dx of each emitter to change by at most 256 (16 pixels) between neighbouring
+pixels) for the stated throughput. The stated throughput also needs
+dx of each emitter to change by at most 128 (8 pixels) between neighbouring
 nodes of a row, and its dy to cross a whole row at most once in two columns.
 A grid outside these limits gives correct samples at a lower rate.
 
@@ -295,6 +295,9 @@ between ``pos{b}`` and ``emit{b}``. The uncontended latency is 15 cycles for
 every position and every beam. A position taken at edge t (valid and ready
 high) gives a sample that is valid after edge t + 14 and is taken at edge
 t + 15 when ``emit{b}_ready`` is high. The specification's limit is 18 cycles.
+Within the limits of section 2.3, a row switch where the colours of a beam
+cross rows a few positions apart with steep changes of dy can still hold
+positions at that switch for 1 to 5 more cycles (specification, section 4).
 
 Contention only adds cycles. Its causes are a bank conflict, a word that the
 writer has not reached, back-pressure on ``emit{b}_ready``, a sweep gap

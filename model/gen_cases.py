@@ -134,11 +134,12 @@ def node_values(kind, beam, r, c, rng):
         return (base - 20, base, base + 20), (centre - 7, centre, centre + 7)
     if kind == "k":
         # Every beam at the calibration limits of the interface: colours 4 px
-        # apart, dx of each emitter 16 px up and down between neighbouring
-        # nodes, and dy of 0.4 row changing sign where dx rises, which is
-        # once in two columns. The beams are in step.
-        base = -128 if c % 2 == 0 else 128
-        centre = 100 if (c + 1) // 2 % 2 == 0 else -100
+        # apart, dx of each emitter 8 px up and down between neighbouring
+        # nodes, and dy of 0.4 row changing sign once in two columns. Each
+        # beam's crossings lie three columns on from the beam before, the
+        # slowest of the shapes tried.
+        base = 64 if c % 2 == 1 else -64
+        centre = 100 if (c + 3 * beam + 2) // 2 % 2 == 0 else -100
         return (base - 32, base, base + 32), (centre - 3, centre, centre + 3)
     if kind == "t":
         # Grid rows 14 and 15 far apart in dx and dy, all legal
