@@ -280,10 +280,10 @@ Mode       scan_en     test_mode     Clocks and data path
 
 A partition accepts one scan position every two cycles and issues one 30-bit
 sample (red, green and blue) for each. The uncontended latency seen at the
-ports is the same for every position and every beam, apart from the row
-switches below, and its value and limit are given in section 4 of the
-interface specification. The 3 cycles between that latency and its limit are
-kept for retiming registers that the floorplan may need.
+ports is the same for every position and every beam, and its value and limit
+are given in section 4 of the interface specification. The 3 cycles between
+that latency and its limit are kept for retiming registers that the floorplan
+may need.
 
 The stages are listed below. A position is taken from the port at edge t, and
 each row names the register loaded at the edge given.
@@ -327,33 +327,12 @@ line leaves the boundary register, the first cell of the beam's next line is
 loaded, which takes about eight cycles and is hidden by the sweep gap. The
 staging is warm at the start of a line for the same reason (section 5.4).
 
-A row switch occurs when dy of an emitter changes sign, so that its row pair
-changes between (y - 1, y) and (y, y + 1). With dy from 0 to 1/16 row (the
-band) the bottom row has weight 0, and the lower pair gives the same sample
-with its bottom row taken as the top row. The switch is therefore made inside
-the band, ahead of the position that needs the new pair. An emitter whose dy
-enters the band keeps the pair that it read last. In the free cycle after
-each of its positions leaves the lookup, it looks up the pair beyond the
-switch (the lower one when dy falls) and requests the first two words of that
-pair's window. Once both are staged or requested, its following positions read
-the new pair, and the position where dy leaves the band finds its words
-staged. When dy moves by 4/256 row or more a position, the band may hold only
-two positions, so the free-cycle lookups then start 1/16 row before it. One
-emitter moves at a time, one with such a short band first and otherwise red,
-green and blue in turn. While it moves, its window is two words long on each
-pair, so that the four entries hold both pairs beside the words that
-positions in flight still name. The free-cycle reads fetch words of the new
-pair, which the positions after the switch read.
-
-Without contention a switch then adds no cycles when every emitter has moved
-before its dy leaves the band, which the runs of section 13 check on their
-grids. Because the emitters move in turn, this can fail within the
-calibration limits of the interface specification. Where the colours of a
-beam cross a few positions apart with steep changes of dy, or the last
-emitter to move needs a third word of the new pair while its entries are
-still named by positions in flight, positions at the switch wait 1 to 5
-cycles. These waits are counted in the line budget, which the workload run
-measures.
+A row switch occurs when dy of an emitter crosses a whole row, so that
+successive positions need the row pairs (y, y+1) and (y+1, y+2) while both are
+in flight. The staging holds two-row entries, so the switch costs new reads
+and a bubble of up to about six cycles for each crossing and emitter (an
+estimate). The bubble is counted in the line budget and measured by the
+workload run.
 
 ------------------------
 5 Line buffer protocol
