@@ -280,8 +280,9 @@ Mode       scan_en     test_mode     Clocks and data path
 
 A partition accepts one scan position every two cycles and issues one 30-bit
 sample (red, green and blue) for each. The uncontended latency seen at the
-ports is the same for every position and every beam, and its value and limit
-are given in section 4 of the interface specification. The 3 cycles between
+ports is the same for every position and every beam, apart from the row
+switches below, and its value and limit are given in section 4 of the
+interface specification. The 3 cycles between
 that latency and its limit are kept for retiming registers that the floorplan
 may need.
 
@@ -329,10 +330,14 @@ staging is warm at the start of a line for the same reason (section 5.4).
 
 A row switch occurs when dy of an emitter crosses a whole row, so that
 successive positions need the row pairs (y, y+1) and (y+1, y+2) while both are
-in flight. The staging holds two-row entries, so the switch costs new reads
-and a bubble of up to about six cycles for each crossing and emitter (an
-estimate). The bubble is counted in the line budget and measured by the
-workload run.
+in flight. The staging holds two-row entries, and the words beyond a switch
+are fetched on the new pair only when the first position that needs them
+reaches the lookup, while entries named by positions in flight take up the
+room. The positions at the switch then wait for new reads. Without contention
+they waited up to 9 more cycles in the grids that were run (24 cycles in all,
+beam 0 alone), which exceeds the specification's limit of 18 cycles. The waits
+are counted in the line budget, which the workload and limit_grid runs
+measure.
 
 ------------------------
 5 Line buffer protocol
