@@ -24,7 +24,7 @@ BIST_JOBS         ?= 1
 
 .PHONY: check-scan check-four-state check-bist-netlist check-scan-bad check-four-state-bad check-bist-netlist-bad
 .PHONY: check-row-wrap check-row-wrap-bad check-beam-wrap check-beam-wrap-bad check-beam-wrap-early
-.PHONY: check-beam-feeds check-beam-feeds-bad check-row-switch
+.PHONY: check-beam-feeds check-beam-feeds-bad check-row-switch check-port-faults check-port-faults-bad
 .PHONY: check-sram-fills check-sram-fills-bad check-reset-seeds check-reset-seeds-bad
 
 # ----------------------------------------------------------------------------
@@ -68,9 +68,9 @@ ROW_WRAP_MODELS  = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bis
                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    tests/power/sg13g2_slgcp_1.v
 
-# Build of the second testbench on the sources given: $(call inside_build,RTL_FILES,FOLDER)
+# Build of the second testbench on the sources given: $(call inside_build,RTL_FILES,FOLDER[,DEFINES])
 inside_build = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-                 -Wno-ZERODLY -Wno-INITIALDLY +define+FUNCTIONAL --timescale 1ns/1ps --x-assign unique \
+                 -Wno-ZERODLY -Wno-INITIALDLY +define+FUNCTIONAL $(3) --timescale 1ns/1ps --x-assign unique \
                  --x-initial unique -j $(ROW_WRAP_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(2)/obj \
                  --top-module mbf_inside_tb $(ROW_WRAP_MODELS) $(1) $(RELEASE_BENCH) \
                  > $(2)/build.log 2>&1
@@ -151,6 +151,44 @@ check-row-switch:
 	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(ROW_SWITCH_DIR)/run.log; then \
 	    echo "check-row-switch FAIL, see $(ROW_SWITCH_DIR)/run.log"; exit 1; fi
 	@echo "check-row-switch PASS"
+
+# Runs of the second testbench that force signals inside the design, so they
+# run here on the RTL and not in the sign-off command's mutant draws, whose
+# designs are flat: the row floor across the 16-bit wrap (floor_wrap) and
+# presetn while the core reads the APB command fields (apb_reset). Their bad
+# cases order the floor's rows as unsigned numbers and clear the command
+# fields with presetn.
+PORT_FAULTS_DIR  := $(NETLIST_CHECKS_DIR)/port_faults
+PORT_FAULTS_RUNS := floor_wrap apb_reset
+PORT_FAULTS_BAD  := tests/cases/bad_floor_order.patch:floor_wrap tests/cases/bad_apb_field_reset.patch:apb_reset
+
+check-port-faults:
+	@rm -rf $(PORT_FAULTS_DIR)/rtl && mkdir -p $(PORT_FAULTS_DIR)/rtl
+	@$(call inside_build,$(RELEASE_RTL),$(PORT_FAULTS_DIR)/rtl,+define+MBF_FORCED_RUNS) || \
+	  { tail -20 $(PORT_FAULTS_DIR)/rtl/build.log; echo "check-port-faults FAIL, no build"; exit 1; }
+	@status=0; for run in $(PORT_FAULTS_RUNS); do \
+	  $(PORT_FAULTS_DIR)/rtl/obj/Vmbf_inside_tb +verilator+seed+1 +test=$$run > $(PORT_FAULTS_DIR)/rtl/$$run.log 2>&1; \
+	  grep -E "^(ERROR|BENCH)" $(PORT_FAULTS_DIR)/rtl/$$run.log | head -5; \
+	  grep -q "^BENCH PASS" $(PORT_FAULTS_DIR)/rtl/$$run.log || status=1; done; \
+	  if [ $$status -ne 0 ]; then echo "check-port-faults FAIL, see $(PORT_FAULTS_DIR)/rtl"; exit 1; fi
+	@echo "check-port-faults PASS"
+
+check-port-faults-bad:
+	@rm -rf $(PORT_FAULTS_DIR)/bad && mkdir -p $(PORT_FAULTS_DIR)/bad
+	@for case in $(PORT_FAULTS_BAD); do patch=$${case%%:*}; folder=$(PORT_FAULTS_DIR)/bad/$$(basename $$patch .patch); \
+	  mkdir -p $$folder && cp -r rtl $$folder/rtl && patch -s -p1 -d $$folder < $$patch || exit 1; done
+	@for case in $(PORT_FAULTS_BAD); do patch=$${case%%:*}; run=$${case##*:}; folder=$(PORT_FAULTS_DIR)/bad/$$(basename $$patch .patch); \
+	  ( $(call inside_build,$(addprefix $$folder/,$(ROW_WRAP_RTL)),$$folder,+define+MBF_FORCED_RUNS) && \
+	    $$folder/obj/Vmbf_inside_tb +verilator+seed+1 +test=$$run > $$folder/run.log 2>&1 ) & \
+	done; wait
+	@for case in $(PORT_FAULTS_BAD); do patch=$${case%%:*}; run=$${case##*:}; name=$$(basename $$patch .patch); \
+	  folder=$(PORT_FAULTS_DIR)/bad/$$name; \
+	  [ -s $$folder/run.log ] || { tail -20 $$folder/build.log; echo "$$name: no run"; exit 1; }; \
+	  grep -E "^(ERROR|BENCH)" $$folder/run.log | head -3; \
+	  if grep -q "^BENCH PASS" $$folder/run.log; then echo "$$name: $$run passed the planted fault"; exit 1; fi; \
+	  grep -q "^ERROR .*\[$$run\]" $$folder/run.log || { echo "$$name: not caught by $$run"; exit 1; }; \
+	done
+	@echo "floor_wrap and apb_reset reject the unsigned floor order and the cleared command fields"
 
 # Samples after a grid load must not depend on what the grids held at power
 # up. The runs whose video starts before or during the grid load are made

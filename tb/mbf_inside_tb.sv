@@ -976,6 +976,12 @@ module mbf_inside_tb;
     end
   end
 
+  // The two runs below force signals inside the design by their names. The
+  // sign-off command's mutant draws build this bench on a flat design, where
+  // those names do not exist, so they are built only with MBF_FORCED_RUNS
+  // defined (make check-port-faults).
+`ifdef MBF_FORCED_RUNS
+
   // ==========================================================================
   // Floor at the 16-bit row wrap
   // ==========================================================================
@@ -1184,6 +1190,8 @@ module mbf_inside_tb;
       bench.wrapper_done = 1'b1;
     end
   end
+
+`endif
 
   // ==========================================================================
   // Summary
