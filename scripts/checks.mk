@@ -25,6 +25,7 @@ BIST_JOBS         ?= 1
 .PHONY: check-scan check-four-state check-bist-netlist check-scan-bad check-four-state-bad check-bist-netlist-bad
 .PHONY: check-row-wrap check-row-wrap-bad check-beam-wrap check-beam-wrap-bad check-beam-wrap-early
 .PHONY: check-beam-feeds check-beam-feeds-bad check-row-switch check-port-faults check-port-faults-bad
+.PHONY: check-switch-latency
 .PHONY: check-sram-fills check-sram-fills-bad check-reset-seeds check-reset-seeds-bad
 
 # ----------------------------------------------------------------------------
@@ -189,6 +190,32 @@ check-port-faults-bad:
 	  grep -q "^ERROR .*\[$$run\]" $$folder/run.log || { echo "$$name: not caught by $$run"; exit 1; }; \
 	done
 	@echo "floor_wrap and apb_reset reject the unsigned floor order and the cleared command fields"
+
+# Row switches on random grids within the calibration limits: beam 0 alone on
+# twelve grids of gen_switch_grids.py at grid shifts 0 and 1, every position
+# held to the specification's limit of 18 cycles
+SWITCH_LATENCY_DIR    := $(NETLIST_CHECKS_DIR)/switch_latency
+SWITCH_LATENCY_GRIDS  ?= 12
+SWITCH_LATENCY_LIMIT  := 18
+
+check-switch-latency:
+	@rm -rf $(SWITCH_LATENCY_DIR) && mkdir -p $(SWITCH_LATENCY_DIR)
+	$(PYTHON) tests/cases/gen_switch_grids.py $(SWITCH_LATENCY_DIR) $(SWITCH_LATENCY_GRIDS)
+	@for index in $$(seq 0 $$(( $(SWITCH_LATENCY_GRIDS) - 1 ))); do for shift in 0 1; do \
+	  name=q$${index}_$$shift; \
+	  $(call bench_args,$(RELEASE_RTL),$(SWITCH_LATENCY_DIR)/$$name.args,+test=switch_file \
+	    +grid_file=$(SWITCH_LATENCY_DIR)/grid_q$$index.hex +shift=$$shift +latency_limit=$(SWITCH_LATENCY_LIMIT)); \
+	  echo $$name; done; done | \
+	  xargs -P 4 -I RUN sh -c 'SIM_THREADS=1 $(SIM_RUN) rtl mbf_tb $(SWITCH_LATENCY_DIR)/RUN.args $(SWITCH_LATENCY_DIR)/RUN.log; \
+	    worst=$$(sed -n "s/^row switch grid file: worst latency \(.*\)/\1/p" $(SWITCH_LATENCY_DIR)/RUN.log); \
+	    if grep -q "^BENCH PASS" $(SWITCH_LATENCY_DIR)/RUN.log; then echo "PASS  RUN  $$worst"; else echo "FAIL  RUN  $$worst"; fi' | \
+	  sort -V > $(SWITCH_LATENCY_DIR)/summary.rpt
+	@cat $(SWITCH_LATENCY_DIR)/summary.rpt
+	@grep -h "^ERROR" $(SWITCH_LATENCY_DIR)/*.log | head -5
+	@count=$$(grep -c "^PASS" $(SWITCH_LATENCY_DIR)/summary.rpt); expected=$$(( 2 * $(SWITCH_LATENCY_GRIDS) )); \
+	  echo "$$count of $$expected runs within $(SWITCH_LATENCY_LIMIT) cycles"; \
+	  if [ "$$count" -ne "$$expected" ]; then echo "check-switch-latency FAIL"; exit 1; fi
+	@echo "check-switch-latency PASS"
 
 # Samples after a grid load must not depend on what the grids held at power
 # up. The runs whose video starts before or during the grid load are made

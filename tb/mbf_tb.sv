@@ -107,7 +107,7 @@ module mbf_tb;
 
   function automatic bit tap_clocked(input string name);
     return !(name inside {"latency", "edges", "limits", "enables", "backpressure", "grid", "orders", "order_errors",
-                          "jumps", "row_wrap", "beam_wrap", "late_jump", "row_switch", "apb_reset",
+                          "jumps", "row_wrap", "beam_wrap", "late_jump", "row_switch", "switch_file", "apb_reset",
                           "floor_wrap"});
   endfunction
 
@@ -449,6 +449,8 @@ module mbf_tb;
   int          lat_min    [4];
   int          lat_max    [4];
   bit          latency_exact = 1'b0;
+  int          latency_allowed = LATENCY;
+  int          late_count = 0;
   bit          all_ready = 1'b1;
   bit          first_latency_check = 1'b1;
   int          worst_exact = 0;
@@ -652,8 +654,11 @@ module mbf_tb;
       fail($sformatf("beam %0d line %0d x %0d: latency %0d cycles, below %0d", b, line, x, latency, LATENCY));
     if (latency_exact && latency != LATENCY) begin
       if (latency > worst_exact) worst_exact = latency;
-      fail_once("uncontended latency", $sformatf("beam %0d line %0d x %0d: uncontended latency %0d cycles, expected %0d",
-                                                 b, line, x, latency, LATENCY));
+      late_count++;
+      if (latency > latency_allowed)
+        fail_once("uncontended latency", $sformatf("beam %0d line %0d x %0d: uncontended latency %0d cycles, expected %s%0d",
+                                                   b, line, x, latency, latency_allowed > LATENCY ? "at most " : "",
+                                                   latency_allowed));
     end
     if (pend_first[b][slot] && all_ready && first_latency_check) begin
       first_checked++;
@@ -2830,6 +2835,7 @@ module mbf_tb;
                                           triangle(c, r + 2, 120, 30));
         "w0":     nodes[0][n] = grid[n];
         "w3":     nodes[0][n] = grid[3 * GRID_NODES + n];
+        "file":   nodes[0][n] = file_nodes[n];
         default:  stop_failed($sformatf("no row switch grid %s", grid_name));
       endcase
     end
@@ -2853,7 +2859,9 @@ module mbf_tb;
     path_start(1, span(0, LINE - 1, 1), 1'b0, SWEEP_GAP, 4'b0001);
     drain($sformatf("row switches on grid %s", grid_name));
     latency_exact = 1'b0;
-    $display("row switch grid %s: worst latency %0d", grid_name, worst_exact > 0 ? worst_exact : LATENCY);
+    $display("row switch grid %s: worst latency %0d, %0d positions above %0d", grid_name,
+             worst_exact > 0 ? worst_exact : LATENCY, late_count, LATENCY);
+    late_count = 0;
     if (worst > worst_exact) worst_exact = worst;
   endtask
 
@@ -2867,6 +2875,24 @@ module mbf_tb;
     switch_lines("smooth");
     switch_lines("w0");
     switch_lines("w3");
+  endtask
+
+  // Beam 0 alone as in row_switch, on the first 96 nodes of a grid file
+  // (+grid_file, +shift), each position held to +latency_limit cycles
+  logic [63:0] file_nodes [GRID_NODES];
+
+  task automatic run_switch_file();
+    string name;
+    if (!$value$plusargs("grid_file=%s", name)) stop_failed("switch_file needs +grid_file");
+    if ($value$plusargs("latency_limit=%d", latency_allowed)) begin end
+    $readmemh(name, file_nodes);
+    load_case("w", 1, 1'b0);
+    computed = 1'b1;
+    frame_height = SWITCH_HEIGHT;
+    grid_shift = 0;
+    if ($value$plusargs("shift=%d", grid_shift)) begin end
+    power_up(1'b0);
+    switch_lines("file");
   endtask
 
   // ==========================================================================
@@ -3357,6 +3383,7 @@ module mbf_tb;
       "limit_grid":   run_limit_grid();
       "late_jump":    run_late_jump();
       "row_switch":   run_row_switch();
+      "switch_file":  run_switch_file();
       "bist_reset":   run_bist_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
