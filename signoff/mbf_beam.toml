@@ -26,7 +26,12 @@ plusargs = ["+test=bist_fault +fail_mask=aa4 +faults=2:sa1:5:17,5:sa0:500:40,7:c
             "+test=jumps",
             "+test=orders +video_hold=10:0:5:2560",
             "+test=orders +video_hold=16:0:16:768",
-            "+test=orders +video_hold=14:128:11:1920"]
+            "+test=orders +video_hold=14:128:11:1920",
+            "+test=limit_grid",
+            "+test=late_jump",
+            "+test=late_jump +jump=frame",
+            "+test=row_switch",
+            "+test=bist_reset"]
 
 # Port budgets, derived in the specification from the top's paths
 [[timing.port]]

@@ -2820,6 +2820,8 @@ module mbf_tb;
   // steps    dx -32, 0 and +32, dy +40 in columns 0 to 15 and -40 after
   // smooth   dy rising and falling by 30 a column, each emitter a column on
   // w0, w3   the nodes of beams 0 and 3 of grid w
+  // stagger  dy of +100 and -100 changing every four columns, each emitter
+  //          a column after the one before, so that the three switch apart
   localparam int SWITCH_HEIGHT = 8;
 
   task automatic switch_lines(input string grid_name);
@@ -2836,6 +2838,8 @@ module mbf_tb;
         "w0":     nodes[0][n] = grid[n];
         "w3":     nodes[0][n] = grid[3 * GRID_NODES + n];
         "file":   nodes[0][n] = file_nodes[n];
+        "stagger": nodes[0][n] = node_word(-32, 0, 32, (c + 8) / 4 % 2 ? -100 : 100, (c + 7) / 4 % 2 ? -100 : 100,
+                                           (c + 6) / 4 % 2 ? -100 : 100);
         default:  stop_failed($sformatf("no row switch grid %s", grid_name));
       endcase
     end
@@ -2875,6 +2879,7 @@ module mbf_tb;
     switch_lines("smooth");
     switch_lines("w0");
     switch_lines("w3");
+    switch_lines("stagger");
   endtask
 
   // Beam 0 alone as in row_switch, on the first 96 nodes of a grid file
