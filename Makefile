@@ -117,7 +117,7 @@ OWN_CHECKS := check-scan check-four-state check-power check-ir check-tm2 check-f
               check-floorplan-final check-bist-netlist check-power-bad check-scan-bad check-four-state-bad \
               check-flat-bad check-insertion-bad check-bist-netlist-bad ci-floorplan-bad check-row-wrap \
               check-row-wrap-bad check-beam-wrap check-beam-wrap-early check-beam-wrap-bad check-sram-fills \
-              check-sram-fills-bad check-reset-seeds check-reset-seeds-bad check-beam-feeds check-beam-feeds-bad \
+              check-sram-fills-bad check-reset-seeds check-reset-seeds-bad check-beam-feeds check-beam-feeds-bad check-row-switch \
               check-port-faults check-port-faults-bad check-switch-latency
 
 .PHONY: signoff signoff-beam signoff-top check-floorplan-final

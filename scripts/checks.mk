@@ -24,7 +24,7 @@ BIST_JOBS         ?= 1
 
 .PHONY: check-scan check-four-state check-bist-netlist check-scan-bad check-four-state-bad check-bist-netlist-bad
 .PHONY: check-row-wrap check-row-wrap-bad check-beam-wrap check-beam-wrap-bad check-beam-wrap-early
-.PHONY: check-beam-feeds check-beam-feeds-bad check-port-faults check-port-faults-bad
+.PHONY: check-beam-feeds check-beam-feeds-bad check-row-switch check-port-faults check-port-faults-bad
 .PHONY: check-switch-latency
 .PHONY: check-sram-fills check-sram-fills-bad check-reset-seeds check-reset-seeds-bad
 
@@ -139,6 +139,19 @@ check-beam-feeds:
 	@count=$$(grep -c "^PASS" $(BEAM_FEEDS_DIR)/summary.rpt); \
 	  if [ "$$count" -ne $(words $(BEAM_FEEDS)) ]; then echo "check-beam-feeds FAIL, $$count of $(words $(BEAM_FEEDS)) feeds passed"; exit 1; fi
 	@echo "check-beam-feeds PASS"
+
+# Row switches at the uncontended latency: beam 0 alone on four grids, every
+# position held to 15 cycles
+ROW_SWITCH_DIR := $(NETLIST_CHECKS_DIR)/row_switch
+
+check-row-switch:
+	@rm -rf $(ROW_SWITCH_DIR) && $(call bench_args,$(RELEASE_RTL),$(ROW_SWITCH_DIR)/run.args,+test=row_switch)
+	@$(SIM_RUN) rtl mbf_tb $(ROW_SWITCH_DIR)/run.args $(ROW_SWITCH_DIR)/run.log; \
+	  status=$$?; \
+	  grep -E "^(ERROR|BENCH)" $(ROW_SWITCH_DIR)/run.log | head -10; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(ROW_SWITCH_DIR)/run.log; then \
+	    echo "check-row-switch FAIL, see $(ROW_SWITCH_DIR)/run.log"; exit 1; fi
+	@echo "check-row-switch PASS"
 
 # Runs of the second testbench that force signals inside the design, so they
 # run here on the RTL and not in the sign-off command's mutant draws, whose
