@@ -60,14 +60,11 @@ R9    An APB grid write in flight at a core   minor     Such an access ends with
       ends with an error, and an                        core reset, and the registers at SRAM
       asynchronous reset can move an SRAM               pins reset synchronously.
       enable inside its setup window.
-R10   When dy crosses a whole row, two        minor     The switch is made within the band of   workload,
-      successive positions need three rows              dy from 0 to 1/16 row, where either     latency,
-      while the staging holds two, which                pair gives the sample. The emitter      row_switch
-      costs a bubble of about six cycles a              fetches the new pair in the free
-      crossing.                                         cycles after its positions and reads
-                                                        it once staged (specification,
-                                                        section 4). Close or steep crossings
-                                                        can still wait 1 to 5 cycles.
+R10   When dy crosses a whole row, two        minor     None in the architecture. The bubble    workload
+      successive positions need three rows              is small against the line budget and
+      while the staging holds two, which                is measured by the worst-case
+      costs a bubble of about six cycles a              workload.
+      crossing.
 R11   A partition of 1180 x 790 um at 53%     minor     The partition grows to about 1230 x     floorplan check
       leaves too little area for an average             820 um, which still fits west of the
       instance.                                         fuse keep-out.

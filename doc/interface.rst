@@ -295,10 +295,9 @@ between ``pos{b}`` and ``emit{b}``. The uncontended latency is 15 cycles for
 every position and every beam. A position taken at edge t (valid and ready
 high) gives a sample that is valid after edge t + 14 and is taken at edge
 t + 15 when ``emit{b}_ready`` is high. The specification's limit is 18 cycles.
-Within the limits of section 2.3, a row switch where the colours of a beam
-cross rows a few positions apart with steep changes of dy can still hold
-positions at that switch for 1 to 5 more cycles without contention
-(specification, section 4), so such positions can exceed that limit.
+At a row switch, where dy of an emitter crosses a whole row, positions can
+take up to 9 more cycles without contention (specification, section 4), which
+exceeds that limit.
 
 Contention only adds cycles. Its causes are a bank conflict, a word that the
 writer has not reached, back-pressure on ``emit{b}_ready``, a sweep gap

@@ -328,33 +328,16 @@ line leaves the boundary register, the first cell of the beam's next line is
 loaded, which takes about eight cycles and is hidden by the sweep gap. The
 staging is warm at the start of a line for the same reason (section 5.4).
 
-A row switch occurs when dy of an emitter changes sign, so that its row pair
-changes between (y - 1, y) and (y, y + 1). With dy from 0 to 1/16 row (the
-band) the bottom row has weight 0, and the lower pair gives the same sample
-when its bottom row is taken as the top row. The switch is therefore made
-inside the band, ahead of the position that needs the new pair. A position
-whose dy is in the band reads the pair that its emitter read last. When a
-position of an emitter near the switch leaves the lookup and no position
-follows it in the next cycle, that free cycle is marked in a register, and
-the emitter looks up the pair beyond the switch (the lower one when dy falls)
-in it and requests the first two words of that pair's window. Once both are
-staged or requested, its following positions read the new pair, and the
-position where dy leaves the band finds its words staged. When dy moves by
-4/256 row or more a position, the band may hold only two positions, so the
-free-cycle lookups then start 1/16 row before it. One emitter moves at a time,
-one with such a short band first and otherwise red, green and blue in turn.
-While it moves, its window is two words long on each pair, so that the four
-entries hold both pairs beside the words that positions in flight still name.
-
-Without contention a switch adds no cycles when every emitter has moved before
-its dy leaves the band. Because the emitters move in turn, this can fail
-within the calibration limits of the interface specification. Where the
-colours of a beam cross a few positions apart with steep changes of dy, or the
-last emitter to move needs a third word of the new pair while its entries are
-still named by positions in flight, positions at the switch wait 1 to 5 more
-cycles (up to 20 cycles in all on random grids within those limits, beam 0
-alone), which can exceed the limit of 18 cycles. These waits are counted in
-the line budget, which the workload and limit_grid runs measure.
+A row switch occurs when dy of an emitter crosses a whole row, so that
+successive positions need the row pairs (y, y+1) and (y+1, y+2) while both are
+in flight. The staging holds two-row entries, and the words beyond a switch
+are fetched on the new pair only when the first position that needs them
+reaches the lookup, while entries named by positions in flight take up the
+room. The positions at the switch then wait for new reads. Without contention
+they waited up to 9 more cycles in the grids that were run (24 cycles in all,
+beam 0 alone), which exceeds the specification's limit of 18 cycles. The waits
+are counted in the line budget, which the workload and limit_grid runs
+measure.
 
 ------------------------
 5 Line buffer protocol

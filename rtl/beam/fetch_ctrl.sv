@@ -31,7 +31,6 @@ module fetch_ctrl #(
   output logic [2:0]                        look_same,
   output logic [2:0][8:0]                   look_word,
   output logic [2:0]                        look_second,
-  output logic [2:0]                        look_moving,
   output logic [2:0][STAGE_WORDS-1:0]       in_use,
   input  logic [2:0][WINDOW-1:0]            have,
   input  logic [2:0][IDX_BITS-1:0]          have_first,
@@ -64,7 +63,6 @@ module fetch_ctrl #(
   output logic [2:0][IDX_BITS-1:0]          sel_idx_b,
   output logic [2:0]                        sel_half_a,
   output logic [2:0]                        sel_half_b,
-  output logic [2:0]                        sel_swap,
   output logic [2:0][3:0]                   sel_wx,
   output logic [2:0][3:0]                   sel_wy,
   output logic [2:0]                        sel_load,
@@ -102,7 +100,6 @@ module fetch_ctrl #(
   logic             s_phantom;
   logic [2:0]       s_en;
   logic             s_exit;
-  logic             gap_open;
   logic             s_free;
   logic             load_s;
   logic             skid_valid;
@@ -113,13 +110,13 @@ module fetch_ctrl #(
   logic [2:0]       skid_en;
   logic [15:0]      skid_base;
   logic [2:0][9:0]  skid_dx;
-  logic [2:0][8:0]  skid_dy;
+  logic [2:0][4:0]  skid_dy;
   logic             src_valid;
   logic             src_eol;
   logic             src_phantom;
   logic [2:0]       src_en;
   logic [2:0][9:0]  src_dx;
-  logic [2:0][8:0]  src_dy;
+  logic [2:0][4:0]  src_dy;
 
   // Skid entry ahead of the source stage
   // The offset stages stop on the registered skid_valid rather than on the
@@ -172,7 +169,7 @@ module fetch_ctrl #(
   for (genvar e = 0; e < 3; e++) begin : g_skid
     logic       clk_skid_lane;
     logic [9:0] dx;
-    logic [8:0] dy;
+    logic [4:0] dy;
 
     clk_gate u_skid_gate (
       .clk     (clk_emit[e]),
@@ -183,7 +180,7 @@ module fetch_ctrl #(
 
     always_ff @(posedge clk_skid_lane) begin
       dx <= in_dx[e];
-      dy <= {in_dy[e][9], in_dy[e][7:0]};
+      dy <= {in_dy[e][9], in_dy[e][7:4]};
     end
 
     assign skid_dx[e] = dx;
@@ -205,7 +202,7 @@ module fetch_ctrl #(
       src_en      = in_en;
       src_dx      = in_dx;
       for (int e = 0; e < 3; e++) begin
-        src_dy[e] = {in_dy[e][9], in_dy[e][7:0]};
+        src_dy[e] = {in_dy[e][9], in_dy[e][7:4]};
       end
     end
   end
@@ -251,13 +248,6 @@ module fetch_ctrl #(
   logic [2:0]       s_half_b;
   logic [2:0][3:0]  s_wx;
   logic [2:0][3:0]  s_wy;
-  logic [2:0]       s_band;
-  logic [2:0]       s_lower;
-  logic [2:0]       wants;
-  logic [2:0]       s_steep;
-  logic [2:0]       moving;
-  logic [2:0]       flip;
-  logic [2:0]       gap_swap;
 
   for (genvar e = 0; e < 3; e++) begin : g_source
     logic               from_skid;
@@ -273,17 +263,6 @@ module fetch_ctrl #(
     logic signed [11:0] ry;
     logic [10:0]        ra;
     logic               same;
-    logic signed [9:0]  dy_step;
-    logic               steep;
-    logic               band;
-    logic               close;
-    logic               near;
-    logic signed [11:0] ry_other;
-    logic [10:0]        ra_other;
-    logic               same_other;
-    logic [15:0]        row_own;
-    logic [15:0]        row_other;
-    logic               take_lower;
     logic [15:0]        row_held;
     logic               same_held;
     logic [8:0]         word_held;
@@ -291,17 +270,8 @@ module fetch_ctrl #(
     logic               half_a_held;
     logic               half_b_held;
     logic [3:0]         wx_held;
-    logic [8:0]         dy_held;
-    logic               band_held;
-    logic               near_held;
-    logic               steep_held;
-    logic               lower_held;
-    logic               falling_held;
-    logic [15:0]        other_row_held;
-    logic               other_same_held;
+    logic [3:0]         wy_held;
     logic               clk_lane;
-    logic               clk_switch;
-    logic               clk_other;
 
     // Each emitter takes the shared position fields only for its own
     // positions, so the arithmetic of an emitter that is off stays still.
@@ -318,29 +288,9 @@ module fetch_ctrl #(
     assign pb      = (px_next < 0) ? 10'd0 : ((px_next > 12'sd1023) ? 10'd1023 : px_next[9:0]);
 
     // The low byte of 256 line + dy is dy's own, so ry is line or line - 1
-    assign ry   = $signed({1'b0, lane_line}) - 12'($unsigned(src_dy[e][8]));
+    assign ry   = $signed({1'b0, lane_line}) - 12'($unsigned(src_dy[e][4]));
     assign ra   = (ry < 0) ? 11'd0 : ((ry > $signed({1'b0, last_row})) ? last_row : ry[10:0]);
     assign same = (ry < 0) || (ry >= $signed({1'b0, last_row}));
-
-    // Row switch zone
-    // With dy from 0 to 1/16 row (the band) the bottom row has weight 0, so
-    // the lower pair serves the position as well as its own pair does. When
-    // dy moves by 4/256 row or more a position the band is short, and the
-    // zone then also takes dy from -1/16 to 0 and from 1/16 to 2/16 row.
-    assign dy_step  = 10'($signed(src_dy[e])) - 10'($signed(dy_held));
-    assign steep    = (dy_step >= 10'sd4) || (dy_step <= -10'sd4);
-    assign band     = !src_dy[e][8] && (src_dy[e][7:4] == 4'd0);
-    assign close    = src_dy[e][8] ? (src_dy[e][7:4] == 4'd15) : (src_dy[e][7:5] == 3'd0);
-    assign near     = band || (steep && close);
-    assign ry_other = $signed({1'b0, lane_line}) - 12'($unsigned(!src_dy[e][8]));
-    assign ra_other = (ry_other < 0) ? 11'd0 : ((ry_other > $signed({1'b0, last_row})) ? last_row : ry_other[10:0]);
-    assign same_other = (ry_other < 0) || (ry_other >= $signed({1'b0, last_row}));
-    assign row_own    = lane_base + {5'd0, ra};
-    assign row_other  = lane_base + {5'd0, ra_other};
-
-    // A position in the band reads the pair that its emitter read last, so
-    // its row is chosen here rather than at the lookup
-    assign take_lower = band && (lower_held ^ flip[e]);
 
     clk_gate u_lane_gate (
       .clk     (clk_emit[e]),
@@ -350,69 +300,15 @@ module fetch_ctrl #(
     );
 
     always_ff @(posedge clk_lane) begin
+      row_held    <= lane_base + {5'd0, ra};
+      same_held   <= same;
       word_held   <= pa[9:1];
       second_held <= (pb[9:1] != pa[9:1]);
       half_a_held <= pa[0];
       half_b_held <= pb[0];
       wx_held     <= xs[3:0];
-      band_held   <= band;
-      near_held   <= near;
-      steep_held  <= steep;
+      wy_held     <= src_dy[e][3:0];
     end
-
-    // Pair on the other side of the switch
-    clk_gate u_other_gate (
-      .clk     (clk_emit[e]),
-      .en      ((load_s && src_en[e] && close) || !rst_n),
-      .test_en (scan_en),
-      .gclk    (clk_other)
-    );
-
-    always_ff @(posedge clk_other) begin
-      other_row_held  <= take_lower ? row_own : row_other;
-      other_same_held <= take_lower ? same : same_other;
-    end
-
-    // Last dy, pair read in the band, direction of dy and the pair looked up
-    // The last dy resets to zero, since through the zone test it reaches the
-    // enable of this gate. When a moving emitter's position leaves the
-    // lookup with none behind it, its row pair becomes the one beyond the
-    // switch for the free cycle.
-    clk_gate u_switch_gate (
-      .clk     (clk_emit[e]),
-      .en      ((load_s && src_en[e]) || flip[e] || gap_swap[e] || !rst_n),
-      .test_en (scan_en),
-      .gclk    (clk_switch)
-    );
-
-    always_ff @(posedge clk_switch) begin
-      if (load_s && src_en[e]) begin
-        row_held  <= take_lower ? row_other : row_own;
-        same_held <= take_lower ? same_other : same;
-      end else if (gap_swap[e]) begin
-        row_held  <= other_row_held;
-        same_held <= other_same_held;
-      end
-    end
-
-    always_ff @(posedge clk_switch or negedge rst_n) begin
-      if (!rst_n) begin
-        dy_held      <= 9'd0;
-        lower_held   <= 1'b0;
-        falling_held <= 1'b0;
-      end else if (load_s && src_en[e]) begin
-        dy_held    <= src_dy[e];
-        lower_held <= band ? (lower_held ^ flip[e]) : src_dy[e][8];
-        if (near) begin
-          falling_held <= dy_step[9] || (falling_held && (dy_step == 10'sd0));
-        end
-      end else if (flip[e]) begin
-        lower_held <= !lower_held;
-      end
-    end
-
-    // The pair beyond the switch is the lower one when dy falls
-    assign wants[e] = s_en[e] && near_held && (lower_held != falling_held);
 
     assign s_row[e]    = row_held;
     assign s_same[e]   = same_held;
@@ -421,51 +317,10 @@ module fetch_ctrl #(
     assign s_half_a[e] = half_a_held;
     assign s_half_b[e] = half_b_held;
     assign s_wx[e]     = wx_held;
-    assign s_wy[e]     = dy_held[7:4];
-
-    assign s_band[e]  = band_held;
-    assign s_steep[e] = steep_held;
-    assign s_lower[e] = lower_held;
+    assign s_wy[e]     = wy_held;
   end
 
-  // One emitter moves at a time, one with a short band first, then red
-  // first. A moving emitter keeps two words of each pair, and the others
-  // keep their whole windows ahead meanwhile.
-  logic [2:0] urgent;
-  logic [2:0] pool;
-
-  assign urgent    = wants & s_steep;
-  assign pool      = (urgent != 3'b000) ? urgent : wants;
-  assign moving[0] = pool[0];
-  assign moving[1] = pool[1] && !pool[0];
-  assign moving[2] = pool[2] && !pool[0] && !pool[1];
-
-  // In the free cycle after a position leaves the lookup, the moving emitter
-  // looks up the pair beyond the switch for that position and fetches its
-  // two words. It reads that pair from the next position in the band on once
-  // both are staged or requested (flip), so dy leaves the band without new
-  // reads. Meanwhile the window of each of its pairs is two words long.
-  // The free cycle is registered at the position's exit, where the moving
-  // emitter also takes the pair beyond as its row pair. The flush stays out
-  // of the marker, since the lookup's hold and the gate enables behind it
-  // have no room for a path from the flush input through the lookup.
-  logic [2:0] gap_look;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gap_open <= 1'b0;
-    end else begin
-      gap_open <= s_exit && !src_valid && (moving != 3'b000);
-    end
-  end
-
-  for (genvar e = 0; e < 3; e++) begin : g_look
-    assign gap_swap[e]    = s_exit && !src_valid && moving[e];
-    assign gap_look[e]    = gap_open && moving[e];
-    assign look_valid[e]  = (s_valid && s_en[e]) || gap_look[e];
-    assign look_moving[e] = look_valid[e] && moving[e];
-  end
-
+  assign look_valid  = s_valid ? s_en : 3'b000;
   assign look_row    = s_row;
   assign look_same   = s_same;
   assign look_word   = s_word;
@@ -515,9 +370,8 @@ module fetch_ctrl #(
               lacks = 1'b0;
             end
           end
-          needed = s_valid && ((offset[e][k][g] == 9'd0) || ((offset[e][k][g] == 9'd1) && s_second[g]));
-          takes[e][k][g] = look_valid[g] && pair_same[e][g] && lacks
-                        && (offset[e][k][g] < (look_moving[g] ? 9'd2 : 9'(WINDOW)))
+          needed = (offset[e][k][g] == 9'd0) || ((offset[e][k][g] == 9'd1) && s_second[g]);
+          takes[e][k][g] = look_valid[g] && pair_same[e][g] && (offset[e][k][g] < 9'(WINDOW)) && lacks
                         && (needed ? room_needed[g] : room_ahead[g]);
         end
         candidate[e][k] = look_valid[e] && takes[e][k][e] && ({1'b0, s_word[e]} + 10'(k) <= 10'd511);
@@ -567,14 +421,10 @@ module fetch_ctrl #(
   assign issue = found && credit_ok && !flush;
 
   for (genvar g = 0; g < 3; g++) begin : g_alloc
-    assign alloc_needed[g] = s_valid && ((pick_offset[g] == 9'd0) || ((pick_offset[g] == 9'd1) && s_second[g]));
+    assign alloc_needed[g] = (pick_offset[g] == 9'd0) || ((pick_offset[g] == 9'd1) && s_second[g]);
     assign alloc_go[g]     = issue && pick_cover[g];
     assign alloc_idx[g]    = alloc_needed[g] ? room_needed_idx[g] : room_ahead_idx[g];
     assign clear_go[g]     = s_valid && !s_en[g] && holds_any[g] && !flush;
-    // The moving emitter takes the pair beyond the switch once both words are
-    // staged or requested now
-    assign flip[g]         = gap_look[g] && (have[g][0] || (alloc_go[g] && (pick_offset[g] == 9'd0)))
-                          && (have[g][1] || (alloc_go[g] && (pick_offset[g] == 9'd1)));
   end
 
   // A beam with every emitter off looks nothing up, so its entries would wait
@@ -739,7 +589,6 @@ module fetch_ctrl #(
     logic [IDX_BITS-1:0] idx_b  [DELAY];
     logic                half_a [DELAY];
     logic                half_b [DELAY];
-    logic                swap   [DELAY];
     logic [3:0]          wx     [DELAY];
     logic [3:0]          wy     [DELAY];
 
@@ -751,14 +600,12 @@ module fetch_ctrl #(
       logic [IDX_BITS-1:0] next_idx_b;
       logic                next_half_a;
       logic                next_half_b;
-      logic                next_swap;
       logic [3:0]          next_wx;
       logic [3:0]          next_wy;
       logic [IDX_BITS-1:0] held_idx_a;
       logic [IDX_BITS-1:0] held_idx_b;
       logic                held_half_a;
       logic                held_half_b;
-      logic                held_swap;
       logic [3:0]          held_wx;
       logic [3:0]          held_wy;
 
@@ -768,7 +615,6 @@ module fetch_ctrl #(
         assign next_idx_b  = entry_b[e];
         assign next_half_a = s_half_a[e];
         assign next_half_b = s_half_b[e];
-        assign next_swap   = s_band[e] && s_lower[e];
         assign next_wx     = s_wx[e];
         assign next_wy     = s_wy[e];
       end else begin : g_next
@@ -777,7 +623,6 @@ module fetch_ctrl #(
         assign next_idx_b  = idx_b[i-1];
         assign next_half_a = half_a[i-1];
         assign next_half_b = half_b[i-1];
-        assign next_swap   = swap[i-1];
         assign next_wx     = wx[i-1];
         assign next_wy     = wy[i-1];
       end
@@ -794,7 +639,6 @@ module fetch_ctrl #(
         held_idx_b  <= next_idx_b;
         held_half_a <= next_half_a;
         held_half_b <= next_half_b;
-        held_swap   <= next_swap;
         held_wx     <= next_wx;
         held_wy     <= next_wy;
       end
@@ -803,7 +647,6 @@ module fetch_ctrl #(
       assign idx_b[i]  = held_idx_b;
       assign half_a[i] = held_half_a;
       assign half_b[i] = held_half_b;
-      assign swap[i]   = held_swap;
       assign wx[i]     = held_wx;
       assign wy[i]     = held_wy;
     end
@@ -825,7 +668,6 @@ module fetch_ctrl #(
     assign sel_idx_b[e]  = idx_b[DELAY-1];
     assign sel_half_a[e] = half_a[DELAY-1];
     assign sel_half_b[e] = half_b[DELAY-1];
-    assign sel_swap[e]   = swap[DELAY-1];
     assign sel_wx[e]     = wx[DELAY-1];
     assign sel_wy[e]     = wy[DELAY-1];
     assign sel_load[e]   = !back_hold && !flush && sel_want[e];

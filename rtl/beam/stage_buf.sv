@@ -17,7 +17,6 @@ module stage_buf #(
   input  logic                   look_same,
   input  logic [8:0]             look_word,
   input  logic                   look_second,
-  input  logic                   look_moving,
   input  logic [STAGE_WORDS-1:0] in_use,
   output logic [WINDOW-1:0]      have,
   output logic [IDX_BITS-1:0]    have_first,
@@ -49,7 +48,6 @@ module stage_buf #(
   input  logic [IDX_BITS-1:0]    sel_idx_b,
   input  logic                   sel_half_a,
   input  logic                   sel_half_b,
-  input  logic                   sel_swap,
   input  logic [3:0]             sel_wx,
   input  logic [3:0]             sel_wy,
   input  logic                   sel_load,
@@ -83,7 +81,6 @@ module stage_buf #(
   // ---------------------------------------------------------------------------
 
   logic [STAGE_WORDS-1:0] in_window;
-  logic [STAGE_WORDS-1:0] near_pair;
   logic [STAGE_WORDS-1:0] needed;
   logic [STAGE_WORDS-1:0] free_needed;
   logic [STAGE_WORDS-1:0] free_ahead;
@@ -93,7 +90,6 @@ module stage_buf #(
     have_first  = '0;
     have_second = '0;
     in_window   = '0;
-    near_pair   = '0;
     needed      = '0;
     for (int j = 0; j < STAGE_WORDS; j++) begin
       logic       pair_hit;
@@ -112,16 +108,13 @@ module stage_buf #(
         have_second = IDX_BITS'(j);
       end
       in_window[j] = pair_hit && (distance < 9'(WINDOW));
-      near_pair[j] = look_valid && held[j] && (distance < 9'd2);
       needed[j]    = pair_hit && ((distance == 9'd0) || ((distance == 9'd1) && look_second));
     end
   end
 
-  // A needed word may replace a word further ahead; a word ahead may not.
-  // While the emitter moves to the pair beyond a row switch, the first two
-  // words of the window are kept on either pair.
+  // A needed word may replace a word further ahead; a word ahead may not
   assign free_needed = ~held | (~pending & ~in_use & ~needed);
-  assign free_ahead  = ~held | (~pending & ~in_use & ~(look_moving ? near_pair : in_window));
+  assign free_ahead  = ~held | (~pending & ~in_use & ~in_window);
 
   always_comb begin
     room_needed_idx = '0;
@@ -303,13 +296,9 @@ module stage_buf #(
     .gclk    (clk_select)
   );
 
-  // A position in the band that reads the lower pair takes that pair's
-  // bottom row as its top row, which then has the whole weight.
   always_ff @(posedge clk_select) begin
-    pix_upper_a <= sel_swap ? (sel_half_a ? lower_word_a[19:10] : lower_word_a[9:0])
-                            : (sel_half_a ? upper_word_a[19:10] : upper_word_a[9:0]);
-    pix_upper_b <= sel_swap ? (sel_half_b ? lower_word_b[19:10] : lower_word_b[9:0])
-                            : (sel_half_b ? upper_word_b[19:10] : upper_word_b[9:0]);
+    pix_upper_a <= sel_half_a ? upper_word_a[19:10] : upper_word_a[9:0];
+    pix_upper_b <= sel_half_b ? upper_word_b[19:10] : upper_word_b[9:0];
     pix_lower_a <= sel_half_a ? lower_word_a[19:10] : lower_word_a[9:0];
     pix_lower_b <= sel_half_b ? lower_word_b[19:10] : lower_word_b[9:0];
     pix_wx      <= sel_wx;
