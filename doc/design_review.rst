@@ -60,10 +60,10 @@ R9    An APB grid write in flight at a core   minor     Such an access ends with
       ends with an error, and an                        core reset, and the registers at SRAM
       asynchronous reset can move an SRAM               pins reset synchronously.
       enable inside its setup window.
-R10   When dy crosses a whole row, two        minor     None in the architecture. The bubble    workload
-      successive positions need three rows              is small against the line budget and
-      while the staging holds two, which                is measured by the worst-case
-      costs a bubble of about six cycles a              workload.
+R10   When dy crosses a whole row, two        minor     None in the architecture. The bubble    workload,
+      successive positions need three rows              is counted in the line budget. It also  limit_grid
+      while the staging holds two, which                adds to the latency of the positions
+      costs a bubble of about six cycles a              at the switch, which P5 covers.
       crossing.
 R11   A partition of 1180 x 790 um at 53%     minor     The partition grows to about 1230 x     floorplan check
       leaves too little area for an average             820 um, which still fits west of the
@@ -375,3 +375,38 @@ G9    The mark's release skipped because the  minor     None. Work from before t
       65,536 rows.                                      65,536 rows ahead of the video, where
                                                         the line buffer's own rows alias too.
 ====  ======================================  ========  ======================================  ================
+
+Five faults were then found by simulating release 1.4 at the ports of both
+levels, and the top's IR sign-off was found fed at release 1.0's tap places.
+Each fault has a run that failed on release 1.4 (run 048).
+
+====  ======================================  ========  ======================================  ====================
+ID    Failing case                            Severity  Fix, or reason for none                 Covered by
+====  ======================================  ========  ======================================  ====================
+P1    A line that starts late, then a jump    serious   A prefetch holds the floor from its     late_jump, both
+      to a later line or frame: the prefetch            injection to the cycle after its        forms
+      held the floor at its first row until             lookup, and no longer for the
+      a position behind it passed the                   positions behind it.
+      select, and that position needed rows
+      that only this floor held back. Every
+      beam stopped.
+P2    The 16-bit wrap of the global row       serious   Every order of global rows takes the    check-port-faults
+      count: the lowest read owed and the               sign of the 16-bit difference.          (floor_wrap)
+      pipeline floor were compared as
+      unsigned numbers, so the floor jumped
+      a row ahead or fell.
+P3    A BIST start request still high when    serious   The request synchronizer and the        bist_reset
+      the core leaves a reset, with ``tck``             acknowledge reset to 1, so the request
+      stopped, started a run.                           is acknowledged without a run.
+P4    ``presetn`` in an access whose fields   minor     The fields of every crossing take no    check-port-faults
+      the core is about to read: a clear                reset, and MBIST_STATUS reads 0 while   (apb_reset)
+      arriving bit by bit made the core                 the TAP sees the core in reset.
+      decode another access.
+P5    A row switch: positions already taken   serious   Open. A mend that keeps 15 cycles on    check-row-switch and
+      wait for the new pair's reads, up to              the structured grids needs about 1.9    check-switch-latency,
+      24 cycles without contention against              points of the partition's utilization,  both listed misses
+      18.                                               which the fixed outline lacks.
+P6    The top's IR sign-off fed at release    minor     Fed over the supply taps, the block     ir of the top's
+      1.0's tap places, up to 80 um off the             pins of the layout.                     sign-off
+      layout's taps.
+====  ======================================  ========  ======================================  ====================

@@ -1394,6 +1394,40 @@ beam_wrap feeds   The beam_wrap run with beam 1 fed through the gap:        sect
                   (``mark``). Made by ``make check-beam-feeds``. Release
                   1.3's RTL fails the sparse, short and mark feeds
                   (run 046).
+late_jump         Beam 0 on line 0, line 16 from x 1500, a gap of 136       section 5.3,
+                  cycles and line 28 of a 36-line frame, the other beams    P1
+                  on their lines; with ``+jump=frame`` the jump goes to
+                  the next frame. Every position must be served with
+                  correct samples. Release 1.4 stops every beam (run 048).
+floor_wrap        Second testbench, beam 0 alone at frame height 2,044, 32  section 5.1,
+                  frames of one position with sof and every emitter off,    P2
+                  then line 128 of frame 32, whose red reads rows 65535
+                  and 0. The writer's row count starts at 65,528 by a
+                  force. The floor must never fall and never lie above a
+                  read owed, by signed difference. Made by ``make
+                  check-port-faults``.
+bist_reset        MBIST_RUN with ``tck`` then stopped, a complete run,      interface 5
+                  grids reloaded, ``rst_n`` for 1 us, then ``tck`` again:   and 9, P3
+                  no run may start after the reset, and the next MBIST_RUN
+                  gives exactly one complete run, also after a reset in
+                  the middle of a run.
+apb_reset         Second testbench, ``presetn`` one core edge into the      section 3.3,
+                  request synchronizer of a GRID_READ, EMIT_EN and CTRL     P4
+                  write, with the clear of some command bits held for
+                  three core edges. The core must see the whole access or
+                  none of it. Made by ``make check-port-faults``.
+row_switch        Beam 0 alone on lines 0 and 4 of an 8-line frame at grid  section 4, P5
+                  shift 0, on five grids (steps, smooth, the nodes of
+                  beams 0 and 3 of grid w, and stagger), every position at
+                  15 cycles. Made by ``make check-row-switch``, listed as
+                  a miss.
+switch_file       Beam 0 alone as in row_switch on twelve random grids      section 4, P5
+                  within the calibration limits at grid shifts 0 and 1,
+                  every position within 18 cycles. Made by ``make
+                  check-switch-latency``, listed as a miss.
+limit_grid        The workload on grid k, at the calibration limits of the  section 1
+                  interface specification, one frame. The line time must
+                  be at most 4,300 cycles.
 sram_fills        The main testbench's runs whose video starts before or    interface,
                   during the grid load (workload, partial with both         requests that
                   patterns, idle, latency, edges, limits, enables,          meet; finding
