@@ -9,18 +9,18 @@ mbf_beam,bench_load_end_ns,421292
 mbf_beam,bench_load_start_ns,130497
 mbf_beam,bench_partial_end_ns,347115
 mbf_beam,bench_partial_start_ns,130497
-mbf_beam,cell_area_um2,520176
+mbf_beam,cell_area_um2,526557
 mbf_beam,core_area_um2,1.01935e+06
 mbf_beam,die_area_um2,1.06453e+06
 mbf_beam,excepted_endpoints,0
 mbf_beam,exceptions,4
-mbf_beam,hold_slack_ns,0.116796
+mbf_beam,hold_slack_ns,0.101258
 mbf_beam,period_ns,8.695
-mbf_beam,power_mw,8.41133
-mbf_beam,setup_slack_ns,0.147611
-mbf_beam,synth_cells,24587
-mbf_beam,timed_endpoints,25770
-mbf_beam,wire_length_um,1.28302e+06
+mbf_beam,power_mw,8.73109
+mbf_beam,setup_slack_ns,0.389017
+mbf_beam,synth_cells,24719
+mbf_beam,timed_endpoints,25767
+mbf_beam,wire_length_um,1.29299e+06
 mbf_beam_eco,bench_bist_end_ns,351189
 mbf_beam_eco,bench_bist_start_ns,213189
 mbf_beam_eco,bench_emit_en,4095
@@ -75,19 +75,19 @@ mbf_top,bench_load_end_ns,421292
 mbf_top,bench_load_start_ns,130497
 mbf_top,bench_partial_end_ns,347115
 mbf_top,bench_partial_start_ns,130497
-mbf_top,cell_area_um2,638429
+mbf_top,cell_area_um2,644239
 mbf_top,core_area_um2,1.06131e+07
 mbf_top,die_area_um2,1.0759e+07
-mbf_top,excepted_endpoints,6556
+mbf_top,excepted_endpoints,6476
 mbf_top,exceptions,18
-mbf_top,hold_slack_ns,0.10906
+mbf_top,hold_slack_ns,0.088244
 mbf_top,max_delays_ns,118.695
 mbf_top,period_ns,8.695
-mbf_top,power_mw,54.3852
-mbf_top,setup_slack_ns,0.208956
-mbf_top,synth_cells,19847
-mbf_top,timed_endpoints,35213
-mbf_top,wire_length_um,4.40226e+06
+mbf_top,power_mw,56.3271
+mbf_top,setup_slack_ns,0.321839
+mbf_top,synth_cells,19706
+mbf_top,timed_endpoints,35093
+mbf_top,wire_length_um,4.55885e+06
 mbf_top_eco,bench_bist_end_ns,351189
 mbf_top_eco,bench_bist_start_ns,213189
 mbf_top_eco,bench_emit_en,4095
