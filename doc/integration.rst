@@ -10,22 +10,17 @@ and the memory BIST control, and four placed copies of the hardened partition
 ``mbf_beam``, one per beam, each with its own calibration-grid SRAM. The chip
 sees only the ports of ``mbf_top``, which are defined in section 1.1 of the
 interface specification. These notes give what the chip must provide around
-the block at release 1.4 and what the block hands over.
+the block and what the block hands over.
 
-Release 1.4 is release 1.2's layout with two changes to the partition, each
-made as an ECO on the routed partition of the release before it. Release 1.3
-(run 043) keeps a beam that comes back on after lines with every emitter off
-from meeting staged words of rows that have wrapped, and adds one register to
-the fourth scan chain of each partition. Release 1.4 (run 046) does the same
-for a beam whose emitters stay on and that is fed few positions a line, by
-releasing staged words that lie well behind its row floor, and adds no
-register. The partition's ports, pins, outline and abstract are unchanged, and
-the top's own netlist, DEF and database are those of release 1.2 byte for
-byte. What changes for the chip is the partition's netlist, parasitics,
-timing views and GDS, and the top's merged GDS. Release 1.4 is built and
-checked from a clean clone in run 047, and the verdicts of its sign-off are
-given in the README. The figures in these notes are those of run 036 unless
-another run is named. The layouts carry no metal fill (section 9).
+Both levels are laid out from the RTL in rtl/ (run 049), which is release
+1.4's RTL with the mends of run 048. The layout scripts are release 1.4's,
+with the top's signal pins placed where release 1.4 has them, so the top's
+outline, pins, supply taps, partition places and bank places are release
+1.4's and the chip's floorplan of release 1.4 stands.
+Every netlist, parasitics file, timing view and GDS is new, and so is the
+partition's abstract apart from its pins and outline. The figures in these
+notes are those of run 036 unless another run is named. The layouts carry no
+metal fill (section 9).
 
 -----------------------
 1 Placement and pins
@@ -168,19 +163,20 @@ those of section 11 of the specification.
 ==========================================  ===============  ===============  ======  ========
 Figure                                      VDD              VSS              Limit   Run
 ==========================================  ===============  ===============  ======  ========
-Top, taps to partition pins and own cells   7.05 mV (0.59%)  6.38 mV (0.53%)  1.2%    036
-Partition, pins to cells                    0.11%            0.07%            0.4%    036
-Both levels at 1.25 times full load         0.87%            0.75%            2%      036
+Top, taps to partition pins and own cells   10.4 mV (0.87%)  6.93 mV (0.58%)  1.2%    049
+Partition, pins to cells                    0.10%            0.09%            0.4%    049
+Both levels at 1.25 times full load         1.21%            0.84%            2%      049
 ==========================================  ===============  ===============  ======  ========
 
-The sign-off command's own drop analysis passed at both levels in the same
+The sign-off command's own drop analysis, fed at the ten taps, gave 0.37% for
+the top at its own full-load power and 0.02% for the partition in the same
 run. The full-load VDD map of both levels is shown below.
 
 .. figure:: images/mbf_top_ir.png
    :alt: Static VDD drop of mbf_top and its partitions at full load
 
    Static VDD drop of both levels at full load, from no drop (blue) to the
-   worst (red), run 033 (``make ir-map``).
+   worst (red), run 049 (``make ir-map``).
 
 -----------------------
 3 Port timing budgets
@@ -401,16 +397,13 @@ Scan ports   Clock     Logic                            Flops a chain
 ===========  ========  ===============================  ================================
 ``[6:0]``    ``clk``   Top's own core logic             538, 532 on chain 6
 ``[7]``      ``pclk``  APB slave                        87
-``[15:8]``   ``clk``   ``u_beam0``                      476, 477 on the fourth, 475 on
-                                                                the last
+``[15:8]``   ``clk``   ``u_beam0``                      476, 475 on the last
 ``[23:16]``  ``clk``   ``u_beam1``                      as ``u_beam0``
 ``[31:24]``  ``clk``   ``u_beam2``                      as ``u_beam0``
 ``[39:32]``  ``clk``   ``u_beam3``                      as ``u_beam0``
 ===========  ========  ===============================  ================================
 
-The lengths are those of the final netlists of run 036, with the register
-that release 1.3 adds to the fourth chain of each partition (run 043).
-Release 1.4 adds no register.
+The lengths are those of the final netlists of run 049.
 
 The scan controls are held as listed below in each mode.
 
@@ -430,8 +423,8 @@ capture      0          1            Tester clocks, resets taken from their port
 tester controls the resets, and ``scan_en`` opens all clock gates through their
 test enables. ``scan_out`` is tied low in the RTL and the chains are stitched by
 location after placement, so only the routed netlist has them. Shift through
-all chains on the final netlists of both levels is part of the sign-off of
-release 1.4, whose verdicts are given in the README. Capture is
+all chains on the final netlists of both levels is part of ``make signoff``,
+whose verdicts are given in the README. Capture is
 not one of the signed-off modes, and neither its timing nor the fault coverage
 has been analysed.
 
@@ -568,17 +561,17 @@ beside them. The share is that of the standard-cell power at full load.
 State               EMIT_EN  Top cells  Partitions  All cells   SRAMs      Share   Limit  Run
                              (mW)       (mW)        (mW)        (mW)
 ==================  =======  =========  ==========  ==========  =========  ======  =====  ===
-Full load           0xFFF    17.797     47.884      65.680      10.229     100%           036
-Partial load (R5)   0x666    11.836     30.535      42.371      3.961      64.5%   65%    036
-Beams 2 and 3 off   0x03F    11.956     24.885      36.841      4.547      56.1%   65%    036
-Idle                0xFFF    1.470      0.392       1.862       0.015      2.8%    15%    036
+Full load           0xFFF    18.198     49.525      67.723      10.229     100%           049
+Partial load (R5)   0x666    12.028     31.528      43.555      3.961      64.3%   65%    049
+Beams 2 and 3 off   0x03F    12.282     25.809      38.091      4.547      56.2%   65%    049
+Idle                0xFFF    1.635      0.572       2.207       0.015      3.3%    15%    049
 ==================  =======  =========  ==========  ==========  =========  ======  =====  ===
 
-A BIST run draws 19.298 mW in its standard cells and 13.910 mW in the SRAMs,
+A BIST run draws 20.176 mW in its standard cells and 13.910 mW in the SRAMs,
 43.7% of the full-load total with the SRAMs, and never enables more than four
 SRAMs in a cycle. In the same run 99.5% of the flops are behind clock gates
 and none of the 24 SRAM enables moves in the idle window. A partition whose
-emitters are all off draws 0.40 mW, almost all of it the floor tracking on its
+emitters are all off draws 0.45 mW, almost all of it the floor tracking on its
 free clock.
 
 --------------------------
@@ -663,13 +656,12 @@ and idle runs, gated flops, idle SRAM enables                           power_br
 Static IR drop of both levels                   ``make check-ir``       build/power (ir.rpt, ir.json)
 IR map at full load                             ``make ir-map``         build/power/ir_map.png, copied to
                                                                         doc/images/mbf_top_ir.png
-BIST pass on the final netlist                  ``make signoff``        build/signoff/mbf_top_eco14, the bist run
+BIST pass on the final netlist                  ``make signoff``        build/signoff/mbf_top, the bist run    
                                                                         of the sign-off command's gate-level check,
                                                                         and build/checks (``check-bist-netlist``)
 Scan shift on the final netlists                ``make check-scan``     build/checks/scan.rpt
 ==============================================  ======================  ============================================
 
 ``make ir-map`` runs the power and IR-drop checks first when their results
-are missing. In the clean rebuild of release 1.4 (run 047), ``make signoff``
-writes the hand-off views, the partition's from its second ECO's database,
-and the verdicts of release 1.4 are given in the README.
+are missing. ``make signoff`` writes the hand-off views, and the verdicts of
+the current layout are given in the README.
