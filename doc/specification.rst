@@ -1721,6 +1721,25 @@ The release runs of release 1.4, which redraw the mutants set aside, caught 24
 of 30 at the top and 22 of 30 in the partition with the testbench alone, as
 those of release 1.3 did.
 
+The mends of run 048 change the RTL of both levels, so both draws are new. The
+partition's survivors over all modules are again 2, 10, 11 and 15, and 91 and
+101 in control. The top's survivors over all modules are 11 (bit 3 of the APB
+strobes' load), 21 (a bank engine's pin-reset term), 27 (a delay-line enable
+bit of beam 2) and 28 (a staging entry's free term in beam 0), and 91, 101 and
+103 in control. Two survivors of a first draw of the partition, in the lines of
+a row switch mend that is not in this layout, led to the stagger grid of the
+row_switch run. The figures of run 049 are listed below. The release runs were
+not made.
+
+===========  ========  ================  ================
+Level        Draw      Testbench alone   Both
+===========  ========  ================  ================
+Top          All       22 of 30          26 of 30
+Top          Control   17 of 20          17 of 20
+Partition    All       23 of 30          26 of 30
+Partition    Control   17 of 20          18 of 20
+===========  ========  ================  ================
+
 The draw over all modules stays below its bar with the testbench alone at both
 levels. Every mutant of that draw that the testbench misses either shows only
 in the second testbench's probes of the clock gates and its planted SRAM
