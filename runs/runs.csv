@@ -41,5 +41,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 046,mbf_beam,eco,0.137,0.000,0.107,0,0,672094
 047,mbf_beam,final,0.137,0.000,0.117,0,0,672094
 047,mbf_top,final,0.209,0.000,0.109,0,0,6097377
+048,mbf_beam,final,-1.117,-196.800,0.109,,,
+048,mbf_beam,final,0.303,0.000,0.100,,,
 049,mbf_beam,final,0.389,0.000,0.101,0,0,678475
 049,mbf_top,final,0.322,0.000,0.088,0,0,6117712
