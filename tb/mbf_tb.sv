@@ -2866,17 +2866,23 @@ module mbf_tb;
     if (worst > worst_exact) worst_exact = worst;
   endtask
 
+  // +grid=NAME runs one of the grids alone
   task automatic run_row_switch();
+    string only = "";
     load_case("w", 1, 1'b0);
     computed = 1'b1;
     frame_height = SWITCH_HEIGHT;
     grid_shift = 0;
     power_up(1'b0);
-    switch_lines("steps");
-    switch_lines("smooth");
-    switch_lines("w0");
-    switch_lines("w3");
-    switch_lines("stagger");
+    if ($value$plusargs("grid=%s", only)) begin
+      switch_lines(only);
+    end else begin
+      switch_lines("steps");
+      switch_lines("smooth");
+      switch_lines("w0");
+      switch_lines("w3");
+      switch_lines("stagger");
+    end
   endtask
 
   // Beam 0 alone as in row_switch, on the first 96 nodes of a grid file
