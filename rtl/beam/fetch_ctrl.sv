@@ -301,6 +301,7 @@ module fetch_ctrl #(
   logic [2:0] flip;
   logic       line_known;
   logic       same_line;
+  logic       just_left;
 
   // The skid's line registers hold the line of the last position that
   // arrived, so with the skid empty they tell whether the position at the
@@ -310,10 +311,13 @@ module fetch_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_known <= 1'b0;
+      just_left  <= 1'b0;
     end else if (flush) begin
       line_known <= 1'b0;
-    end else if (load_s) begin
-      line_known <= 1'b1;
+      just_left  <= 1'b0;
+    end else begin
+      line_known <= line_known || load_s;
+      just_left  <= s_exit;
     end
   end
 
@@ -418,14 +422,16 @@ module fetch_ctrl #(
   end
 
   // Free cycle between positions
-  // With no position at the lookup, an emitter looks up the other pair at
-  // the last position's words while dy moves toward it inside the band, or
-  // when the next position enters the band.
+  // In the cycle after a position leaves the lookup, with the next one of the
+  // line behind it, the lookup runs on the last position's words, which that
+  // position's floor still holds in the delay line. An emitter there looks up
+  // the other pair while dy moves toward it inside the band, or when the next
+  // position enters the band.
   logic       free_cycle;
   logic [2:0] look_low;
   logic [2:0] free_look;
 
-  assign free_cycle = !s_valid && in_valid && same_line && !s_eol;
+  assign free_cycle = just_left && !s_valid && in_valid && same_line && !s_eol;
 
   for (genvar e = 0; e < 3; e++) begin : g_look
     logic next_band;

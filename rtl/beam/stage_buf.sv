@@ -130,8 +130,11 @@ module stage_buf #(
     .gclk    (clk_window)
   );
 
-  always_ff @(posedge clk_window) begin
-    if (look_other) begin
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      own_window   <= '0;
+      other_window <= '0;
+    end else if (look_other) begin
       other_window <= in_window;
     end else begin
       own_window <= in_window;
