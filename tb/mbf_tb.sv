@@ -1661,6 +1661,9 @@ module mbf_tb;
     bring_up("w", 1, 12'hFFF, 3);
     run_sweeps(0, 3, SWEEP_GAP, 1'b0);
     drain("before idle");
+    // Stop the video only once the next sweep's rows are written, so that no
+    // beam's next-line read is left waiting in the idle window.
+    wait_video_ahead();
     vid_on = 1'b0;
     wait_clk(200);
     start_ns = longint'($time);
