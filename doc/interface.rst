@@ -296,9 +296,8 @@ every position and every beam. A position taken at edge t (valid and ready
 high) gives a sample that is valid after edge t + 14 and is taken at edge
 t + 15 when ``emit{b}_ready`` is high. The specification's limit is 18 cycles.
 At a row switch, where dy of an emitter crosses a whole row, positions can
-take more cycles without contention (specification, section 4): up to 3 more
-on the grids of the row_switch run, and up to 5 more on random grids within
-the calibration limits, which exceeds that limit.
+take up to 9 more cycles without contention (specification, section 4), which
+exceeds that limit.
 
 Contention only adds cycles. Its causes are a bank conflict, a word that the
 writer has not reached, back-pressure on ``emit{b}_ready``, a sweep gap

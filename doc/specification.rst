@@ -329,21 +329,15 @@ loaded, which takes about eight cycles and is hidden by the sweep gap. The
 staging is warm at the start of a line for the same reason (section 5.4).
 
 A row switch occurs when dy of an emitter crosses a whole row, so that
-successive positions need the row pairs (y - 1, y) and (y, y + 1) while both
-are in flight. With dy from 0 to 1/16 row the lower row of the pair has
-weight 0, so both pairs serve such a position, the pair below from its lower
-row. Inside this band a position keeps the pair that its emitter reads, and
-the emitter fetches the other pair in the free cycles between positions and
-changes pair once those words are staged or requested (section 7). Each
-emitter has four staging entries and the partition four request credits, so
-where positions in flight hold the entries and reads of both pairs hold the
-credits, the positions at the switch still wait for new reads. Without
-contention they waited up to 3 more cycles on the grids of the row_switch run
-(18 cycles in all) and up to 5 more on random grids within the calibration
-limits (20 cycles, beam 0 alone). The latency is then not the fixed 15
-cycles, and on the random grids it exceeds the specification's limit of 18.
-The waits are counted in the line budget, which the workload and limit_grid
-runs measure.
+successive positions need the row pairs (y, y+1) and (y+1, y+2) while both are
+in flight. The staging holds two-row entries, and the words beyond a switch
+are fetched on the new pair only when the first position that needs them
+reaches the lookup, while entries named by positions in flight take up the
+room. The positions at the switch then wait for new reads. Without contention
+they waited up to 9 more cycles in the grids that were run (24 cycles in all,
+beam 0 alone), which exceeds the specification's limit of 18 cycles. The waits
+are counted in the line budget, which the workload and limit_grid runs
+measure.
 
 ------------------------
 5 Line buffer protocol
@@ -581,11 +575,9 @@ selected, which the bridge waits for without a time-out. ``offset_interp``
 forms dx and dy for the three emitters in two cycles, by the computation in
 section 2.4 of the interface specification.
 
-``fetch_ctrl`` forms the row pair and word of every emitter. The two row pairs
-of a line, (line - 1, line) and (line, line + 1) clamped to the frame, are
-held once for the beam, and an emitter reads the lower pair when its dy is
-negative. Each emitter has a window of words on its current row pair, from the
-word of pixel pa onward, ``STAGE_WORDS`` - 1 words long and at least 2. The words of pa and pb must be
+``fetch_ctrl`` forms the row pair and word of every emitter. Each emitter has
+a window of words on its current row pair, from the word of pixel pa onward,
+``STAGE_WORDS`` - 1 words long and at least 2. The words of pa and pb must be
 staged before the position leaves the lookup, and the other words of the
 window are fetched ahead. Needed words are requested before words ahead, and
 emitters in the order red, green, blue. One two-row read is issued a cycle,
@@ -597,18 +589,6 @@ the pair (0, 1) share their upper row. An entry is never replaced while its
 read is outstanding or while a position between the lookup and the select
 still names it. A needed word may replace a word ahead, but a word ahead takes
 only an entry outside the window.
-
-The lookup also runs in the cycle between two positions of a line, with the
-last position's words and no word needed. There it fetches words ahead on the
-current pair, except for an emitter at a row switch. With dy from 0 to 1/16
-row (the band) a position keeps the pair that its emitter reads, and one on
-the lower pair takes its sample from that pair's lower row with weight 0 on
-the other. While dy moves through the band toward the other pair, or when the
-next position enters the band, the emitter looks up the other pair in the free
-cycle and fetches its words, and it takes that pair from the next position on
-once its words of the last position are staged or requested. Inside the band
-the window of each pair is two words, and the lookup of one pair may not take
-for a word ahead an entry found in the other pair's window at its last lookup.
 
 When the last position of a line has passed the lookup, a prefetch for x = 0
 of the beam's next line (line + 4, or the beam's first line of the next frame
@@ -1440,9 +1420,7 @@ row_switch        Beam 0 alone on lines 0 and 4 of an 8-line frame at grid  sect
                   shift 0, on five grids (steps, smooth, the nodes of
                   beams 0 and 3 of grid w, and stagger), every position at
                   15 cycles. Made by ``make check-row-switch``, listed as
-                  a miss. With ``+grid=NAME`` one grid runs alone, and the
-                  grids w0 and stagger, which meet 15 cycles, are in the
-                  sign-off's bench lists.
+                  a miss.
 switch_file       Beam 0 alone as in row_switch on twelve random grids      section 4, P5
                   within the calibration limits at grid shifts 0 and 1,
                   every position within 18 cycles. Made by ``make
