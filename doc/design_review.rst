@@ -402,10 +402,12 @@ P4    ``presetn`` in an access whose fields   minor     The fields of every cros
       the core is about to read: a clear                reset, and MBIST_STATUS reads 0 while   (apb_reset)
       arriving bit by bit made the core                 the TAP sees the core in reset.
       decode another access.
-P5    A row switch: positions already taken   serious   Open. A mend that keeps 15 cycles on    check-row-switch and
-      wait for the new pair's reads, up to              the structured grids needs about 1.9    check-switch-latency,
-      24 cycles without contention against              points of the partition's utilization,  both listed misses
-      18.                                               which the fixed outline lacks.
+P5    A row switch: positions already taken   serious   Open. Three mends missed (runs 048      check-row-switch and
+      wait for the new pair's reads, up to              and 050): on timing, on area, and on    check-switch-latency,
+      24 cycles without contention against              the latency itself. Removing the wait   both listed misses
+      18.                                               needs a fifth staging entry per
+                                                        emitter or more request credits,
+                                                        which the fixed outline lacks.
 P6    The top's IR sign-off fed at release    minor     Fed over the supply taps, the block     ir of the top's
       1.0's tap places, up to 80 um off the             pins of the layout.                     sign-off
       layout's taps.
