@@ -259,8 +259,9 @@ D2    The BIST runs on the netlists report    serious   The second testbench sta
 D3    No run takes the global row count       minor     The row_wrap run of the second          check-row-wrap
       past 512 since the backpressure run               testbench passes 512 rows with beam 1   and its bad
       was shortened.                                    off and meets its old entries.          case, run 040
-D4    The top's full DRC deck never ran.      minor     The extra rules ran once on the         run 039
-                                                        release GDS of the top and passed.
+D4    The top's full DRC deck never ran.      minor     The extra rules ran on the top's        runs 039 and
+                                                        release 1.2 GDS and on the current      051
+                                                        layout and passed.
 D5    A beam switched off keeps its staging   serious   Release 1.3 releases the entries while  check-beam-wrap
       entries. Kept off for a multiple of               the first entry after a line with       and its bad
       65,536 rows and switched on at the                every emitter off waits at the          case, runs 042

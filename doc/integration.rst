@@ -637,9 +637,10 @@ SDC       LEVEL_MODE_CORNER.sdc              Constraints of ``func``, ``shift`` 
                                              nine files a level
 ========  =================================  ==============================================================
 
-Both layouts passed DRC and LVS with no markers in run 036. The top's DRC ran
-the kit's main rules, as a release of its size does, and the extra rules were
-run on the partition only.
+Both layouts pass DRC and LVS with no markers (runs 049 and 051). The top's
+sign-off runs the kit's main rules, as a release of its size does, and the
+extra rules ran on this layout's top once (run 051) with no violation counted.
+The partition's sign-off runs all rules.
 
 10.2 Reports
 ~~~~~~~~~~~~
