@@ -636,5 +636,7 @@ Core reset during a BIST run                      The run is abandoned without g
 APB reset during a BIST run                       The run goes on. The APB flag of GRIDS_LOST is
                                                   set again from the release while the run lasts,
                                                   and the core flag is set at its end.
-MBIST_RUN during a core reset                     The start is dropped and no run begins.
+MBIST_RUN during a core reset                     The start is dropped and no run begins. The same
+                                                  holds for a start whose Update-DR comes within
+                                                  five ``tck`` cycles after ``rst_n`` rises.
 ================================================  ====================================================
