@@ -28,9 +28,11 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# outline of the partition at 53% starting utilization and near 1.5:1: 53% of the 540,109 um2 of cells
-# and SRAM after synthesis at release 1.0 gives a core of about 1242.7 x 820.3 um and a die of about
-# 1262.9 x 842.9 um (1,064,500 um2), with room for the site grid
+# outline of the partition at 53% starting utilization and near 1.5:1. Release 1.0's synthesis gave
+# 540,109 um2 of cells and SRAM, a die of about 1262.9 x 842.9 um. The staging depth per emitter moves
+# the size most (two to eight words per row are accepted), so the outline allows up to 580,000 um2 of
+# cells and SRAM at 53%: a core of about 1281.2 x 854.1 um and a die of about 1301.4 x 876.8 um
+# (1,141,000 um2), with room for the site grid
 [[goal]]
 figure = "die_area_um2"
-max = 1068000
+max = 1145000

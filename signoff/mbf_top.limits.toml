@@ -89,8 +89,9 @@ figure = "bench_line_cycles"
 max = 4300
 
 # outline of the top near 1.6:1 with the four partitions, the bank spine and the fuse keep-out:
-# 4076.16 x 2547.72 um at release 1.0; with partitions 842.9 um tall at 53% and the same spine,
-# about 4149 x 2593 um (10,760,000 um2), with room for the site grid
+# 4149.12 x 2593.08 um with partitions 842.9 um tall; with partitions up to 876.8 um tall at the
+# partition's outline goal and the same spine, gaps and strips, about 4257 x 2661 um (11,328,000 um2),
+# with room for the site grid
 [[goal]]
 figure = "die_area_um2"
-max = 10800000
+max = 11400000
