@@ -1661,6 +1661,9 @@ module mbf_tb;
     bring_up("w", 1, 12'hFFF, 3);
     run_sweeps(0, 3, SWEEP_GAP, 1'b0);
     drain("before idle");
+    // Stop the video only once the next sweep's rows are written, so that no
+    // beam's next-line read is left waiting in the idle window.
+    wait_video_ahead();
     vid_on = 1'b0;
     wait_clk(200);
     start_ns = longint'($time);
@@ -2866,17 +2869,23 @@ module mbf_tb;
     if (worst > worst_exact) worst_exact = worst;
   endtask
 
+  // +grid=NAME runs one of the grids alone
   task automatic run_row_switch();
+    string only = "";
     load_case("w", 1, 1'b0);
     computed = 1'b1;
     frame_height = SWITCH_HEIGHT;
     grid_shift = 0;
     power_up(1'b0);
-    switch_lines("steps");
-    switch_lines("smooth");
-    switch_lines("w0");
-    switch_lines("w3");
-    switch_lines("stagger");
+    if ($value$plusargs("grid=%s", only)) begin
+      switch_lines(only);
+    end else begin
+      switch_lines("steps");
+      switch_lines("smooth");
+      switch_lines("w0");
+      switch_lines("w3");
+      switch_lines("stagger");
+    end
   endtask
 
   // Beam 0 alone as in row_switch, on the first 96 nodes of a grid file

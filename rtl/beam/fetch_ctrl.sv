@@ -6,7 +6,8 @@ module fetch_ctrl #(
   parameter int STAGE_WORDS = 4,
   parameter int WINDOW      = 3,
   parameter int IDX_BITS    = 2,
-  parameter int CREDITS     = 4
+  parameter int CREDITS     = 4,
+  parameter int AHEAD       = 4
 ) (
   input  logic                              clk,
   input  logic [2:0]                        clk_emit,
@@ -31,6 +32,8 @@ module fetch_ctrl #(
   output logic [2:0]                        look_same,
   output logic [2:0][8:0]                   look_word,
   output logic [2:0]                        look_second,
+  output logic [2:0]                        look_other,
+  output logic [2:0]                        look_guard,
   output logic [2:0][STAGE_WORDS-1:0]       in_use,
   input  logic [2:0][WINDOW-1:0]            have,
   input  logic [2:0][IDX_BITS-1:0]          have_first,
@@ -63,6 +66,7 @@ module fetch_ctrl #(
   output logic [2:0][IDX_BITS-1:0]          sel_idx_b,
   output logic [2:0]                        sel_half_a,
   output logic [2:0]                        sel_half_b,
+  output logic [2:0]                        sel_swap,
   output logic [2:0][3:0]                   sel_wx,
   output logic [2:0][3:0]                   sel_wy,
   output logic [2:0]                        sel_load,
@@ -110,13 +114,13 @@ module fetch_ctrl #(
   logic [2:0]       skid_en;
   logic [15:0]      skid_base;
   logic [2:0][9:0]  skid_dx;
-  logic [2:0][4:0]  skid_dy;
+  logic [2:0][8:0]  skid_dy;
   logic             src_valid;
   logic             src_eol;
   logic             src_phantom;
   logic [2:0]       src_en;
   logic [2:0][9:0]  src_dx;
-  logic [2:0][4:0]  src_dy;
+  logic [2:0][8:0]  src_dy;
 
   // Skid entry ahead of the source stage
   // The offset stages stop on the registered skid_valid rather than on the
@@ -169,7 +173,7 @@ module fetch_ctrl #(
   for (genvar e = 0; e < 3; e++) begin : g_skid
     logic       clk_skid_lane;
     logic [9:0] dx;
-    logic [4:0] dy;
+    logic [8:0] dy;
 
     clk_gate u_skid_gate (
       .clk     (clk_emit[e]),
@@ -180,7 +184,7 @@ module fetch_ctrl #(
 
     always_ff @(posedge clk_skid_lane) begin
       dx <= in_dx[e];
-      dy <= {in_dy[e][9], in_dy[e][7:4]};
+      dy <= {in_dy[e][9], in_dy[e][7:0]};
     end
 
     assign skid_dx[e] = dx;
@@ -202,7 +206,7 @@ module fetch_ctrl #(
       src_en      = in_en;
       src_dx      = in_dx;
       for (int e = 0; e < 3; e++) begin
-        src_dy[e] = {in_dy[e][9], in_dy[e][7:4]};
+        src_dy[e] = {in_dy[e][9], in_dy[e][7:0]};
       end
     end
   end
@@ -249,22 +253,93 @@ module fetch_ctrl #(
   logic [2:0][3:0]  s_wx;
   logic [2:0][3:0]  s_wy;
 
+  // Row pairs of the line, shared by the emitters
+  // With dy limited to one row either way, a position reads rows line - 1
+  // and line when dy is negative, and rows line and line + 1 otherwise, so
+  // each emitter keeps only the sign of its dy.
+  logic [10:0]        src_line;
+  logic [15:0]        src_base;
+  logic signed [11:0] ry_low;
+  logic [10:0]        ra_low;
+  logic [10:0]        ra_high;
+  logic [15:0]        row_low_next;
+  logic [15:0]        row_high_next;
+  logic               same_low_next;
+  logic               same_high_next;
+  logic [15:0]        row_low;
+  logic [15:0]        row_high;
+  logic               same_low;
+  logic               same_high;
+  logic               clk_rows;
+
+  assign src_line       = skid_valid ? skid_line : in_line;
+  assign src_base       = skid_valid ? skid_base : in_base;
+  assign ry_low         = $signed({1'b0, src_line}) - 12'sd1;
+  assign ra_low         = (ry_low < 0) ? 11'd0 : ((ry_low > $signed({1'b0, last_row})) ? last_row : ry_low[10:0]);
+  assign ra_high        = (src_line > last_row) ? last_row : src_line;
+  assign same_low_next  = (ry_low < 0) || (ry_low >= $signed({1'b0, last_row}));
+  assign same_high_next = (src_line >= last_row);
+  assign row_low_next   = src_base + {5'd0, ra_low};
+  assign row_high_next  = src_base + {5'd0, ra_high};
+
+  clk_gate u_rows_gate (
+    .clk     (clk),
+    .en      (load_s || !rst_n),
+    .test_en (scan_en),
+    .gclk    (clk_rows)
+  );
+
+  always_ff @(posedge clk_rows) begin
+    row_low   <= row_low_next;
+    row_high  <= row_high_next;
+    same_low  <= same_low_next;
+    same_high <= same_high_next;
+  end
+
+  logic [2:0] s_low;
+  logic [2:0] s_band;
+  logic [2:0] s_toward;
+  logic [2:0] flip;
+  logic       line_known;
+  logic       same_line;
+  logic       just_left;
+
+  // The skid's line registers hold the line of the last position that
+  // arrived, so with the skid empty they tell whether the position at the
+  // input stays on the line of the one before, without the row sums.
+  assign same_line = line_known && !skid_valid && (in_line == skid_line) && (in_base == skid_base);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_known <= 1'b0;
+      just_left  <= 1'b0;
+    end else if (flush) begin
+      line_known <= 1'b0;
+      just_left  <= 1'b0;
+    end else begin
+      line_known <= line_known || load_s;
+      just_left  <= s_exit;
+    end
+  end
+
   for (genvar e = 0; e < 3; e++) begin : g_source
     logic               from_skid;
     logic               from_in;
     logic [10:0]        lane_x;
-    logic [10:0]        lane_line;
-    logic [15:0]        lane_base;
     logic signed [15:0] xs;
     logic signed [11:0] px;
     logic signed [11:0] px_next;
     logic [9:0]         pa;
     logic [9:0]         pb;
-    logic signed [11:0] ry;
-    logic [10:0]        ra;
-    logic               same;
-    logic [15:0]        row_held;
-    logic               same_held;
+    logic               band;
+    logic               falling;
+    logic               rising;
+    logic               pair_low;
+    logic               low_held;
+    logic               band_held;
+    logic               toward_held;
+    logic [3:0]         fine_held;
+    logic               clk_pair;
     logic [8:0]         word_held;
     logic               second_held;
     logic               half_a_held;
@@ -278,8 +353,6 @@ module fetch_ctrl #(
     assign from_skid = skid_valid && skid_en[e];
     assign from_in   = !skid_valid && in_en[e];
     assign lane_x    = (skid_x & {11{from_skid}}) | (in_x & {11{from_in}});
-    assign lane_line = (skid_line & {11{from_skid}}) | (in_line & {11{from_in}});
-    assign lane_base = (skid_base & {16{from_skid}}) | (in_base & {16{from_in}});
 
     assign xs      = $signed({2'b00, lane_x, 3'b000}) + 16'($signed(src_dx[e]));
     assign px      = xs[15:4];
@@ -287,10 +360,17 @@ module fetch_ctrl #(
     assign pa      = (px < 0) ? 10'd0 : ((px > 12'sd1023) ? 10'd1023 : px[9:0]);
     assign pb      = (px_next < 0) ? 10'd0 : ((px_next > 12'sd1023) ? 10'd1023 : px_next[9:0]);
 
-    // The low byte of 256 line + dy is dy's own, so ry is line or line - 1
-    assign ry   = $signed({1'b0, lane_line}) - 12'($unsigned(src_dy[e][4]));
-    assign ra   = (ry < 0) ? 11'd0 : ((ry > $signed({1'b0, last_row})) ? last_row : ry[10:0]);
-    assign same = (ry < 0) || (ry >= $signed({1'b0, last_row}));
+    // Row switch band
+    // With dy from 0 to 1/16 row the lower row of the pair has weight 0, so
+    // the pair below serves the position as well, from its lower row. A
+    // position in the band keeps the pair that its emitter reads, and the
+    // emitter changes pair inside the band, in the free cycle between
+    // positions, once the words of the pair that dy moves toward are staged
+    // or requested.
+    assign band     = !src_dy[e][8] && (src_dy[e][7:4] == 4'd0);
+    assign falling  = band_held ? (src_dy[e][3:0] < fine_held) : !low_held;
+    assign rising   = band_held ? (src_dy[e][3:0] > fine_held) : low_held;
+    assign pair_low = band ? (low_held ^ flip[e]) : src_dy[e][8];
 
     clk_gate u_lane_gate (
       .clk     (clk_emit[e]),
@@ -300,18 +380,40 @@ module fetch_ctrl #(
     );
 
     always_ff @(posedge clk_lane) begin
-      row_held    <= lane_base + {5'd0, ra};
-      same_held   <= same;
       word_held   <= pa[9:1];
       second_held <= (pb[9:1] != pa[9:1]);
       half_a_held <= pa[0];
       half_b_held <= pb[0];
       wx_held     <= xs[3:0];
-      wy_held     <= src_dy[e][3:0];
+      wy_held     <= src_dy[e][7:4];
+      band_held   <= band;
+      fine_held   <= src_dy[e][3:0];
     end
 
-    assign s_row[e]    = row_held;
-    assign s_same[e]   = same_held;
+    // Pair of the emitter, and whether dy moves toward the other one
+    clk_gate u_pair_gate (
+      .clk     (clk_emit[e]),
+      .en      ((load_s && src_en[e]) || flip[e] || !rst_n),
+      .test_en (scan_en),
+      .gclk    (clk_pair)
+    );
+
+    always_ff @(posedge clk_pair or negedge rst_n) begin
+      if (!rst_n) begin
+        low_held    <= 1'b0;
+        toward_held <= 1'b0;
+      end else if (load_s && src_en[e]) begin
+        low_held    <= pair_low;
+        toward_held <= band && same_line && (pair_low ? rising : falling);
+      end else begin
+        low_held    <= !low_held;
+        toward_held <= 1'b0;
+      end
+    end
+
+    assign s_low[e]    = low_held;
+    assign s_band[e]   = band_held;
+    assign s_toward[e] = toward_held;
     assign s_word[e]   = word_held;
     assign s_second[e] = second_held;
     assign s_half_a[e] = half_a_held;
@@ -320,7 +422,31 @@ module fetch_ctrl #(
     assign s_wy[e]     = wy_held;
   end
 
-  assign look_valid  = s_valid ? s_en : 3'b000;
+  // Free cycle between positions
+  // In the cycle after a position leaves the lookup, with the next one of the
+  // line behind it, the lookup runs on the last position's words, which that
+  // position's floor still holds in the delay line. An emitter there looks up
+  // the other pair while dy moves toward it inside the band, or when the next
+  // position enters the band.
+  logic       free_cycle;
+  logic [2:0] look_low;
+  logic [2:0] free_look;
+
+  assign free_cycle = just_left && !s_valid && in_valid && same_line && !s_eol;
+
+  for (genvar e = 0; e < 3; e++) begin : g_look
+    logic next_band;
+
+    assign next_band     = in_en[e] && !in_dy[e][9] && (in_dy[e][7:4] == 4'd0);
+    assign free_look[e]  = free_cycle && s_en[e] && (s_toward[e] || (next_band && !s_band[e]));
+    assign look_low[e]   = s_low[e] ^ free_look[e];
+    assign s_row[e]      = look_low[e] ? row_low : row_high;
+    assign s_same[e]     = look_low[e] ? same_low : same_high;
+    assign look_valid[e] = s_en[e] && (s_valid || free_cycle);
+    assign look_other[e] = free_look[e];
+    assign look_guard[e] = s_band[e] || free_look[e];
+  end
+
   assign look_row    = s_row;
   assign look_same   = s_same;
   assign look_word   = s_word;
@@ -331,6 +457,8 @@ module fetch_ctrl #(
   // ---------------------------------------------------------------------------
 
   logic                credit_ok;
+  logic                ahead_ok;
+  logic                pick_needed;
   logic                back_hold;
   logic                found;
   logic [1:0]          pick_emit;
@@ -352,7 +480,7 @@ module fetch_ctrl #(
 
     for (int e = 0; e < 3; e++) begin
       for (int g = 0; g < 3; g++) begin
-        pair_same[e][g] = (s_row[e] == s_row[g]) && (s_same[e] == s_same[g]);
+        pair_same[e][g] = (look_low[e] == look_low[g]);
         word_gap[e][g]  = s_word[e] - s_word[g];
       end
     end
@@ -370,8 +498,9 @@ module fetch_ctrl #(
               lacks = 1'b0;
             end
           end
-          needed = (offset[e][k][g] == 9'd0) || ((offset[e][k][g] == 9'd1) && s_second[g]);
-          takes[e][k][g] = look_valid[g] && pair_same[e][g] && (offset[e][k][g] < 9'(WINDOW)) && lacks
+          needed = s_valid && ((offset[e][k][g] == 9'd0) || ((offset[e][k][g] == 9'd1) && s_second[g]));
+          takes[e][k][g] = look_valid[g] && pair_same[e][g] && lacks
+                        && (offset[e][k][g] < (s_band[g] ? 9'd2 : 9'(WINDOW)))
                         && (needed ? room_needed[g] : room_ahead[g]);
         end
         candidate[e][k] = look_valid[e] && takes[e][k][e] && ({1'b0, s_word[e]} + 10'(k) <= 10'd511);
@@ -394,6 +523,7 @@ module fetch_ctrl #(
         pick_step = 9'd1;
       end
     end
+    pick_needed = found && s_valid;
     for (int k = 1; k < WINDOW; k++) begin
       for (int e = 0; e < 3; e++) begin
         if (!found && candidate[e][k]) begin
@@ -418,13 +548,18 @@ module fetch_ctrl #(
     end
   end
 
-  assign issue = found && credit_ok && !flush;
+  // Words ahead keep to the first AHEAD credits and only needed words take the
+  // rest, since reads ahead of need, spread over more credits, meet fewer
+  // reads of the other beams to merge with and lengthen the line.
+  assign issue = found && (pick_needed ? credit_ok : ahead_ok) && !flush;
 
   for (genvar g = 0; g < 3; g++) begin : g_alloc
-    assign alloc_needed[g] = (pick_offset[g] == 9'd0) || ((pick_offset[g] == 9'd1) && s_second[g]);
+    assign alloc_needed[g] = s_valid && ((pick_offset[g] == 9'd0) || ((pick_offset[g] == 9'd1) && s_second[g]));
     assign alloc_go[g]     = issue && pick_cover[g];
     assign alloc_idx[g]    = alloc_needed[g] ? room_needed_idx[g] : room_ahead_idx[g];
     assign clear_go[g]     = s_valid && !s_en[g] && holds_any[g] && !flush;
+    assign flip[g]         = free_look[g] && s_toward[g] && (have[g][0] || (alloc_go[g] && (pick_offset[g] == 9'd0)))
+                          && (!s_second[g] || have[g][1] || (alloc_go[g] && (pick_offset[g] == 9'd1)));
   end
 
   // A beam with every emitter off looks nothing up, so its entries would wait
@@ -589,6 +724,7 @@ module fetch_ctrl #(
     logic [IDX_BITS-1:0] idx_b  [DELAY];
     logic                half_a [DELAY];
     logic                half_b [DELAY];
+    logic                swap   [DELAY];
     logic [3:0]          wx     [DELAY];
     logic [3:0]          wy     [DELAY];
 
@@ -600,12 +736,14 @@ module fetch_ctrl #(
       logic [IDX_BITS-1:0] next_idx_b;
       logic                next_half_a;
       logic                next_half_b;
+      logic                next_swap;
       logic [3:0]          next_wx;
       logic [3:0]          next_wy;
       logic [IDX_BITS-1:0] held_idx_a;
       logic [IDX_BITS-1:0] held_idx_b;
       logic                held_half_a;
       logic                held_half_b;
+      logic                held_swap;
       logic [3:0]          held_wx;
       logic [3:0]          held_wy;
 
@@ -615,6 +753,7 @@ module fetch_ctrl #(
         assign next_idx_b  = entry_b[e];
         assign next_half_a = s_half_a[e];
         assign next_half_b = s_half_b[e];
+        assign next_swap   = s_band[e] && s_low[e];
         assign next_wx     = s_wx[e];
         assign next_wy     = s_wy[e];
       end else begin : g_next
@@ -623,6 +762,7 @@ module fetch_ctrl #(
         assign next_idx_b  = idx_b[i-1];
         assign next_half_a = half_a[i-1];
         assign next_half_b = half_b[i-1];
+        assign next_swap   = swap[i-1];
         assign next_wx     = wx[i-1];
         assign next_wy     = wy[i-1];
       end
@@ -639,6 +779,7 @@ module fetch_ctrl #(
         held_idx_b  <= next_idx_b;
         held_half_a <= next_half_a;
         held_half_b <= next_half_b;
+        held_swap   <= next_swap;
         held_wx     <= next_wx;
         held_wy     <= next_wy;
       end
@@ -647,6 +788,7 @@ module fetch_ctrl #(
       assign idx_b[i]  = held_idx_b;
       assign half_a[i] = held_half_a;
       assign half_b[i] = held_half_b;
+      assign swap[i]   = held_swap;
       assign wx[i]     = held_wx;
       assign wy[i]     = held_wy;
     end
@@ -668,6 +810,7 @@ module fetch_ctrl #(
     assign sel_idx_b[e]  = idx_b[DELAY-1];
     assign sel_half_a[e] = half_a[DELAY-1];
     assign sel_half_b[e] = half_b[DELAY-1];
+    assign sel_swap[e]   = swap[DELAY-1];
     assign sel_wx[e]     = wx[DELAY-1];
     assign sel_wy[e]     = wy[DELAY-1];
     assign sel_load[e]   = !back_hold && !flush && sel_want[e];
@@ -702,6 +845,7 @@ module fetch_ctrl #(
   assign upper_count_next = upper_count + CNT_BITS'(issue) - CNT_BITS'(upper_take);
   assign lower_count_next = lower_count + CNT_BITS'(issue) - CNT_BITS'(lower_take);
   assign credit_ok        = (upper_count < CNT_BITS'(CREDITS)) && (lower_count < CNT_BITS'(CREDITS));
+  assign ahead_ok         = (upper_count < CNT_BITS'(AHEAD)) && (lower_count < CNT_BITS'(AHEAD));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

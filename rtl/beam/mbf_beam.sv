@@ -58,7 +58,10 @@ module mbf_beam #(
   output logic [mbf_pkg::BEAM_CHAINS-1:0]  scan_out
 );
 
-  localparam int WINDOW   = (STAGE_DEPTH > 2) ? STAGE_DEPTH - 1 : 2;
+  // Words looked up ahead of a position. The entries beyond the window hold
+  // the words that positions in flight still read and those of the other
+  // row pair at a row switch.
+  localparam int WINDOW   = 3;
   localparam int IDX_BITS = $clog2(STAGE_DEPTH);
 
   // Chains are stitched after placement
@@ -379,6 +382,8 @@ module mbf_beam #(
   logic [2:0]                   look_same;
   logic [2:0][8:0]              look_word;
   logic [2:0]                   look_second;
+  logic [2:0]                   look_other;
+  logic [2:0]                   look_guard;
   logic [2:0][STAGE_DEPTH-1:0]  in_use;
   logic [2:0][WINDOW-1:0]       have;
   logic [2:0][IDX_BITS-1:0]     have_first;
@@ -406,6 +411,7 @@ module mbf_beam #(
   logic [2:0][IDX_BITS-1:0]     sel_idx_b;
   logic [2:0]                   sel_half_a;
   logic [2:0]                   sel_half_b;
+  logic [2:0]                   sel_swap;
   logic [2:0][3:0]              sel_wx;
   logic [2:0][3:0]              sel_wy;
   logic [2:0]                   sel_load;
@@ -419,7 +425,8 @@ module mbf_beam #(
     .STAGE_WORDS (STAGE_DEPTH),
     .WINDOW      (WINDOW),
     .IDX_BITS    (IDX_BITS),
-    .CREDITS     (mbf_pkg::REQ_CREDITS)
+    .CREDITS     (mbf_pkg::REQ_CREDITS),
+    .AHEAD       (mbf_pkg::REQ_AHEAD)
   ) u_fetch (
     .clk             (clk_root),
     .clk_emit        (clk_emit),
@@ -442,6 +449,8 @@ module mbf_beam #(
     .look_same       (look_same),
     .look_word       (look_word),
     .look_second     (look_second),
+    .look_other      (look_other),
+    .look_guard      (look_guard),
     .in_use          (in_use),
     .have            (have),
     .have_first      (have_first),
@@ -471,6 +480,7 @@ module mbf_beam #(
     .sel_idx_b       (sel_idx_b),
     .sel_half_a      (sel_half_a),
     .sel_half_b      (sel_half_b),
+    .sel_swap        (sel_swap),
     .sel_wx          (sel_wx),
     .sel_wy          (sel_wy),
     .sel_load        (sel_load),
@@ -522,6 +532,8 @@ module mbf_beam #(
       .look_same       (look_same[e]),
       .look_word       (look_word[e]),
       .look_second     (look_second[e]),
+      .look_other      (look_other[e]),
+      .look_guard      (look_guard[e]),
       .in_use          (in_use[e]),
       .have            (have[e]),
       .have_first      (have_first[e]),
@@ -550,6 +562,7 @@ module mbf_beam #(
       .sel_idx_b       (sel_idx_b[e]),
       .sel_half_a      (sel_half_a[e]),
       .sel_half_b      (sel_half_b[e]),
+      .sel_swap        (sel_swap[e]),
       .sel_wx          (sel_wx[e]),
       .sel_wy          (sel_wy[e]),
       .sel_load        (sel_load[e]),

@@ -798,18 +798,26 @@ module pos_in #(
     assign read_owed[k] = (READ_CNT'(age) < oldest_gap);
   end
 
-  // Lowest floor of the reads owed
+  // Lowest floor of the reads owed, by a tree of pairwise minima
   logic read_any;
 
   always_comb begin
-    read_any = 1'b0;
-    read_low = read_floor[0];
+    floor_t level_floor [READS];
+    logic   level_any   [READS];
     for (int k = 0; k < READS; k++) begin
-      if (read_owed[k] && (!read_any || floor_below(read_floor[k], read_low))) begin
-        read_any = 1'b1;
-        read_low = read_floor[k];
+      level_floor[k] = read_floor[k];
+      level_any[k]   = read_owed[k];
+    end
+    for (int width = 1; width < READS; width = 2 * width) begin
+      for (int k = 0; k + width < READS; k = k + 2 * width) begin
+        if (level_any[k + width] && (!level_any[k] || floor_below(level_floor[k + width], level_floor[k]))) begin
+          level_floor[k] = level_floor[k + width];
+        end
+        level_any[k] = level_any[k] || level_any[k + width];
       end
     end
+    read_any = level_any[0];
+    read_low = level_floor[0];
   end
 
   // ---------------------------------------------------------------------------

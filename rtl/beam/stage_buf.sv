@@ -17,6 +17,8 @@ module stage_buf #(
   input  logic                   look_same,
   input  logic [8:0]             look_word,
   input  logic                   look_second,
+  input  logic                   look_other,
+  input  logic                   look_guard,
   input  logic [STAGE_WORDS-1:0] in_use,
   output logic [WINDOW-1:0]      have,
   output logic [IDX_BITS-1:0]    have_first,
@@ -48,6 +50,7 @@ module stage_buf #(
   input  logic [IDX_BITS-1:0]    sel_idx_b,
   input  logic                   sel_half_a,
   input  logic                   sel_half_b,
+  input  logic                   sel_swap,
   input  logic [3:0]             sel_wx,
   input  logic [3:0]             sel_wy,
   input  logic                   sel_load,
@@ -112,9 +115,37 @@ module stage_buf #(
     end
   end
 
+  // Windows of the two row pairs inside the band
+  // A lookup of one pair may not take for a word ahead an entry that the
+  // last lookup of the other pair found in its window.
+  logic [STAGE_WORDS-1:0] own_window;
+  logic [STAGE_WORDS-1:0] other_window;
+  logic [STAGE_WORDS-1:0] guarded;
+  logic                   clk_window;
+
+  clk_gate u_window_gate (
+    .clk     (clk),
+    .en      ((look_valid && look_guard) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (clk_window)
+  );
+
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      own_window   <= '0;
+      other_window <= '0;
+    end else if (look_other) begin
+      other_window <= in_window;
+    end else begin
+      own_window <= in_window;
+    end
+  end
+
+  assign guarded = !look_guard ? '0 : (look_other ? own_window : other_window);
+
   // A needed word may replace a word further ahead; a word ahead may not
   assign free_needed = ~held | (~pending & ~in_use & ~needed);
-  assign free_ahead  = ~held | (~pending & ~in_use & ~in_window);
+  assign free_ahead  = ~held | (~pending & ~in_use & ~in_window & ~guarded);
 
   always_comb begin
     room_needed_idx = '0;
@@ -296,11 +327,23 @@ module stage_buf #(
     .gclk    (clk_select)
   );
 
+  logic [9:0] upper_a;
+  logic [9:0] upper_b;
+  logic [9:0] lower_a;
+  logic [9:0] lower_b;
+
+  assign upper_a = sel_half_a ? upper_word_a[19:10] : upper_word_a[9:0];
+  assign upper_b = sel_half_b ? upper_word_b[19:10] : upper_word_b[9:0];
+  assign lower_a = sel_half_a ? lower_word_a[19:10] : lower_word_a[9:0];
+  assign lower_b = sel_half_b ? lower_word_b[19:10] : lower_word_b[9:0];
+
+  // A position that reads the lower pair inside the band takes its row from
+  // the lower half, with a weight of 0 on the other
   always_ff @(posedge clk_select) begin
-    pix_upper_a <= sel_half_a ? upper_word_a[19:10] : upper_word_a[9:0];
-    pix_upper_b <= sel_half_b ? upper_word_b[19:10] : upper_word_b[9:0];
-    pix_lower_a <= sel_half_a ? lower_word_a[19:10] : lower_word_a[9:0];
-    pix_lower_b <= sel_half_b ? lower_word_b[19:10] : lower_word_b[9:0];
+    pix_upper_a <= sel_swap ? lower_a : upper_a;
+    pix_upper_b <= sel_swap ? lower_b : upper_b;
+    pix_lower_a <= lower_a;
+    pix_lower_b <= lower_b;
     pix_wx      <= sel_wx;
     pix_wy      <= sel_wy;
   end

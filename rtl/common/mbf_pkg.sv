@@ -5,9 +5,10 @@
 package mbf_pkg;
 
   // Sizes
-  localparam int STAGE_WORDS  = 4;
-  localparam int LANE_DEPTH   = 4;
-  localparam int REQ_CREDITS  = 4;
+  localparam int STAGE_WORDS  = 6;
+  localparam int LANE_DEPTH   = 6;
+  localparam int REQ_CREDITS  = 6;
+  localparam int REQ_AHEAD    = 4;
   localparam int POS_CREDITS  = 8;
   localparam int NUM_BEAMS    = 4;
   localparam int NUM_BANKS    = 8;

@@ -42,8 +42,9 @@ module lb_sched
 
   localparam int WRITER     = NUM_LANES;
   localparam int TAIL_DEPTH = LANE_DEPTH - 1;
-  localparam logic [1:0] TAIL_LAST = 2'(TAIL_DEPTH - 1);
-  localparam logic [1:0] TAIL_FULL = 2'(TAIL_DEPTH);
+  localparam int TAIL_BITS  = $clog2(TAIL_DEPTH + 1);
+  localparam logic [TAIL_BITS-1:0] TAIL_LAST = TAIL_BITS'(TAIL_DEPTH - 1);
+  localparam logic [TAIL_BITS-1:0] TAIL_FULL = TAIL_BITS'(TAIL_DEPTH);
 
   // Lane heads
   logic [NUM_LANES-1:0]                head_valid;
@@ -90,9 +91,9 @@ module lb_sched
     logic                  tail_to_head;
     logic                  push_to_head;
     logic                  push_to_tail;
-    logic [1:0]            tail_count;
-    logic [1:0]            tail_read;
-    logic [1:0]            tail_write;
+    logic [TAIL_BITS-1:0]  tail_count;
+    logic [TAIL_BITS-1:0]  tail_read;
+    logic [TAIL_BITS-1:0]  tail_write;
     logic [TAIL_DEPTH-1:0][ROW_BITS-1:0]  tail_row;
     logic [TAIL_DEPTH-1:0][WORD_BITS-1:0] tail_word;
     logic                  tail_full;
@@ -108,8 +109,8 @@ module lb_sched
     assign push_row     = (i % 2 == 0) ? req_row0[BEAM] : req_row1[BEAM];
     assign push         = req_valid[BEAM] && run;
     assign head_free    = !valid_q || lane_grant[i];
-    assign tail_to_head = head_free && (tail_count != 2'd0);
-    assign push_to_head = head_free && (tail_count == 2'd0) && push;
+    assign tail_to_head = head_free && (tail_count != '0);
+    assign push_to_head = head_free && (tail_count == '0) && push;
     assign tail_full    = (tail_count == TAIL_FULL);
     assign push_to_tail = push && !push_to_head && !tail_full;
 
@@ -147,20 +148,20 @@ module lb_sched
 
     always_ff @(posedge gclk) begin
       if (!rst_n || !run) begin
-        tail_count <= 2'd0;
-        tail_read  <= 2'd0;
-        tail_write <= 2'd0;
+        tail_count <= '0;
+        tail_read  <= '0;
+        tail_write <= '0;
       end else begin
         if (tail_to_head) begin
-          tail_read <= (tail_read == TAIL_LAST) ? 2'd0 : tail_read + 2'd1;
+          tail_read <= (tail_read == TAIL_LAST) ? '0 : tail_read + TAIL_BITS'(1);
         end
         if (push_to_tail) begin
-          tail_write <= (tail_write == TAIL_LAST) ? 2'd0 : tail_write + 2'd1;
+          tail_write <= (tail_write == TAIL_LAST) ? '0 : tail_write + TAIL_BITS'(1);
         end
         if (push_to_tail && !tail_to_head) begin
-          tail_count <= tail_count + 2'd1;
+          tail_count <= tail_count + TAIL_BITS'(1);
         end else if (tail_to_head && !push_to_tail) begin
-          tail_count <= tail_count - 2'd1;
+          tail_count <= tail_count - TAIL_BITS'(1);
         end
       end
     end
@@ -173,7 +174,7 @@ module lb_sched
       logic entry_clk;
       logic entry_gate_en;
 
-      assign entry_gate_en = push && !tail_full && !lane_empty[i] && (tail_write == k[1:0]);
+      assign entry_gate_en = push && !tail_full && !lane_empty[i] && (tail_write == TAIL_BITS'(k));
 
       clk_gate u_gate (
         .clk     (gclk),
@@ -192,14 +193,14 @@ module lb_sched
       tail_row_head  = tail_row[0];
       tail_word_head = tail_word[0];
       for (int k = 1; k < TAIL_DEPTH; k++) begin
-        if (tail_read == k[1:0]) begin
+        if (tail_read == TAIL_BITS'(k)) begin
           tail_row_head  = tail_row[k];
           tail_word_head = tail_word[k];
         end
       end
     end
 
-    assign lane_empty[i] = !head_valid[i] && (tail_count == 2'd0);
+    assign lane_empty[i] = !head_valid[i] && (tail_count == '0);
 
     // Eligibility: the word is written in the row the bank holds now, or
     // not yet overwritten in the row before it, eight rows back
