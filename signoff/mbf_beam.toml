@@ -30,7 +30,8 @@ plusargs = ["+test=bist_fault +fail_mask=aa4 +faults=2:sa1:5:17,5:sa0:500:40,7:c
             "+test=limit_grid",
             "+test=late_jump",
             "+test=late_jump +jump=frame",
-            "+test=bist_reset"]
+            "+test=bist_reset",
+            "+test=row_switch"]
 
 # Port budgets, derived in the specification from the top's paths
 [[timing.port]]
