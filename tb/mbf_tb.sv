@@ -107,7 +107,8 @@ module mbf_tb;
 
   function automatic bit tap_clocked(input string name);
     return !(name inside {"latency", "edges", "limits", "enables", "backpressure", "grid", "orders", "order_errors",
-                          "jumps", "row_wrap", "beam_wrap", "late_jump", "row_switch", "switch_file", "apb_reset",
+                          "jumps", "row_wrap", "beam_wrap", "late_jump", "late_band", "row_switch", "switch_file",
+                          "apb_reset",
                           "floor_wrap"});
   endfunction
 
@@ -2811,6 +2812,48 @@ module mbf_tb;
     expect_cal_err(4'h0, "CAL_ERR after a late line and a jump");
   endtask
 
+  // Beam 0's lines after the first start late at x = 100 (+late_x), right
+  // behind their prefetch, after gaps of 0 to 7 cycles (+gap_base adds to
+  // them). Its grid has dy of 100/256 row in column 0, where the prefetch
+  // reads the upper pair, and 5/256 row elsewhere, inside the band where the
+  // lower pair serves too. No read may lie below the floor, which the second
+  // testbench's probes check, and every position must give its sample.
+  task automatic run_late_band();
+    int gap_base = 0;
+    int late_x = 100;
+    void'($value$plusargs("gap_base=%d", gap_base));
+    void'($value$plusargs("late_x=%d", late_x));
+    load_case("w", 1, 1'b0);
+    computed = 1'b1;
+    frame_height = JUMP_HEIGHT;
+    grid_shift = 1;
+    for (int b = 1; b < 4; b++)
+      for (int n = 0; n < 192; n++)
+        nodes[b][n] = node_word(4 * ((n + 3 * b) % 9) - 32, 4 * ((n + b) % 7), 4 * ((n + 2 * b) % 11) + 24,
+                                20 + 9 * ((n + b) % 23), 30 + 7 * ((n + 2 * b) % 29), 10 + 11 * ((n + 3 * b) % 19));
+    for (int n = 0; n < 192; n++) begin
+      int dy = (n % 32 == 0) ? 100 : 5;
+      nodes[0][n] = node_word(0, 0, 0, dy, dy, dy);
+    end
+    power_up(1'b0);
+    apb_write(A_CTRL, {13'd0, 3'(grid_shift), 5'd0, 11'(JUMP_HEIGHT)});
+    set_emit_en(12'hFFF);
+    video_rows(0, JUMP_HEIGHT, 1'b1);
+    vid_on = 1'b1;
+    for (int b = 0; b < 4; b++) load_nodes(b, 0, 5);
+    wait_vsync();
+    wait_video_ahead();
+    first_latency_check = 1'b0;
+
+    plan_add(0, 0, 0, LINE - 1, 1'b1, 0);
+    for (int k = 1; k < 9; k++) plan_add(0, 4 * k, late_x, LINE - 1, 1'b0, gap_base + k - 1);
+    for (int b = 1; b < 4; b++)
+      for (int line = b; line < JUMP_HEIGHT; line += 4) plan_add(b, line, 0, LINE - 1, line == b, SWEEP_GAP);
+    plan_start();
+    drain("lines that start late behind their prefetch");
+    plan_on = 1'b0;
+  endtask
+
   // Beam 0 alone on lines 0 and 4 of an 8-line frame at grid shift 0. The
   // video stops at row 8, where the floors of the idle beams hold the
   // writer, so nothing competes and every position must meet the fixed
@@ -3393,6 +3436,7 @@ module mbf_tb;
       "beam_wrap":    run_beam_wrap();
       "limit_grid":   run_limit_grid();
       "late_jump":    run_late_jump();
+      "late_band":    run_late_band();
       "row_switch":   run_row_switch();
       "switch_file":  run_switch_file();
       "bist_reset":   run_bist_reset();

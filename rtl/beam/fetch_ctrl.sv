@@ -427,12 +427,14 @@ module fetch_ctrl #(
   // line behind it, the lookup runs on the last position's words, which that
   // position's floor still holds in the delay line. An emitter there looks up
   // the other pair while dy moves toward it inside the band, or when the next
-  // position enters the band.
+  // position enters the band. A prefetch holds its floor only until the cycle
+  // after it leaves, so no free cycle follows it: a read of the lower pair
+  // there would lie below the floor of a line that starts late.
   logic       free_cycle;
   logic [2:0] look_low;
   logic [2:0] free_look;
 
-  assign free_cycle = just_left && !s_valid && in_valid && same_line && !s_eol;
+  assign free_cycle = just_left && !s_valid && in_valid && same_line && !s_eol && !s_phantom;
 
   for (genvar e = 0; e < 3; e++) begin : g_look
     logic next_band;

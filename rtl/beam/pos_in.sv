@@ -791,10 +791,12 @@ module pos_in #(
       read_floor[k].word <= req_word;
     end
 
-    // Owed when it is one of the last oldest_gap reads issued
+    // Owed when it is one of the last oldest_gap reads issued. The age counts
+    // modulo READS, which need not be a power of two.
     logic [READ_PTR-1:0] age;
 
-    assign age          = read_tail - READ_PTR'(k + 1);
+    assign age          = (read_tail > READ_PTR'(k)) ? read_tail - READ_PTR'(k + 1)
+                                                     : read_tail + READ_PTR'(READS - k - 1);
     assign read_owed[k] = (READ_CNT'(age) < oldest_gap);
   end
 
