@@ -60,10 +60,10 @@ R9    An APB grid write in flight at a core   minor     Such an access ends with
       ends with an error, and an                        core reset, and the registers at SRAM
       asynchronous reset can move an SRAM               pins reset synchronously.
       enable inside its setup window.
-R10   When dy crosses a whole row, two        minor     None in the architecture. The bubble    workload,
-      successive positions need three rows              is counted in the line budget. It also  limit_grid
-      while the staging holds two, which                adds to the latency of the positions
-      costs a bubble of about six cycles a              at the switch, which P5 covers.
+R10   When dy crosses a whole row, two        minor     The emitter changes pair inside the     workload,
+      successive positions need three rows              band where both pairs serve, and six    limit_grid,
+      while the staging holds two, which                staging entries and six request         row_switch
+      costs a bubble of about six cycles a              credits hold both pairs' words (P5).
       crossing.
 R11   A partition of 1180 x 790 um at 53%     minor     The partition grows to about 1230 x     floorplan check
       leaves too little area for an average             820 um, which still fits west of the
@@ -403,12 +403,14 @@ P4    ``presetn`` in an access whose fields   minor     The fields of every cros
       the core is about to read: a clear                reset, and MBIST_STATUS reads 0 while   (apb_reset)
       arriving bit by bit made the core                 the TAP sees the core in reset.
       decode another access.
-P5    A row switch: positions already taken   serious   Open. Three mends missed (runs 048      check-row-switch and
-      wait for the new pair's reads, up to              and 050): on timing, on area, and on    check-switch-latency,
-      24 cycles without contention against              the latency itself. Removing the wait   both listed misses
-      18.                                               needs a fifth staging entry per
-                                                        emitter or more request credits,
-                                                        which the fixed outline lacks.
+P5    A row switch: positions already taken   serious   The switch is made inside the band,     check-row-switch and
+      wait for the new pair's reads, up to              the other pair fetched in the free      check-switch-latency
+      24 cycles without contention against              cycle, with six staging entries per
+      18.                                               emitter and six request credits, four
+                                                        of them open to words ahead, in the
+                                                        larger outline of the limits (run
+                                                        052). At most 17 cycles on the grids
+                                                        run.
 P6    The top's IR sign-off fed at release    minor     Fed over the supply taps, the block     ir of the top's
       1.0's tap places, up to 80 um off the             pins of the layout.                     sign-off
       layout's taps.

@@ -34,8 +34,8 @@ Banks                             3             3             8
 Words a row                       3             2             512
 Global rows (modulo)              12            12            65,536
 Frame height                      6 lines       none          H
-Credits a partition               2             2             4
-Lane queue depth                  2             2             4
+Credits a partition               2             2             6
+Lane queue depth                  2             2             6
 Floor margin                      1 word        exact         20 words
 ================================  ============  ============  =============
 

@@ -121,13 +121,18 @@ The sizing parameters below are shared by both levels through the package
 ================  ======  ========================================================
 Name              Value   Meaning
 ================  ======  ========================================================
-``STAGE_WORDS``   4       Staging entries per emitter. The range is 2 to 8, and
+``STAGE_WORDS``   6       Staging entries per emitter. The range is 2 to 8, and
                           the value is never below 4 because the line figure
-                          assumes four or more. It is chosen to bring the
-                          partition nearest its estimate, and it stays at 4
-                          because the first synthesis came out above the estimate.
-``LANE_DEPTH``    4       Entries of each lane request queue in the top.
-``REQ_CREDITS``   4       Two-row reads that one partition may have outstanding.
+                          assumes four or more. Six hold, at a row switch, the
+                          words that positions in flight still read on one row
+                          pair beside the words of the other (section 4).
+``LANE_DEPTH``    6       Entries of each lane request queue in the top.
+``REQ_CREDITS``   6       Two-row reads that one partition may have outstanding,
+                          one for each cycle of the round trip from request to
+                          return.
+``REQ_AHEAD``     4       Of those credits, the ones open to words fetched ahead
+                          of need. The other two serve only words that the
+                          position at the lookup needs.
 ``BEAM_CHAINS``   8       Scan chains of one partition.
 ``TOP_CHAINS``    8       Scan chains of the top's own logic.
 ``SCAN_CHAINS``   40      Scan ports of the top, ``TOP_CHAINS`` plus four times
@@ -282,9 +287,8 @@ A partition accepts one scan position every two cycles and issues one 30-bit
 sample (red, green and blue) for each. The uncontended latency seen at the
 ports is the same for every position and every beam, apart from the row
 switches below, and its value and limit are given in section 4 of the
-interface specification. The 3 cycles between
-that latency and its limit are kept for retiming registers that the floorplan
-may need.
+interface specification. The 3 cycles between that latency and its limit are
+kept for retiming registers that the floorplan may need.
 
 The stages are listed below. A position is taken from the port at edge t, and
 each row names the register loaded at the edge given.
@@ -329,15 +333,36 @@ loaded, which takes about eight cycles and is hidden by the sweep gap. The
 staging is warm at the start of a line for the same reason (section 5.4).
 
 A row switch occurs when dy of an emitter crosses a whole row, so that
-successive positions need the row pairs (y, y+1) and (y+1, y+2) while both are
-in flight. The staging holds two-row entries, and the words beyond a switch
-are fetched on the new pair only when the first position that needs them
-reaches the lookup, while entries named by positions in flight take up the
-room. The positions at the switch then wait for new reads. Without contention
-they waited up to 9 more cycles in the grids that were run (24 cycles in all,
-beam 0 alone), which exceeds the specification's limit of 18 cycles. The waits
-are counted in the line budget, which the workload and limit_grid runs
-measure.
+successive positions need the row pairs (line - 1, line) and (line, line + 1)
+while both are in flight. With dy from 0 to 1/16 row the lower row of the pair
+has weight 0, so both pairs serve such a position, the pair below from its
+lower row. Inside this band a position keeps the pair that its emitter reads,
+and the emitter fetches the other pair's words in the free cycle after a
+position and changes pair once they are staged or requested (section 7). Six
+staging entries per emitter keep the old pair's words that positions in flight
+still read beside the new pair's, and six request credits cover the round
+trip of the reads of both pairs, so the position where dy leaves the band
+finds its words staged or requested.
+
+Where the emitters of a beam cross rows within a few positions of each other
+and their dx lies far apart, the reads of both pairs can exceed one a cycle for
+a while, and a position then waits a cycle or two. Without contention, beam 0
+alone, run 052 measured the latencies below. No bound below the limit of 18
+cycles is proven for every grid within the calibration limits.
+
+==============================================  =====  ========================
+Grids                                           Runs   Worst latency
+==============================================  =====  ========================
+row_switch run, five grids                      1      15 cycles
+``make check-switch-latency``, 12 grids at      24     16 cycles (two runs)
+grid shifts 0 and 1
+The same with ``SWITCH_LATENCY_GRIDS=60``       120    17 cycles (two runs)
+Triangular dy profiles of a scratch row_switch  240    16 cycles (25 grids)
+grid, not committed
+==============================================  =====  ========================
+
+The cycles of a wait are counted in the line budget, which the workload and
+limit_grid runs measure.
 
 ------------------------
 5 Line buffer protocol
@@ -420,12 +445,16 @@ to spare. The floor is the lowest of the nominal floors of the following:
 - the reads still owed on either lane, each at its own upper row and word.
 
 Every read is issued by the position or prefetch at the lookup, whose floor is
-counted in that cycle and lies at or below the read. The read joins the reads
-owed two cycles after its issue, behind the request register. A position stays
-counted until it passes the select, several cycles after its lookup, and a
-prefetch until the cycle after it leaves the lookup. Each read is therefore
-covered from its issue until both lanes have returned it, and no read is
-issued below the floor.
+counted in that cycle and lies at or below the read, or in the free cycle
+after a position has left the lookup (section 7). That position is still
+counted then, and its floor, at row line - 1, covers both row pairs of its
+line. The read joins the reads owed two cycles after its issue, behind the
+request register. A position stays counted until it passes the select,
+several cycles after its lookup, and a prefetch until the cycle after it
+leaves the lookup. No free cycle follows a prefetch, since a line that starts
+late after it can raise the floor above the prefetch's words in the next
+cycle. Each read is therefore covered from its issue until both lanes have
+returned it, and no read is issued below the floor.
 
 A prefetch never holds the floor for the positions behind it. After a line
 that starts late or stops early, a jump to a later line or to the next frame
@@ -575,13 +604,18 @@ selected, which the bridge waits for without a time-out. ``offset_interp``
 forms dx and dy for the three emitters in two cycles, by the computation in
 section 2.4 of the interface specification.
 
-``fetch_ctrl`` forms the row pair and word of every emitter. Each emitter has
-a window of words on its current row pair, from the word of pixel pa onward,
-``STAGE_WORDS`` - 1 words long and at least 2. The words of pa and pb must be
-staged before the position leaves the lookup, and the other words of the
-window are fetched ahead. Needed words are requested before words ahead, and
-emitters in the order red, green, blue. One two-row read is issued a cycle,
-with at most ``REQ_CREDITS`` outstanding, and each return is written into
+``fetch_ctrl`` forms the row pair and word of every emitter. The two row pairs
+of a line, (line - 1, line) and (line, line + 1) clamped to the frame, are
+held once for the beam, and an emitter reads the lower pair when its dy is
+negative. Each emitter has a window of three words on its current row pair,
+from the word of pixel pa onward. The words of pa and pb must be staged
+before the position leaves the lookup, and the other words of the window are
+fetched ahead. Needed words are requested before words ahead, and emitters in
+the order red, green, blue. One two-row read is issued a cycle, with at most
+``REQ_CREDITS`` outstanding, of which at most ``REQ_AHEAD`` fetch words
+ahead. Reads ahead held to fewer credits meet more reads of the other beams
+in the same cycle to merge with: with all six open to them the limit_grid
+line took 4,349 cycles, against 4,220. Each return is written into
 every enabled emitter whose row pair and window match and that has a free
 entry. An entry is tagged by the global row of its upper row, the word, and a
 bit that marks a pair clamped to one row, because the clamped pair (0, 0) and
@@ -589,6 +623,18 @@ the pair (0, 1) share their upper row. An entry is never replaced while its
 read is outstanding or while a position between the lookup and the select
 still names it. A needed word may replace a word ahead, but a word ahead takes
 only an entry outside the window.
+
+The lookup also runs in the cycle between two positions of a line, with the
+last position's words and no word needed. There it fetches words ahead on the
+current pair, except for an emitter at a row switch. With dy from 0 to 1/16
+row (the band) a position keeps the pair that its emitter reads, and one on
+the lower pair takes its sample from that pair's lower row with weight 0 on
+the other. While dy moves through the band toward the other pair, or when the
+next position enters the band, the emitter looks up the other pair in the free
+cycle and fetches its words, and it takes that pair from the next position on
+once its words of the last position are staged or requested. Inside the band
+the window of each pair is two words, and the lookup of one pair may not take
+for a word ahead an entry found in the other pair's window at its last lookup.
 
 When the last position of a line has passed the lookup, a prefetch for x = 0
 of the beam's next line (line + 4, or the beam's first line of the next frame
@@ -1419,12 +1465,14 @@ apb_reset         Second testbench, ``presetn`` one core edge into the      sect
 row_switch        Beam 0 alone on lines 0 and 4 of an 8-line frame at grid  section 4, P5
                   shift 0, on five grids (steps, smooth, the nodes of
                   beams 0 and 3 of grid w, and stagger), every position at
-                  15 cycles. Made by ``make check-row-switch``, listed as
-                  a miss.
+                  15 cycles. Made by ``make check-row-switch``, and in
+                  both sign-off bench lists. With ``+grid=NAME`` one grid
+                  runs alone.
 switch_file       Beam 0 alone as in row_switch on twelve random grids      section 4, P5
                   within the calibration limits at grid shifts 0 and 1,
                   every position within 18 cycles. Made by ``make
-                  check-switch-latency``, listed as a miss.
+                  check-switch-latency`` (``SWITCH_LATENCY_GRIDS=N`` runs
+                  N grids).
 limit_grid        The workload on grid k, at the calibration limits of the  section 1
                   interface specification, one frame. The line time must
                   be at most 4,300 cycles.

@@ -31,6 +31,8 @@ plusargs = ["+test=bist_fault +fail_mask=aa4 +faults=2:sa1:5:17,5:sa0:500:40,7:c
             "+test=late_jump",
             "+test=late_jump +jump=frame",
             "+test=bist_reset",
+            "+test=late_band",
+            "+test=late_band +gap_base=8",
             "+test=row_switch"]
 
 # Port budgets, derived in the specification from the top's paths

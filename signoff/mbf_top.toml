@@ -39,6 +39,8 @@ plusargs = ["+test=bist_fault +fail_mask=aa4 +faults=2:sa1:5:17,5:sa0:500:40,7:c
             "+test=late_jump",
             "+test=late_jump +jump=frame",
             "+test=bist_reset",
+            "+test=late_band",
+            "+test=late_band +gap_base=8",
             "+test=row_switch"]
 
 # Scan ports outside shift carry nothing: half the core period
