@@ -101,7 +101,7 @@ ci-floorplan-bad: build/mbf_beam/synth.v
 	@if $(PYTHON) scripts/check_floorplan.py --level mbf_beam --stage floorplan --def tests/cases/bad_beam_floorplan.def \
 	      --synth build/mbf_beam/synth.v > build/floorplan-bad-beam.log 2>&1; then \
 	  cat build/floorplan-bad-beam.log; echo "floorplan check passed a partition outline sized for 56%"; exit 1; fi
-	@grep -q "^FAIL  synthesized utilization  *0\.5[5-7]" build/floorplan-bad-beam.log || \
+	@grep -q "^FAIL  synthesized utilization  *0\.[5-9][0-9]" build/floorplan-bad-beam.log || \
 	  { cat build/floorplan-bad-beam.log; echo "not caught: synthesized utilization of the release 1.0 outline"; exit 1; }
 	@echo "floorplan check rejects each defect of the bad case"
 

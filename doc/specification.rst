@@ -796,32 +796,36 @@ buffer tree.
 10.1 Partition
 ~~~~~~~~~~~~~~
 
-The partition's outline is derived from its synthesis at release 1.0, which
-gave 24,588 cells and 540,109 um2 with the SRAM, before scan. The first
-synthesis had given 22,272 cells and 503,593 um2, 39% more cells than the
-estimate with ``STAGE_WORDS`` already at its floor of 4, and the stage gates,
-the floor stores of the order handling and the held inputs of the emitters
-added 2,300 cells after that. The outline is sized for 53% of the area over
-the core at 1.5:1, on the grid of the rows (0.48 um sites and 3.78 um rows), as
-listed below.
+The partition's outline is derived from its synthesis in run 052, which gave
+28,174 cells and 601,247 um2 with the SRAM, before scan. Release 1.0 gave
+24,588 cells and 540,109 um2, and its first synthesis 22,272 cells and
+503,593 um2, 39% more cells than the estimate with ``STAGE_WORDS`` at 4. The
+stage gates, the floor stores of the order handling and the held inputs of the
+emitters added 2,300 cells after that, and the row switch of run 052 (six
+staging entries and six request credits) about 3,600. The outline is sized for
+53% of the area over the core within a point, at 1.5:1 and within the die area
+of the limits, on the grid of the rows (0.48 um sites and 3.78 um rows). That
+die with the margins of earlier releases (10.08 and 11.34 um) would leave a
+core for 54.8%, so the margins are ten sites and one row, which is enough for
+pins with no ring. The figures are listed below.
 
 ===========================  ====================  ========================================
 Quantity                     Value                 Derivation
 ===========================  ====================  ========================================
-Core                         1242.72 x 820.26 um   2589 sites by 217 rows
-Margins                      10.08 um, 11.34 um    21 sites and 3 rows, for pins with no
+Core                         1301.28 x 865.62 um   2711 sites by 229 rows
+Margins                      4.80 um, 3.78 um      10 sites and 1 row, for pins with no
                                                    ring
-Die                          1262.88 x 842.94 um   Aspect 1.498, 1,064,532 um2
-Core area                    1,019,354 um2
-Utilization at floorplan     53.0%                 Synthesized cells and SRAM, 540,229 um2
+Die                          1310.88 x 873.18 um   Aspect 1.501, 1,144,634 um2
+Core area                    1,126,414 um2
+Utilization at floorplan     53.4%                 Synthesized cells and SRAM, 601,382 um2
                                                    by the cells' LEF sizes
-Utilization after scan       58.4%                 Scan flops and ties
+Utilization after scan       59.1%                 Scan flops and ties
 ===========================  ====================  ========================================
 
 The floorplan check holds the synthesized area to 52% to 54% of the core, by
-the same measure, and the outline of release 1.0 (1229.76 x 820.26 um, 56.0%)
-is its bad case. The cells' LEF sizes give 120 um2 more than the synthesis
-report, a difference of 0.01 points.
+the same measure, and the outline of release 1.0 (1229.76 x 820.26 um, sized
+for 56% of that release's synthesis) is its bad case. The cells' LEF sizes give
+135 um2 more than the synthesis report, a difference of 0.01 points.
 
 The SRAM (784.48 x 191.34 um) lies flush with the north-west corner of the
 core in R0, so its pins, all on its bottom edge, face the logic below it. A

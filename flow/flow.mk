@@ -71,7 +71,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 EXTRA_mbf_top := build/mbf_beam/mbf_beam.lef $(foreach corner,slow typ fast,build/mbf_beam/mbf_beam_$(corner).lib)
 
 # Scripts that a stage of the top sources beside its own
-HELPERS_mbf_top_floorplan := $(FLOW_DIR)/mbf_top/pin_places.tcl
+HELPERS_mbf_top_floorplan :=
 HELPERS_mbf_top_pdn   := $(addprefix $(FLOW_DIR)/mbf_top/,keepout_clear.tcl supply_taps.tcl)
 HELPERS_mbf_top_cts   := $(addprefix $(FLOW_DIR)/mbf_top/,scan_check.tcl insertion.tcl)
 HELPERS_mbf_top_grt   := $(addprefix $(FLOW_DIR)/mbf_top/,antenna_guard.tcl strap_clearance.tcl insertion.tcl)

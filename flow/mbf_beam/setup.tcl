@@ -16,10 +16,10 @@ set extra_lefs  {}
 set extra_libs  {}
 
 # Outline
-set margin_x    10.08
-set margin_y    11.34
-set core_sites  2589
-set core_rows   217
+set margin_x    4.80
+set margin_y    3.78
+set core_sites  2711
+set core_rows   229
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]

@@ -156,9 +156,6 @@ foreach beam $beams index {0 1 2 3} {slot orient} $beam_slots {
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 2 -min_distance_in_tracks \
   -exclude top:[span $keepout_x $die_width] -exclude right:[span $keepout_y $die_height]
 
-# The chip's floorplan takes the pins of the released abstract, so every signal pin then goes back to its
-# place in release 1.4, which the constraints above gave for that release's netlist
-source $flow_root/mbf_top/pin_places.tcl
 
 # Scan flops
 source $flow_root/common/scan_swap.tcl

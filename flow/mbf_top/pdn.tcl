@@ -75,8 +75,10 @@ foreach net_name {VDD VSS} {
   }
   if {[llength $rail_stack] != 4} { error "no via stack from a $net_name rail to Metal5" }
 
-  # A crossing near the end of a rail can lie beside its two-cut stack, and the cuts would meet.
-  set clear [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  # A crossing near the end of a rail can lie beside its two-cut stack, and the cuts would meet. The added
+  # stack is as wide as a TopMetal1 strap, so its cuts reach 2 um from its centre, and a two-cut stack 2.28 um
+  # away met them (run 052).
+  set clear [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set swire [lindex [$net getSWires] 0]
   set added 0
   foreach at $crossings {

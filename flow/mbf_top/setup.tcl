@@ -20,8 +20,8 @@ set extra_libs  [glob -nocomplain build/$partition/${partition}_slow.lib]
 # The outline is derived from the placed partition (FLOORPLAN.txt) and is set here alone.
 set margin_x    10.08
 set margin_y    11.34
-set core_sites  8602
-set core_rows   680
+set core_sites  8803
+set core_rows   696
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
