@@ -598,8 +598,10 @@ module mbf_inside_tb;
     bit design_work;
     bit grid_write;
     bit bist_on;
+    // A video beat that the testbench withholds leaves the reads that wait
+    // for it in flight, which only the partition's own probe sees.
     design_work = !bench.rst_n || bench.pos_valid != 4'h0 || bench.emit_valid != 4'h0 || bench.vid_valid || bench.apb_psel
-                  || !bench.vsync_known || bench.bist_window;
+                  || !bench.vsync_known || bench.bist_window || hold_left > 0;
     bist_on = 1'b0;
     foreach (sram_any[i]) begin
       design_work |= sram_any[i];
