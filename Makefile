@@ -46,6 +46,7 @@ help:
 
 cases:
 	$(PYTHON) model/gen_cases.py tests/cases
+	$(PYTHON) tests/cases/gen_switch_grids.py tests/cases/switch 9
 
 model-selftest:
 	$(PYTHON) model/mbf_ref.py --selftest

@@ -41,7 +41,9 @@ plusargs = ["+test=bist_fault +fail_mask=aa4 +faults=2:sa1:5:17,5:sa0:500:40,7:c
             "+test=bist_reset",
             "+test=late_band",
             "+test=late_band +gap_base=8",
-            "+test=row_switch"]
+            "+test=row_switch",
+            "+test=switch_file +grid_file=tests/cases/switch/grid_q0.hex +shift=0 +latency_limit=18",
+            "+test=switch_file +grid_file=tests/cases/switch/grid_q8.hex +shift=1 +latency_limit=15"]
 
 # Scan ports outside shift carry nothing: half the core period
 [[timing.port]]
