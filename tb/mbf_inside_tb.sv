@@ -21,7 +21,8 @@ module mbf_sram_fault (
   input logic        bist_men,
   input logic        bist_wen,
   input logic [8:0]  bist_addr,
-  input logic [63:0] bist_din
+  input logic [63:0] bist_din,
+  input logic [63:0] dout
 );
 
   localparam int MAX_FAULTS = 4;
@@ -151,6 +152,7 @@ module mbf_sram_fault (
       mbf_inside_tb.sram_write[index]  = write;
       mbf_inside_tb.sram_any[index]    = any_access;
       mbf_inside_tb.sram_bist[index]   = bist_en;
+      if (index >= 8 && read) mbf_inside_tb.grid_node_read(index - 8, dout);
     end
     if (armed) begin
       for (int f = 0; f < count; f++) begin
@@ -182,6 +184,7 @@ module mbf_gate_probe (
   bit    root = 1'b0;
   bit    dout = 1'b0;
   bit    settings = 1'b0;
+  bit    window = 1'b0;
   int    emitter = -1;
   int    bank = -1;
 
@@ -198,12 +201,17 @@ module mbf_gate_probe (
       if (has(i, "u_dout_gate")) dout = 1'b1;
       if (has(i, "u_settings_gate")) settings = 1'b1;
       if (has(i, "u_clk.g_emit[") && has(i + 14, "].u_emit_gate")) emitter = path[i + 13] - "0";
+      if (has(i, "g_emitter[") && has(i + 11, "].u_stage.u_window_gate")) begin
+        window  = 1'b1;
+        emitter = path[i + 10] - "0";
+      end
       if (has(i, "u_writer.g_bank[") && has(i + 17, "].u_gate")) bank = path[i + 16] - "0";
     end
     mbf_inside_tb.all_gates++;
     if (beam > 3) beam = -1;
     if (emitter > 2 || beam < 0) emitter = -1;
     if (bank > 7 || beam >= 0) bank = -1;
+    if (beam < 0 || emitter < 0) window = 1'b0;
     if (beam < 0) begin
       root = 1'b0;
       dout = 1'b0;
@@ -211,7 +219,8 @@ module mbf_gate_probe (
       mbf_inside_tb.top_gates++;
     end
     if (settings) mbf_inside_tb.settings_gates++;
-    if (emitter >= 0) mbf_inside_tb.emitter_gates++;
+    if (emitter >= 0 && !window) mbf_inside_tb.emitter_gates++;
+    if (window) mbf_inside_tb.window_gates++;
     if (bank >= 0) mbf_inside_tb.bank_gates++;
   end
 
@@ -219,6 +228,17 @@ module mbf_gate_probe (
   always @(negedge clock) begin
     if (root) mbf_inside_tb.root_open[beam] = gate;
     if (dout) mbf_inside_tb.dout_open[beam] = gate;
+  end
+
+  // The window records are clocked only for a lookup inside the row switch
+  // band, which no dy of an emitter reaches while every grid node read so far
+  // lies on one side of the band.
+  always @(negedge clock) begin
+    if (window && gate === 1'b1 && mbf_inside_tb.since_reset > 8 && mbf_inside_tb.bench.dut.scan_en === 1'b0
+        && !mbf_inside_tb.band_open[beam][emitter])
+      mbf_inside_tb.bench.fail_once({"window gate ", path},
+                                    $sformatf("%s enabled with no dy of emitter %0d of beam %0d able to reach the band",
+                                              path, emitter, beam));
   end
 
   // Latch of the cell, with the chip's scan enable pin as its test enable.
@@ -249,10 +269,10 @@ module mbf_gate_probe (
   // Edges passed, for the checks that count them
   always @(posedge gated) begin
     if (root) mbf_inside_tb.root_pass[beam] = 1'b1;
-    if (emitter >= 0) mbf_inside_tb.emit_pass[beam][emitter] = 1'b1;
+    if (emitter >= 0 && !window) mbf_inside_tb.emit_pass[beam][emitter] = 1'b1;
     if (beam < 0 && mbf_inside_tb.bench.idle_window) mbf_inside_tb.idle_edge(path);
     if (settings) mbf_inside_tb.settings_edge(beam);
-    if (emitter >= 0) mbf_inside_tb.emitter_edge(beam, emitter);
+    if (emitter >= 0 && !window) mbf_inside_tb.emitter_edge(beam, emitter);
     if (bank >= 0) mbf_inside_tb.bank_edge(bank);
   end
 
@@ -496,6 +516,7 @@ module mbf_inside_tb;
   localparam int CFG_READ_CYCLES   = 6;
 
   int planted = 0;
+  int window_gates = 0;
   int top_gates = 0;
   int settings_gates = 0;
   int emitter_gates = 0;
@@ -521,6 +542,27 @@ module mbf_inside_tb;
   int floor_cycles [4] = '{0, 0, 0, 0};
   int lower_owed   [4] = '{0, 0, 0, 0};
 
+  // Row switch band (dy from 0 to 15/256 row) that the grid nodes read so far
+  // let an emitter reach: a node inside it, or nodes on both sides, since dy
+  // is interpolated between nodes
+  bit band_open [4][3];
+  bit dy_above  [4][3];
+  bit dy_below  [4][3];
+  int since_reset = 0;
+
+  function automatic void grid_node_read(input int beam, input logic [63:0] node);
+    for (int e = 0; e < 3; e++) begin
+      int dy;
+      dy = int'($signed(node[30 + 10 * e +: 10]));
+      if (dy < 0) dy_below[beam][e] = 1'b1;
+      else if (dy < 16) band_open[beam][e] = 1'b1;
+      else dy_above[beam][e] = 1'b1;
+      if (dy_below[beam][e] && dy_above[beam][e]) band_open[beam][e] = 1'b1;
+    end
+  endfunction
+
+  always @(posedge bench.clk) since_reset = bench.rst_n ? since_reset + 1 : 0;
+
   mbf_tb bench ();
 
   bind RM_IHPSG13_1P_512x64_c2_bm_bist mbf_sram_fault u_fault (
@@ -532,7 +574,8 @@ module mbf_inside_tb;
     .bist_men  (A_BIST_MEN),
     .bist_wen  (A_BIST_WEN),
     .bist_addr (A_BIST_ADDR),
-    .bist_din  (A_BIST_DIN)
+    .bist_din  (A_BIST_DIN),
+    .dout      (A_DOUT)
   );
 
   bind sg13g2_slgcp_1 mbf_gate_probe u_probe (
