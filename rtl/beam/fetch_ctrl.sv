@@ -282,18 +282,31 @@ module fetch_ctrl #(
   assign row_low_next   = src_base + {5'd0, ra_low};
   assign row_high_next  = src_base + {5'd0, ra_high};
 
+  // Clocked only when a position brings other rows, at most once a line
+  logic rows_move;
+
+  assign rows_move = (row_low_next != row_low) || (row_high_next != row_high)
+                  || (same_low_next != same_low) || (same_high_next != same_high);
+
   clk_gate u_rows_gate (
     .clk     (clk),
-    .en      (load_s || !rst_n),
+    .en      ((load_s && rows_move) || !rst_n),
     .test_en (scan_en),
     .gclk    (clk_rows)
   );
 
-  always_ff @(posedge clk_rows) begin
-    row_low   <= row_low_next;
-    row_high  <= row_high_next;
-    same_low  <= same_low_next;
-    same_high <= same_high_next;
+  always_ff @(posedge clk_rows or negedge rst_n) begin
+    if (!rst_n) begin
+      row_low   <= '0;
+      row_high  <= '0;
+      same_low  <= 1'b0;
+      same_high <= 1'b0;
+    end else begin
+      row_low   <= row_low_next;
+      row_high  <= row_high_next;
+      same_low  <= same_low_next;
+      same_high <= same_high_next;
+    end
   end
 
   logic [2:0] s_low;
@@ -655,20 +668,37 @@ module fetch_ctrl #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dl_valid   <= '0;
-      dl_eol     <= '0;
-      dl_phantom <= '0;
-      sel_valid  <= 1'b0;
+      dl_valid  <= '0;
+      sel_valid <= 1'b0;
     end else if (flush) begin
       dl_valid  <= '0;
       sel_valid <= 1'b0;
     end else if (back_hold) begin
       sel_valid <= 1'b0;
     end else begin
-      dl_valid   <= {dl_valid[DELAY-2:0], s_exit};
+      dl_valid  <= {dl_valid[DELAY-2:0], s_exit};
+      sel_valid <= select_real;
+    end
+  end
+
+  // Line end and prefetch marks, clocked only while one is in the line
+  logic clk_marks;
+
+  clk_gate u_marks_gate (
+    .clk     (clk),
+    .en      ((!flush && !back_hold && ((dl_eol != '0) || (dl_phantom != '0) || ((s_eol || s_phantom) && s_exit)))
+              || !rst_n),
+    .test_en (scan_en),
+    .gclk    (clk_marks)
+  );
+
+  always_ff @(posedge clk_marks or negedge rst_n) begin
+    if (!rst_n) begin
+      dl_eol     <= '0;
+      dl_phantom <= '0;
+    end else begin
       dl_eol     <= {dl_eol[DELAY-2:0], s_eol && s_exit};
       dl_phantom <= {dl_phantom[DELAY-2:0], s_phantom && s_exit};
-      sel_valid  <= select_real;
     end
   end
 
@@ -849,7 +879,17 @@ module fetch_ctrl #(
   assign credit_ok        = (upper_count < CNT_BITS'(CREDITS)) && (lower_count < CNT_BITS'(CREDITS));
   assign ahead_ok         = (upper_count < CNT_BITS'(AHEAD)) && (lower_count < CNT_BITS'(AHEAD));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked for a request, a return or the cycle after one
+  logic clk_track;
+
+  clk_gate u_track_gate (
+    .clk     (clk),
+    .en      (issue || upper_take || lower_take || ret_upper_valid || ret_lower_valid || flush || !rst_n),
+    .test_en (scan_en),
+    .gclk    (clk_track)
+  );
+
+  always_ff @(posedge clk_track or negedge rst_n) begin
     if (!rst_n) begin
       track_upper     <= '0;
       track_lower     <= '0;
@@ -1004,7 +1044,17 @@ module fetch_ctrl #(
   assign end_staged = !back_hold && dl_valid[DELAY-1] && dl_eol[DELAY-1] && !flush;
   assign line_done  = (staged_ends != 4'd0) && (older_upper == '0) && (older_lower == '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked at a line end and for the returns and marks after it
+  logic clk_line_end;
+
+  clk_gate u_line_end_gate (
+    .clk     (clk),
+    .en      ((s_exit && s_eol) || upper_take || lower_take || end_staged || (staged_ends != 4'd0) || flush || !rst_n),
+    .test_en (scan_en),
+    .gclk    (clk_line_end)
+  );
+
+  always_ff @(posedge clk_line_end or negedge rst_n) begin
     if (!rst_n) begin
       older_upper <= '0;
       older_lower <= '0;
