@@ -234,7 +234,8 @@ module mbf_gate_probe (
   // band, which no dy of an emitter reaches while every grid node read so far
   // lies on one side of the band.
   always @(negedge clock) begin
-    if (window && gate === 1'b1 && mbf_inside_tb.since_reset > 8 && mbf_inside_tb.bench.dut.scan_en === 1'b0
+    if (window && gate === 1'b1 && mbf_inside_tb.bench.rst_n === 1'b1 && mbf_inside_tb.since_reset > 8
+        && mbf_inside_tb.bench.dut.scan_en === 1'b0
         && !mbf_inside_tb.band_open[beam][emitter])
       mbf_inside_tb.bench.fail_once({"window gate ", path},
                                     $sformatf("%s enabled with no dy of emitter %0d of beam %0d able to reach the band",
