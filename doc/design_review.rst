@@ -415,3 +415,24 @@ P6    The top's IR sign-off fed at release    minor     Fed over the supply taps
       1.0's tap places, up to 80 um off the             pins of the layout.                     sign-off
       layout's taps.
 ====  ======================================  ========  ======================================  ====================
+
+The row switch mend of run 052 changes the sizing of the plan (six staging
+entries per emitter, six request credits and lane queues of six) and the
+outlines, so it was reviewed before its sign-off by working cases through the
+changed RTL. Both findings failed a run before their fix.
+
+====  ======================================  ========  ======================================  ====================
+ID    Failing case                            Severity  Fix, or reason for none                 Covered by
+====  ======================================  ========  ======================================  ====================
+T1    Six reads owed: ``pos_in`` aged a read  serious   The age counts modulo the queue's       orders with video
+      by subtracting pointers modulo 8 in a             length.                                 holds, late_jump
+      queue that wraps at 6, so an owed read
+      was left out of the floor and the
+      floor rose above it.
+T2    A line that starts late right behind    serious   No free cycle follows a prefetch.       late_band, both gap
+      its prefetch, with dy in the band: the                                                    bases
+      free cycle after the prefetch read the
+      lower pair at word 0 while the first
+      position's floor had risen to word 5,
+      so the floor fell for a cycle.
+====  ======================================  ========  ======================================  ====================

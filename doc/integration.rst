@@ -12,15 +12,18 @@ sees only the ports of ``mbf_top``, which are defined in section 1.1 of the
 interface specification. These notes give what the chip must provide around
 the block and what the block hands over.
 
-Both levels are laid out from the RTL in rtl/ (run 049), which is release
-1.4's RTL with the mends of run 048. The layout scripts are release 1.4's,
-with the top's signal pins placed where release 1.4 has them, so the top's
-outline, pins, supply taps, partition places and bank places are release
-1.4's and the chip's floorplan of release 1.4 stands.
+Both levels are laid out from the RTL in rtl/ (run 052), which is release
+1.4's RTL with the mends of runs 048 and 052. The outlines of both levels are those of
+run 052, derived from the partition's synthesis in that run (28,174 cells and
+601,247 um2 with the SRAM), and the top's signal pins are placed from its pin
+constraints. The top's outline, pins, supply taps, partition places and bank
+places therefore differ from release 1.4's, and the chip's floorplan of
+release 1.4 no longer fits the block.
 Every netlist, parasitics file, timing view and GDS is new, and so is the
-partition's abstract apart from its pins and outline. The figures in these
-notes are those of run 036 unless another run is named. The layouts carry no
-metal fill (section 9).
+partition's abstract with its pins and outline. The figures in these notes
+are those of run 036 unless another run is named, and the geometry of
+sections 1 and 2.1 is that of run 052. The layouts carry no metal fill
+(section 9).
 
 -----------------------
 1 Placement and pins
@@ -35,13 +38,13 @@ derivation is given in section 10.2 of the specification.
 ==========================  ==================================================
 Quantity                    Value
 ==========================  ==================================================
-Die (outline)               4149.12 x 2593.08 um, 10,759,000 um2, aspect 1.600
-Core                        4128.96 x 2570.40 um, 8602 sites by 680 rows
+Die (outline)               4245.60 x 2653.56 um, 11,265,954 um2, aspect 1.600
+Core                        4225.44 x 2630.88 um, 8803 sites by 696 rows
 Core inset                  10.08 um west and east, 11.34 um south and north
 Orientation of the views    R0, with the fuse keep-out at the north-east corner
 Metal layers used           Metal1 to TopMetal2, Metal1 to Metal5 outside the
                             keep-out
-Partitions                  Four ``mbf_beam`` of 1262.88 x 842.94 um, the
+Partitions                  Four ``mbf_beam`` of 1310.88 x 873.18 um, the
                             north pair in R0 and the south pair in MX
 Line-buffer banks           Eight SRAMs in two rows across the middle of the
                             die
@@ -63,19 +66,19 @@ LEF.
 =====  ===============================================  ====  ====================================
 Edge   Ports                                            Pins  Span (um)
 =====  ===============================================  ====  ====================================
-west   ``vid_*``                                        67    y 829.08 to 884.52, beside the south
+west   ``vid_*``                                        67    y 859.32 to 914.76, beside the south
                                                               partitions
-west   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,  84    y 1233.12 to 1302.84, beside the
+west   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,  84    y 1263.36 to 1333.08, beside the
        ``scan_in``, ``scan_out``                              lane channel of the spine
-west   ``apb_*``, ``pclk``, ``presetn``, ``jtag_*``,    95    y 1708.56 to 1787.52, the north-west
+west   ``apb_*``, ``pclk``, ``presetn``, ``jtag_*``,    95    y 1738.80 to 1817.76, the north-west
        ``tck``, ``test_rst_n``                                pocket
-east   ``pos0_*`` to ``pos3_*``                         136   y 924.84 to 1038.24, below the
+east   ``pos0_*`` to ``pos3_*``                         136   y 948.36 to 1061.76, below the
                                                               keep-out
-north  ``emit0_*``, ``emit1_*``                         64    x 1932.48 to 1962.24 and 3224.64
-                                                              to 3254.40, over the sample pins
+north  ``emit0_*``, ``emit1_*``                         64    x 1956.48 to 1986.24 and 3297.60
+                                                              to 3327.36, over the sample pins
                                                               of ``u_beam0`` and ``u_beam1``
-south  ``emit2_*``, ``emit3_*``                         64    x 1920.96 to 1950.72 and 3214.08
-                                                              to 3243.84, under the sample pins
+south  ``emit2_*``, ``emit3_*``                         64    x 1944.96 to 1974.72 and 3286.08
+                                                              to 3315.84, under the sample pins
                                                               of ``u_beam2`` and ``u_beam3``
 =====  ===============================================  ====  ====================================
 
@@ -93,8 +96,8 @@ listed below.
 ==========================  ==================================================
 Quantity                    Value
 ==========================  ==================================================
-x                           3457.60 to 4149.12 um (691.52 um)
-y                           1944.81 to 2593.08 um (648.27 um)
+x                           3538.00 to 4245.60 um (707.60 um)
+y                           1990.17 to 2653.56 um (663.39 um)
 Closed to                   Cells and Metal1 to Metal5
 Left to the block           TopMetal1 and TopMetal2
 Block shapes over it        TopMetal1 supply straps running north to south
@@ -106,9 +109,9 @@ Block shapes over it        TopMetal1 supply straps running north to south
 ==========================  ==================================================
 
 No row reaches into the keep-out, and the block's Metal1 to Metal5 supply
-shapes end at its edges. No pin lies on the north edge east of 3457.60 um or on
-the east edge above 1944.81 um, so the fuse bank can be reached from outside
-the block on Metal1 to Metal5. The final layout of run 036 has no cell and no
+shapes end at its edges. No pin lies on the north edge east of 3538.00 um or on
+the east edge above 1990.17 um, so the fuse bank can be reached from outside
+the block on Metal1 to Metal5. The final layout of run 052 has no cell and no
 Metal1 to Metal5 shape in the keep-out.
 
 Note that the hand-off LEF is written with the abstract's option that covers
@@ -133,10 +136,10 @@ north to south.
 =====  ====  ========  =======================================
 Edge   Net   y (um)    x (um)
 =====  ====  ========  =======================================
-north  VDD   2551.34   221.76, 665.28, 3913.835
-north  VSS   2511.34   443.52, 3677.845
-south  VSS   31.34     221.76, 665.28, 3913.835
-south  VDD   71.34     443.52, 3677.845
+north  VDD   2631.34   217.80, 653.40, 4004.88
+north  VSS   2591.34   435.60, 3763.44
+south  VSS   31.34     217.80, 653.40, 4004.88
+south  VDD   71.34     435.60, 3763.44
 =====  ====  ========  =======================================
 
 The chip's supply must meet all ten taps. The IR analysis takes each tap as an
@@ -163,9 +166,9 @@ those of section 11 of the specification.
 ==========================================  ===============  ===============  ======  ========
 Figure                                      VDD              VSS              Limit   Run
 ==========================================  ===============  ===============  ======  ========
-Top, taps to partition pins and own cells   10.4 mV (0.87%)  6.93 mV (0.58%)  1.2%    049
-Partition, pins to cells                    0.10%            0.09%            0.4%    049
-Both levels at 1.25 times full load         1.21%            0.84%            2%      049
+Top, taps to partition pins and own cells   6.45 mV (0.54%)  7.18 mV (0.60%)  1.2%    052
+Partition, pins to cells                    0.31%            0.08%            0.4%    052
+Both levels at 1.25 times full load         1.06%            0.85%            2%      052
 ==========================================  ===============  ===============  ======  ========
 
 The sign-off command's own drop analysis, fed at the ten taps, gave 0.37% for
@@ -176,7 +179,7 @@ run. The full-load VDD map of both levels is shown below.
    :alt: Static VDD drop of mbf_top and its partitions at full load
 
    Static VDD drop of both levels at full load, from no drop (blue) to the
-   worst (red), run 049 (``make ir-map``).
+   worst (red), run 052 (``make ir-map``).
 
 -----------------------
 3 Port timing budgets
@@ -395,15 +398,15 @@ alone. A chain holds at most 600 flops and never mixes clock domains.
 ===========  ========  ===============================  ================================
 Scan ports   Clock     Logic                            Flops a chain
 ===========  ========  ===============================  ================================
-``[6:0]``    ``clk``   Top's own core logic             538, 532 on chain 6
+``[6:0]``    ``clk``   Top's own core logic             598, 596 on chain 6
 ``[7]``      ``pclk``  APB slave                        87
-``[15:8]``   ``clk``   ``u_beam0``                      476, 475 on the last
+``[15:8]``   ``clk``   ``u_beam0``                      556, 549 on the last
 ``[23:16]``  ``clk``   ``u_beam1``                      as ``u_beam0``
 ``[31:24]``  ``clk``   ``u_beam2``                      as ``u_beam0``
 ``[39:32]``  ``clk``   ``u_beam3``                      as ``u_beam0``
 ===========  ========  ===============================  ================================
 
-The lengths are those of the final netlists of run 049.
+The lengths are those of the final netlists of run 052.
 
 The scan controls are held as listed below in each mode.
 

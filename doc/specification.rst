@@ -797,7 +797,7 @@ buffer tree.
 ~~~~~~~~~~~~~~
 
 The partition's outline is derived from its synthesis in run 052, which gave
-28,174 cells and 601,247 um2 with the SRAM, before scan. Release 1.0 gave
+28,344 cells and 602,676 um2 with the SRAM, before scan. Release 1.0 gave
 24,588 cells and 540,109 um2, and its first synthesis 22,272 cells and
 503,593 um2, 39% more cells than the estimate with ``STAGE_WORDS`` at 4. The
 stage gates, the floor stores of the order handling and the held inputs of the
@@ -806,7 +806,7 @@ staging entries and six request credits) about 3,600. The outline is sized for
 53% of the area over the core within a point, at 1.5:1 and within the die area
 of the limits, on the grid of the rows (0.48 um sites and 3.78 um rows). That
 die with the margins of earlier releases (10.08 and 11.34 um) would leave a
-core for 54.8%, so the margins are ten sites and one row, which is enough for
+core for 54.9%, so the margins are ten sites and one row, which is enough for
 pins with no ring. The figures are listed below.
 
 ===========================  ====================  ========================================
@@ -817,15 +817,15 @@ Margins                      4.80 um, 3.78 um      10 sites and 1 row, for pins 
                                                    ring
 Die                          1310.88 x 873.18 um   Aspect 1.501, 1,144,634 um2
 Core area                    1,126,414 um2
-Utilization at floorplan     53.4%                 Synthesized cells and SRAM, 601,382 um2
+Utilization at floorplan     53.5%                 Synthesized cells and SRAM, 602,802 um2
                                                    by the cells' LEF sizes
-Utilization after scan       59.1%                 Scan flops and ties
+Utilization after scan       59.2%                 Scan flops and ties
 ===========================  ====================  ========================================
 
 The floorplan check holds the synthesized area to 52% to 54% of the core, by
 the same measure, and the outline of release 1.0 (1229.76 x 820.26 um, sized
 for 56% of that release's synthesis) is its bad case. The cells' LEF sizes give
-135 um2 more than the synthesis report, a difference of 0.01 points.
+126 um2 more than the synthesis report, a difference of 0.01 points.
 
 The SRAM (784.48 x 191.34 um) lies flush with the north-west corner of the
 core in R0, so its pins, all on its bottom edge, face the logic below it. A
@@ -897,17 +897,17 @@ Bank gaps                   160, 520 and 160 um   859 nets at 37% of 840 um x 2.
 Spine width                 3977.92 um            Four banks of 784.48 um and the gaps
 Spine height                662.40 um             Two banks of 191.34 um and the lane channel
 Partition to spine          80.64 um              180 nets at 71% of 80.64 um x 3.15 tracks
-Stack height                2509.56 um            Two partitions, two gaps and the spine
+Stack height                2570.04 um            Two partitions, two gaps and the spine
 Strips above and below      30.60 and 30.24 um    Five rows beyond the halo of the partitions
 Channel between partitions  29.76 um              62 sites, within the limit of 30 um
-Core                        4128.96 x 2570.40 um  8602 sites by 680 rows, the stack and the
+Core                        4225.44 x 2630.88 um  8803 sites by 696 rows, the stack and the
                                                   strips in height
-Die                         4149.12 x 2593.08 um  Aspect 1.600, 10.759 mm2
-Keep-out                    691.52 x 648.27 um    A sixth of the width by a quarter of the
+Die                         4245.60 x 2653.56 um  Aspect 1.600, 11.266 mm2
+Keep-out                    707.60 x 663.39 um    A sixth of the width by a quarter of the
                                                   height
-North pair x                887.04 um             Five sixths of the width, less 15 um and
-                                                  the pair (2555.52 um)
-North-west pocket           877.0 x 873.5 um      APB slave, test access port and BIST
+North pair x                871.20 um             Five sixths of the width, less 15 um and
+                                                  the pair (2651.52 um)
+North-west pocket           861.1 x 903.8 um      APB slave, test access port and BIST
                                                   control, at least 540 um wide
 ==========================  ====================  ============================================
 
@@ -917,15 +917,15 @@ row share their x positions.
 ==================  ============  ======================  ==============================
 Block               Orientation   Lower left (um)         Position
 ==================  ============  ======================  ==============================
-Banks 0 to 3        R0            x 85.44, 1029.92,       Upper row, pins down
-                                  2334.40 and 3278.88,
-                                  y 1436.22
-Banks 4 to 7        MX            y 965.16                Lower row, pins up
-``u_beam0``         R0            887.04, 1708.20         North-west
-``u_beam1``         R0            2179.68, 1708.20        North-east, west of the
+Banks 0 to 3        R0            x 133.44, 1077.92,      Upper row, pins down
+                                  2382.40 and 3326.88,
+                                  y 1466.46
+Banks 4 to 7        MX            y 995.40                Lower row, pins up
+``u_beam0``         R0            871.20, 1738.44         North-west
+``u_beam1``         R0            2211.84, 1738.44        North-east, west of the
                                                           keep-out
-``u_beam2``         MX            887.04, 41.58           South-west
-``u_beam3``         MX            2179.68, 41.58          South-east
+``u_beam2``         MX            871.20, 41.58           South-west
+``u_beam3``         MX            2211.84, 41.58          South-east
 ==================  ============  ======================  ==============================
 
 The keep-out is a placement blockage and an obstruction on Metal1 to Metal5.
@@ -933,8 +933,8 @@ Rows end at its west edge, and grid shapes on those layers are cut at its
 boundary. Rows narrower than 20 um between halos, as in the channel between
 the partitions, are removed. The emitter pins sit over the partitions' sample
 pins, and the clock, reset and scan pins beside the lane channel. The longest
-paths between the levels are the positions from the east edge, about 3.0 mm,
-and the configuration from the north-west pocket, about 3.3 mm (the lengths
+paths between the levels are the positions from the east edge, about 3.1 mm,
+and the configuration from the north-west pocket, about 3.5 mm (the lengths
 of the first floorplan scaled with the die width). Their budgets
 are in section 3 of the integration notes, and the retiming cycles of section
 4 remain for them.
@@ -1449,6 +1449,12 @@ late_jump         Beam 0 on line 0, line 16 from x 1500, a gap of 136       sect
                   on their lines; with ``+jump=frame`` the jump goes to
                   the next frame. Every position must be served with
                   correct samples. Release 1.4 stops every beam (run 048).
+late_band         Beam 0's lines after the first start at x = 100 right     section 5.3,
+                  behind their prefetch, after gaps of 0 to 7 cycles        T2
+                  (``+gap_base=8`` adds 8), with dy of 100/256 row in grid
+                  column 0 and 5/256 row elsewhere. In the second
+                  testbench no read may lie below the floor. A free cycle
+                  after the prefetch fails it (run 052).
 floor_wrap        Second testbench, beam 0 alone at frame height 2,044, 32  section 5.1,
                   frames of one position with sof and every emitter off,    P2
                   then line 128 of frame 32, whose red reads rows 65535
@@ -1509,7 +1515,11 @@ gate assertions   Each partition's root gate closes within 12 cycles of     R5,
                   edge more than 16 cycles after an APB access or a core
                   reset, and an edge with ``rst_n`` low counts as one of
                   a reset, because ``rst_n`` asserts at any time and the
-                  gate is open in reset (finding E8).
+                  gate is open in reset (finding E8). An emitter's window
+                  record gate (section 7) is enabled only while a dy of
+                  that emitter can lie in the row switch band, that is
+                  once a grid node read by the partition has dy from 0 to
+                  15/256 row or the nodes read lie on both sides of it.
 closed gates      No clock gate of either level passes a rising edge while  sections
                   ``scan_en`` is low and its enable was low before that     12.3, 12.4
                   edge, as the cell's latch holds it.
@@ -1555,7 +1565,9 @@ testbench as ``bench`` and binds its probes by module name to every
 instance path, which the netlists keep, so the same runs serve the RTL and the
 final netlists with the kit's SRAM model. A view that flattens the partition,
 such as the one that the mutants are drawn in, has no ``mbf_beam``, and a root
-gate must then close 12 cycles after the last work anywhere in the design. The
+gate must then close 12 cycles after the last work anywhere in the design,
+where a video beat that the testbench withholds counts as work, since reads may
+wait for it. The
 check of a beam with every emitter off takes the line's enables and the samples
 owed from the testbench's model, so it is the same in every view. The gate
 assertions fail the run that they hold in through the testbench's error count,
