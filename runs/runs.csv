@@ -46,3 +46,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 049,mbf_beam,final,0.389,0.000,0.101,0,0,678475
 049,mbf_top,final,0.322,0.000,0.088,0,0,6117712
 050,mbf_beam,final,0.215,0.000,0.122,,,
+052,mbf_beam,final,0.400,0.000,0.098,0,0,754981
+052,mbf_top,final,0.089,0.000,0.108,0,0,6468032
