@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 set_max_transition $data_slew_limit [current_design]
 set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival clk] \
   [get_ports {vid_valid vid_sof vid_data[*] pos*_valid pos*_data[*] emit*_ready}]
+set_output_delay -max [expr {0.5 * $period(clk) + $scan_output_margin}] {*}[at_mean_arrival clk] \
+  [get_ports [lmap chain [dict get $chain_clock clk] {string cat "scan_out\[" $chain "\]"}]]
 set_thread_count 8
 
 # Edits of a change request, when one exists
@@ -32,7 +34,11 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 # Setup repair moves buffers away from the SRAM data outputs, whose wires then reached 76 fF against their
 # 64 at sign-off (run 032), so the electrical repair follows it with the same margins as before the route.
+# Its slew buffers land on bank read paths (a buf_2 on 0.15 pF left one 0.03 ns short in flat timing, run
+# 053), so setup and hold are repaired once more behind it.
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

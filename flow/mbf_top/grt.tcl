@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 set_max_transition $data_slew_limit [current_design]
 set_input_delay -min [expr {-$input_hold_margin}] {*}[at_mean_arrival clk] \
   [get_ports {vid_valid vid_sof vid_data[*] pos*_valid pos*_data[*] emit*_ready}]
+set_output_delay -max [expr {0.5 * $period(clk) + $scan_output_margin}] {*}[at_mean_arrival clk] \
+  [get_ports [lmap chain [dict get $chain_clock clk] {string cat "scan_out\[" $chain "\]"}]]
 set_thread_count 8
 
 # Partition antennas and strap clearance
@@ -36,8 +38,9 @@ global_route -congestion_report_file $build_dir/grt.congestion.rpt
 estimate_parasitics -global_routing
 repair_design -case_ports -slew_margin 20 -cap_margin 20
 # Hold buffers put in here on a path that had setup room at this stage sat on the flat design's worst path
-# of release 1.0 (run 035), so hold repair keeps the same setup margin as setup repair.
-set grt_setup_margin 0.3
+# of release 1.0 (run 035), so hold repair keeps the same setup margin as setup repair. The margin is the ECO
+# stage's, since the repair after routing only sizes cells and stopped 0.1 ns short of it (run 053).
+set grt_setup_margin 0.5
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin
 detailed_placement

@@ -66,6 +66,11 @@ set data_slew_limit 0.6
 # doubled the hold buffers and cost the outputs their setup.
 set input_hold_margin 0.15
 
+# Setup margin at the core clock's scan outputs, for repair alone. Flat timing reads the partitions' scan
+# outputs to the west edge about 0.5 ns worse than the top's own timing, through the partitions' output
+# paths and sign-off's wire capacitance on those long nets (run 053).
+set scan_output_margin 0.7
+
 # Timing corners from the clock tree on
 set timing_corners {slow fast}
 
