@@ -12,7 +12,7 @@ sees only the ports of ``mbf_top``, which are defined in section 1.1 of the
 interface specification. These notes give what the chip must provide around
 the block and what the block hands over.
 
-Both levels are laid out from the RTL in rtl/ (run 052), which is release
+Both levels are laid out from the RTL in rtl/ (run 053), which is release
 1.4's RTL with the mends of runs 048 and 052. The outlines of both levels are those of
 run 052, derived from the partition's synthesis in that run (28,174 cells and
 601,247 um2 with the SRAM), and the top's signal pins are placed from its pin
@@ -111,7 +111,7 @@ Block shapes over it        TopMetal1 supply straps running north to south
 No row reaches into the keep-out, and the block's Metal1 to Metal5 supply
 shapes end at its edges. No pin lies on the north edge east of 3538.00 um or on
 the east edge above 1990.17 um, so the fuse bank can be reached from outside
-the block on Metal1 to Metal5. The final layout of run 052 has no cell and no
+the block on Metal1 to Metal5. The final layout of run 053 has no cell and no
 Metal1 to Metal5 shape in the keep-out.
 
 Note that the hand-off LEF is written with the abstract's option that covers
@@ -179,7 +179,7 @@ run. The full-load VDD map of both levels is shown below.
    :alt: Static VDD drop of mbf_top and its partitions at full load
 
    Static VDD drop of both levels at full load, from no drop (blue) to the
-   worst (red), run 052 (``make ir-map``).
+   worst (red), run 053 (``make ir-map``).
 
 -----------------------
 3 Port timing budgets
@@ -334,12 +334,12 @@ final layouts are listed below as the latest arrivals.
 ====================================  ==============  ==============  ========
 Path                                  Limit or share  Slow corner     Run
 ====================================  ==============  ==============  ========
-``clk`` port to a flop of the top     5.1 ns          3.670 ns        036
-``clk`` port to a flop of a           5.1 ns          3.329 ns        036
+``clk`` port to a flop of the top     5.1 ns          3.716 ns        053
+``clk`` port to a flop of a           5.1 ns          3.392 ns        053
 partition
-Partition clock pin to its flops      2.2 ns          2.146 ns        036
-``clk`` port to partition clock pins  2.6 ns          1.349 ns        036
-Held for balancing                    0.3 ns          0.000 ns        036
+Partition clock pin to its flops      2.2 ns          2.078 ns        053
+``clk`` port to partition clock pins  2.6 ns          1.335 ns        053
+Held for balancing                    0.3 ns          0.000 ns        053
 ====================================  ==============  ==============  ========
 
 The top's flops are balanced to the partitions' registers, because the
@@ -406,7 +406,7 @@ Scan ports   Clock     Logic                            Flops a chain
 ``[39:32]``  ``clk``   ``u_beam3``                      as ``u_beam0``
 ===========  ========  ===============================  ================================
 
-The lengths are those of the final netlists of run 052.
+The lengths are those of the final netlists of run 053.
 
 The scan controls are held as listed below in each mode.
 
@@ -607,9 +607,10 @@ windows over it rests on the fuse bank and the chip's metal around it. Fill
 near the block's signal wires adds coupling that the block's timing has not
 seen. The trial fill kept 0.45 um from wires on Metal1 to Metal5 and 3.1 um on
 TopMetal1 and TopMetal2, and no timing run has been made with it (run 028).
-The margins that such coupling must fit are +0.209 ns of setup and +0.109 ns
-of hold in the top and +0.148 ns and +0.117 ns in the partition (run 036), and
-+0.113 ns of setup and +0.101 ns of hold in flat timing of both levels.
+The margins that such coupling must fit are +0.264 ns of setup and +0.108 ns
+of hold in the top and +0.372 ns and +0.109 ns in the partition, and
++0.181 ns of setup and +0.106 ns of hold in flat timing of both levels
+(run 053).
 
 -------------------
 10 Hand-off views
@@ -640,9 +641,10 @@ SDC       LEVEL_MODE_CORNER.sdc              Constraints of ``func``, ``shift`` 
                                              nine files a level
 ========  =================================  ==============================================================
 
-Both layouts pass DRC and LVS with no markers (runs 049 and 051). The top's
-sign-off runs the kit's main rules, as a release of its size does, and the
-extra rules ran on this layout's top once (run 051) with no violation counted.
+Both layouts pass DRC and LVS with no markers (run 053). The top's
+sign-off runs the kit's main rules, as a release of its size does. The extra
+rules ran once on run 049's top (run 051) with no violation counted, and not
+on this layout.
 The partition's sign-off runs all rules.
 
 10.2 Reports

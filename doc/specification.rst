@@ -1014,7 +1014,8 @@ Level         Share     Path
 The tree is gated from the partition roots down. Each partition has a root
 gate at its clock pin, opened by a valid position, a configuration access,
 BIST or work in flight. A position opens it only when its line has an emitter
-on. Below it are one gate per emitter, the stage gates of
+on. Below it are one gate per emitter, placed beside the root gate so that
+each emitter's tree starts at the pin, the stage gates of
 section 12.3 and the gates that synthesis infers for register enables. The
 top's own logic is gated by explicit gates alone, which section 12.4 lists,
 because synthesis infers no
