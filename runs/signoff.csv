@@ -9,18 +9,18 @@ mbf_beam,bench_load_end_ns,419431
 mbf_beam,bench_load_start_ns,130497
 mbf_beam,bench_partial_end_ns,347080
 mbf_beam,bench_partial_start_ns,130497
-mbf_beam,cell_area_um2,604879
+mbf_beam,cell_area_um2,605503
 mbf_beam,core_area_um2,1.12641e+06
 mbf_beam,die_area_um2,1.14463e+06
 mbf_beam,excepted_endpoints,0
 mbf_beam,exceptions,4
-mbf_beam,hold_slack_ns,0.09761
+mbf_beam,hold_slack_ns,0.109426
 mbf_beam,period_ns,8.695
-mbf_beam,power_mw,8.8345
-mbf_beam,setup_slack_ns,0.400466
+mbf_beam,power_mw,8.95266
+mbf_beam,setup_slack_ns,0.371624
 mbf_beam,synth_cells,28343
 mbf_beam,timed_endpoints,30009
-mbf_beam,wire_length_um,1.51164e+06
+mbf_beam,wire_length_um,1.5281e+06
 mbf_beam_eco,bench_bist_end_ns,351189
 mbf_beam_eco,bench_bist_start_ns,213189
 mbf_beam_eco,bench_emit_en,4095
@@ -75,19 +75,19 @@ mbf_top,bench_load_end_ns,419431
 mbf_top,bench_load_start_ns,130497
 mbf_top,bench_partial_end_ns,347080
 mbf_top,bench_partial_start_ns,130497
-mbf_top,cell_area_um2,688681
+mbf_top,cell_area_um2,697751
 mbf_top,core_area_um2,1.11166e+07
 mbf_top,die_area_um2,1.1266e+07
 mbf_top,excepted_endpoints,6524
 mbf_top,exceptions,18
-mbf_top,hold_slack_ns,0.107995
+mbf_top,hold_slack_ns,0.10794
 mbf_top,max_delays_ns,118.695
 mbf_top,period_ns,8.695
-mbf_top,power_mw,55.7367
-mbf_top,setup_slack_ns,0.089149
+mbf_top,power_mw,56.4099
+mbf_top,setup_slack_ns,0.26425
 mbf_top,synth_cells,21005
 mbf_top,timed_endpoints,37685
-mbf_top,wire_length_um,4.59311e+06
+mbf_top,wire_length_um,4.59281e+06
 mbf_top_eco,bench_bist_end_ns,351189
 mbf_top_eco,bench_bist_start_ns,213189
 mbf_top_eco,bench_emit_en,4095
