@@ -2034,6 +2034,10 @@ module mbf_tb;
     apb_write(A_GRID_LO, 32'h1234_5678);
     apb_write(A_GRID_ADDR, 32'h0000_21A5);
     apb_expect(A_GRID_LO, 32'hFFFF_FFFF, 32'h1234_5678, "GRID_LO buffer");
+    apb_xfer(1'b1, A_GRID_LO, 32'hA5C3_3C5A, 4'b0111, data, err, lost);
+    apb_expect(A_GRID_LO, 32'hFFFF_FFFF, 32'h12C3_3C5A, "GRID_LO after a write without byte 3");
+    apb_xfer(1'b1, A_GRID_LO, 32'h5A00_0000, 4'b1000, data, err, lost);
+    apb_expect(A_GRID_LO, 32'hFFFF_FFFF, 32'h5AC3_3C5A, "GRID_LO after a byte 3 write");
     apb_expect(A_GRID_ADDR, 32'h0000_31FF, 32'h0000_21A5, "GRID_ADDR");
 
     // grid load, read back at the end of the run
