@@ -1786,33 +1786,35 @@ The release runs of release 1.4, which redraw the mutants set aside, caught 24
 of 30 at the top and 22 of 30 in the partition with the testbench alone, as
 those of release 1.3 did.
 
-The mends of run 048 change the RTL of both levels, so both draws are new. The
-partition's survivors over all modules are again 2, 10, 11 and 15, and 91 and
-101 in control. The top's survivors over all modules are 11 (bit 3 of the APB
-strobes' load), 21 (a bank engine's pin-reset term), 27 (a delay-line enable
-bit of beam 2) and 28 (a staging entry's free term in beam 0), and 91, 101 and
-103 in control. Two survivors of a first draw of the partition, in the lines of
-a row switch mend that is not in this layout, led to the stagger grid of the
-row_switch run. The figures of run 049 are listed below. The release runs were
-not made.
+The mutants of both levels were drawn again by the sign-off runs of run 053, on
+the RTL of run 052. The partition's survivors over all modules are 10, 11, 14
+and 18, and 91, 92, 101 and 105 in control. The top's survivors over all
+modules are 21 (a bank engine's pin-reset term), 27 (a delay-line enable bit of
+beam 2) and 28 (a staging entry's free term in beam 0), and 92, 93, 101 and 104
+in control. The grid run's writes of the node buffer with byte 3's strobe low
+catch the top's mutant 11 (bit 3 of the APB strobes' load held at 1). At the top,
+mutant 6 of the draw over all modules, which acts only in scan mode, was set
+aside by rule and redrawn, and mutant 105 of the control draw was proved to
+change no output. The figures of run 053 are listed below.
+The release runs were not made.
 
 ===========  ========  ================  ================
 Level        Draw      Testbench alone   Both
 ===========  ========  ================  ================
-Top          All       22 of 30          26 of 30
-Top          Control   17 of 20          17 of 20
-Partition    All       23 of 30          26 of 30
-Partition    Control   17 of 20          18 of 20
+Top          All       23 of 30          27 of 30
+Top          Control   16 of 20          16 of 20
+Partition    All       22 of 30          26 of 30
+Partition    Control   15 of 20          16 of 20
 ===========  ========  ================  ================
 
 The draw over all modules stays below its bar with the testbench alone at both
-levels. Every mutant of that draw that the testbench misses either shows only
-in the second testbench's probes of the clock gates and its planted SRAM
-faults, or changes no output, or changes only the time that a line takes. No
-short sequence at the ports tells such a mutant apart. The edges run now
-catches the partition's frame gate held open outside reset, whose frame base
-took the sof word still on the port as a new frame when an ORDER_ERR clear
-clocked the position tracker, so the beam stalled.
+levels. Most mutants of that draw that the testbench misses show only in the
+second testbench's probes of the clock gates and the row floor or with its
+planted SRAM faults, or change no output, or change only the time that a line
+takes. The tables below give the reason for each. The edges run now catches the
+partition's frame gate held open outside reset, whose frame base took the sof
+word still on the port as a new frame when an ORDER_ERR clear clocked the
+position tracker, so the beam stalled.
 
 Several sequences were tried against the partition's delay-line enable gate
 held open and were not kept. That mutant shifts the enables of a waiting
@@ -1822,49 +1824,57 @@ in every line, no sweep gap, steps of 2 to 7 samples and back-pressure gave
 thousands of waits at the select, and never placed two lines next to each other
 in the delay line.
 
-The top's mutants that the testbench misses are listed below, with the reason
-why no test at the ports tells them apart. The draw is given as A (all modules)
-or C (control).
+The top's mutants that the testbench misses are listed below, with the check of
+the second testbench that catches them or the reason why the testbench's runs
+do not tell them apart. The draw is given as A (all modules) or C (control).
 
 =====  ===================================  ==========================================================
 Draw   Mutant                               Reason
 =====  ===================================  ==========================================================
-A      Gate of the writer's row state of    Caught by the second testbench's gate check. Each bank's
-       bank 5 held open (pin-reset term     row state holds by its own conditions, so the extra edges
-       stuck at 1)                          change nothing.
-A      BIST engine of bank 7 takes address  Caught by ``bist_fault``. The addresses skipped are seen
-       32 as the last of a downward         only with a fault planted in them. MBIST_STATUS sets the
-       element                              done bits of a group once all four engines are done, and
-                                            the group's time is that of its slowest engine.
-A      Settings gate of beam 0 opened at    Caught by the second testbench's gate check. The settings
-       every edge while the grid shift is   load the values that they already hold.
-       even
-A      Blue emitter gate of beam 2 held     Caught by the second testbench's gate check. Every
-       open                                 register behind it has a gate of its own.
-A      Test enable of the gate of bank 7's  It shows only with ``scan_en`` high, which every
-       BIST engine stuck at 0               functional run holds low.
-A      Pin-reset term of the engines' gate  The engines are reset while the core reset's term holds
-       stuck at 0                           the gate open, and nothing moves them in the one cycle
-                                            after its release in which only the pin reset is
-                                            asserted.
+A      Gate of the writer's row state of    Caught by the second testbench's bank gate check in the
+       bank 5 held open (pin-reset term     ``switch_file`` run. A bank's row state changes only on a
+       stuck at 1)                          write to that bank, a reset or a restart, and the extra
+                                            edges change nothing.
+A      BIST engine of bank 7 takes address  Caught by the first ``bist_fault`` run, whose faults
+       32 as the last of a downward         include one in bank 7. The addresses skipped are seen only
+       element                              with a fault planted in them. MBIST_STATUS sets the done
+                                            bits of a group once all four engines are done, and the
+                                            group's time is that of its slowest engine.
+A      Settings gate of beam 0 opened at    Caught by the second testbench's settings gate check in
+       each edge while the grid shift is    the ``switch_file`` run. The settings load the values that
+       even                                 they already hold.
+A      Pin-reset term of the gate of bank   The pin reset is asserted only while the core reset is
+       6's BIST engine stuck at 0           asserted, since both are loaded from one synchronizer flop
+                                            and the core reset also clears at once on the port. The
+                                            core reset's term already holds the gate open.
+A      Blue emitter gate of beam 2 held     Caught by the second testbench's check of an emitter's
+       open                                 gate while the emitter is off, in the ``enables`` run.
+                                            Behind the gate only the staging entries' flags have no
+                                            gate of their own, and in the extra edges they only
+                                            release entries behind the row floor, which no position
+                                            reads.
 A      Blue enable of stage 0 of beam 2's   The stage's enables are read only while it holds a
        delay line cleared when no position  position, and they are loaded on the edge that brings it.
        enters
-A      Staging entry 2 of beam 0 blue       It adds stall cycles only when every other entry holds a
-       never free for a needed word         word of the window. The workload's line time stays 4,147
-                                            cycles.
-C      First flop of the configuration      It matters only if an APB request is high at the clock
-       request synchronizer never reset     edge where the core's reset releases, which the APB side
+A      Staging entry 4 of beam 0's blue     It adds stall cycles only when no entry is free for a word
+       emitter not free for a needed word   ahead and entry 4 would be the only one free for a needed
+       while it is held                     word. It changes only the time that a line takes.
+C      Beam 1's blue emitter does not pick  That word is read when it becomes the next or the needed
+       its own word two ahead of its        word, or with a read of another emitter. Fewer words are
+       position                             read ahead, which changes only the time that a line takes.
+C      First flop of the configuration      It matters only if an APB request rises at the clock edge
+       request synchronizer never reset     where the core's reset releases, which the APB side
                                             excludes for resets of at least their minimum length.
-C      ``ry < 0`` in beam 1's row clamp     A row below 0 needs line 0 with negative dy, and line 0
-                                            belongs to beam 0.
-C      Reads of beam 1 counted only in a    The floor then leaves out the reads still owed. A read's
-       flush                                own position, or the prefetch, holds the floor until the
-                                            read returns, except a read of a word ahead that no later
-                                            position needs, and no run lets the writer reach such a
-                                            word first.
-C      Row floor gate of beam 0 open in     The floor register loads the value that it would take
-       every cycle                          anyway.
+C      Tag gate of staging entry 4 of beam  Entry 4 keeps the tag loaded in reset (row 0, word 0). No
+       1's blue emitter open only in reset  later lookup finds the word written into it, and that word
+                                            is read again into another entry. A lookup of rows 0 and 1
+                                            at word 0 while entry 4 holds another word would take
+                                            wrong pixels, and no run reaches that case.
+C      Reads of beam 1 counted only in a    The row floor then leaves out the reads still owed. This
+       flush                                shows at the ports only if a read alone holds the floor
+                                            and the writer overwrites its row before the read returns.
+                                            No run of the second testbench has a read alone holding
+                                            beam 1's floor, or its floor check would fail.
 =====  ===================================  ==========================================================
 
 The partition's mutants that the testbench misses are listed below.
@@ -1872,40 +1882,57 @@ The partition's mutants that the testbench misses are listed below.
 =====  ===================================  ==========================================================
 Draw   Mutant                               Reason
 =====  ===================================  ==========================================================
-A      A word ahead of the own emitter      Caught by the second testbench in the idle run. It
-       never found by the look-ahead        changes only timing. The workload's lines take 4,124
-                                            cycles instead of 4,147, and every sample is correct and
-                                            meets the fixed latency.
-A      Green words in the read-ahead        A word ahead may then be replaced before it is used, and
-       window counted as free for words     is read again. The workload's line time stays 4,147
-       ahead                                cycles.
-A      Test enable of the delay-line        The gate is open in every cycle, see above.
-       enable gate inverted
-A      Fetch-busy term of the root gate     In every run another term of the root enable covers the
-       stuck at 0                           cycles in which the fetch is busy.
-A      Pin-reset term of the root gate      The top asserts the pin reset only while the core reset
-       stuck at 0                           is asserted, and under that order the mutant is proved
-                                            equivalent from reset (run 034).
-A      Delay stage 3 term of the blue       In every run another term of the emitter's work keeps
-       emitter's work stuck at 0            its gate open while stage 3 holds one of its positions.
+A      Test enable of the delay-line        Caught by the second testbench's closed gate check in the
+       enable gate inverted, which holds    ``switch_file`` run. At the ports it can change a sample
+       the gate open                        only in the case described above.
+A      Fetch-busy term of the root gate's   The emitters' work covers the fetch's work for each
+       work stuck at 0                      emitter that is on, and the term matters only for a
+                                            position with all emitters off or a line end waiting in
+                                            the fetch. No reason was worked out why these cases do not
+                                            show at the ports.
+A      Pin-reset term of the root gate      The top asserts the pin reset only while the core reset is
+       stuck at 0                           asserted, as for the top's engine gate above, and the core
+                                            reset's term already opens the gate.
+A      Delay stage 2 term of the blue       It matters only while a blue position in stage 2 is the
+       emitter's work stuck at 0            emitter's only work. That needs a position with no other
+                                            position within a few cycles of it and with all its words
+                                            already staged. A gate closed in such a cycle would fail
+                                            the second testbench's emitter gate check, and no run of
+                                            either testbench has one.
+A      Blue emitter's window gate open in   Caught by the second testbench's window record gate check
+       each cycle outside reset             in the ``switch_file`` run. A free lookup of the other row
+                                            pair is then guarded by the window of the position that
+                                            has just left, also when that position lay outside the
+                                            band. This changes only which staged words a read ahead
+                                            may replace.
+A      Red's word at the position not       A needed second word can then take the entry of red's
+       counted as needed, and its words     first word, which gives a wrong sample. That needs no
+       further ahead counted instead        entry free for a word ahead and no position in the delay
+                                            line reading that entry, and no run reaches that case.
+                                            Otherwise it changes only which words stay staged.
 A      Lower lane's reads counted as        Caught by the second testbench's floor check in the
-       returned in every cycle              orders run with the video held, where a read ahead owed
-                                            on its lower lane alone holds the floor.
-A      One row bit of read 1 inverted in    Caught by the second testbench's floor check in the
-       the floor's compare of reads owed    orders run held from row 16, where entry 1 of the read
-                                            queue holds the lowest read owed.
-A      A word eight ahead taken as needed   It then takes room kept for needed words. The workload's
-       by the fetch's pick                  line time stays 4,147 cycles.
-A      Test enable of the gate of held      It shows only with ``scan_en`` high.
-       position entry 3 stuck at 0
-C      Grid fill not stopped at column 31   Caught by the second testbench's grid read check in
-                                            ``bist_fault``. The fill reads nodes past the last column
-                                            that no sample of the line uses.
+       returned in each cycle               ``orders`` run held from row 16, where a read owed on its
+                                            lower lane alone holds the floor. At the ports it shows
+                                            only if the writer overwrites that row before the read
+                                            returns.
+A      Green's free lookup for a position   Caught by the second testbench in the ``switch_file`` run
+       entering the band neither guarded    at grid shift 1, where a position that meets no contention
+       nor recorded                         takes 16 cycles instead of 15.
 C      Position ready never reset           The top's position register is reset and holds its valid
                                             low until two edges after the release.
+C      Bound check of green's word two      As for the top's blue emitter of beam 1, the word is read
+       ahead stuck at 0, so that green      later, and only the time that a line takes changes.
+       does not pick that word itself
+C      Grid fill not stopped at column 31   Caught by the second testbench's grid read check in the
+                                            ``switch_file`` run. The fill reads nodes past the last
+                                            column that no sample of the line uses.
 C      Stage 0 enables of the delay line    As for the top's stage 0 enable of beam 2, they are read
-       loaded from the lookup in every      only while the stage holds a position.
+       loaded from the lookup in each       only while the stage holds a position.
        cycle
+C      Red's free lookups recorded as its   Red's lookups inside the band are then not guarded by the
+       own window, and none as the other    window that the other pair's last lookup found. A read
+       row pair's                           ahead may replace a word that the other pair needs next,
+                                            and that word is read again, which changes only timing.
 =====  ===================================  ==========================================================
 
 13.2 Port checks

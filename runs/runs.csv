@@ -48,3 +48,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 050,mbf_beam,final,0.215,0.000,0.122,,,
 052,mbf_beam,final,0.400,0.000,0.098,0,0,754981
 052,mbf_top,final,0.089,0.000,0.108,0,0,6468032
+053,mbf_beam,final,0.372,0.000,0.109,0,0,755605
+053,mbf_top,final,0.264,0.000,0.108,0,0,6477107
