@@ -108,9 +108,9 @@ with the record compared. It gave:
    PASS  record       25 of 25 items passed, 0 s
 
 and it passed the hand-off and every project step through
-``check-sram-fills-bad``. It was still in ``check-reset-seeds`` when the session
-had to land, and its remaining steps need about an hour and a half, so it did
-not reach its end. The steps from ``check-reset-seeds`` on
+``check-sram-fills-bad``. It was still in ``check-reset-seeds`` when this
+record was written, with about an hour and a half of steps left, and it was not
+run to its end. The steps from ``check-reset-seeds`` on
 (``check-reset-seeds`` and its bad case, ``check-beam-feeds`` and its bad case,
 ``check-row-switch``, ``check-port-faults`` and its bad case, and
 ``check-switch-latency``) were run by themselves with make from a build of
