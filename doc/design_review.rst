@@ -260,8 +260,9 @@ D3    No run takes the global row count       minor     The row_wrap run of the 
       past 512 since the backpressure run               testbench passes 512 rows with beam 1   and its bad
       was shortened.                                    off and meets its old entries.          case, run 040
 D4    The top's full DRC deck never ran.      minor     The extra rules ran on the top's        runs 039 and
-                                                        release 1.2 GDS and on the current      051
-                                                        layout and passed.
+                                                        release 1.2 GDS and on the layout of    051
+                                                        run 051 and passed. They were not run
+                                                        on the layout of run 053.
 D5    A beam switched off keeps its staging   serious   Release 1.3 releases the entries while  check-beam-wrap
       entries. Kept off for a multiple of               the first entry after a line with       and its bad
       65,536 rows and switched on at the                every emitter off waits at the          case, runs 042
@@ -409,8 +410,8 @@ P5    A row switch: positions already taken   serious   The switch is made insid
       18.                                               emitter and six request credits, four
                                                         of them open to words ahead, in the
                                                         larger outline of the limits (run
-                                                        052). At most 17 cycles on the grids
-                                                        run.
+                                                        052). At most 18 cycles on the grids
+                                                        run (run 054).
 P6    The top's IR sign-off fed at release    minor     Fed over the supply taps, the block     ir of the top's
       1.0's tap places, up to 80 um off the             pins of the layout.                     sign-off
       layout's taps.

@@ -14,8 +14,8 @@ the block and what the block hands over.
 
 Both levels are laid out from the RTL in rtl/ (run 053), which is release
 1.4's RTL with the mends of runs 048 and 052. The outlines of both levels are those of
-run 052, derived from the partition's synthesis in that run (28,174 cells and
-601,247 um2 with the SRAM), and the top's signal pins are placed from its pin
+run 052, derived from the partition's synthesis in that run (28,344 cells and
+602,676 um2 with the SRAM), and the top's signal pins are placed from its pin
 constraints. The top's outline, pins, supply taps, partition places and bank
 places therefore differ from release 1.4's, and the chip's floorplan of
 release 1.4 no longer fits the block.

@@ -288,25 +288,27 @@ only while no positions or video flow.
 A beam takes one position every two cycles at full rate and gives one sample
 for each, unless all its emitters are disabled. ``pos{b}_ready`` is low in the
 cycle after a position is taken, so a position is never taken ahead of the
-rate and never waits inside without contention. A partition holds at most
-eight positions between acceptance and the sample being taken. The top's east
-position register holds two more, so at most ten positions of a beam lie
-between ``pos{b}`` and ``emit{b}``. The uncontended latency is 15 cycles for
-every position and every beam. A position taken at edge t (valid and ready
-high) gives a sample that is valid after edge t + 14 and is taken at edge
-t + 15 when ``emit{b}_ready`` is high. The specification's limit is 18 cycles.
-At a row switch, where dy of an emitter crosses a whole row, a position can
-take a cycle or two more without contention where the emitters of the beam
-cross rows within a few positions of each other and their dx lies far apart.
-On every grid that was run a position took at most 17 cycles (specification,
-section 4).
+rate. A partition holds at most eight positions between acceptance and the
+sample being taken. The top's east position register holds two more, so at
+most ten positions of a beam lie between ``pos{b}`` and ``emit{b}``. The uncontended latency is 15 cycles. A
+position taken at edge t (valid and ready high) gives a sample that is valid
+after edge t + 14 and is taken at edge t + 15 when ``emit{b}_ready`` is high.
+
+Near a row switch a position can take more than 15 cycles without
+contention. A row switch is a position at which dy of an emitter (section
+2.4) lies from 0 to 15/256 row, or has the other sign than at the position
+before, so that the emitter crosses a row. The design bounds neither the wait
+nor the number of positions that wait, so the figures that follow are
+measured. In the 1,402 grid runs of run 054, only a row switch and the 15
+positions after it took more than 15 cycles, and no 17 successive positions
+held more than 8 that did. No position of any grid that was run took more
+than 18 cycles, the specification's limit.
 
 Contention only adds cycles. Its causes are a bank conflict, a word that the
 writer has not reached, back-pressure on ``emit{b}_ready``, a sweep gap
 shorter than the specification's minimum and a position order other than the
 one of section 2.2. A grid-cache miss is never contention, because the stated
-order never misses. The first position of every line meets the uncontended
-latency.
+order never misses. The first position of every line takes 15 cycles.
 
 --------
 5 Resets

@@ -286,9 +286,8 @@ Mode       scan_en     test_mode     Clocks and data path
 A partition accepts one scan position every two cycles and issues one 30-bit
 sample (red, green and blue) for each. The uncontended latency seen at the
 ports is the same for every position and every beam, apart from the row
-switches below, and its value and limit are given in section 4 of the
-interface specification. The 3 cycles between that latency and its limit are
-kept for retiming registers that the floorplan may need.
+switches below, and its value, the waits near a row switch and the limit are
+given in section 4 of the interface specification.
 
 The stages are listed below. A position is taken from the port at edge t, and
 each row names the register loaded at the edge given.
@@ -341,28 +340,17 @@ and the emitter fetches the other pair's words in the free cycle after a
 position and changes pair once they are staged or requested (section 7). Six
 staging entries per emitter keep the old pair's words that positions in flight
 still read beside the new pair's, and six request credits cover the round
-trip of the reads of both pairs, so the position where dy leaves the band
-finds its words staged or requested.
+trip of the reads.
 
-Where the emitters of a beam cross rows within a few positions of each other
-and their dx lies far apart, the reads of both pairs can exceed one a cycle for
-a while, and a position then waits a cycle or two. Without contention, beam 0
-alone, run 052 measured the latencies below. No bound below the limit of 18
-cycles is proven for every grid within the calibration limits.
-
-==============================================  =====  ========================
-Grids                                           Runs   Worst latency
-==============================================  =====  ========================
-row_switch run, five grids                      1      15 cycles
-``make check-switch-latency``, 12 grids at      24     16 cycles (two runs)
-grid shifts 0 and 1
-The same with ``SWITCH_LATENCY_GRIDS=60``       120    17 cycles (two runs)
-Triangular dy profiles of a scratch row_switch  240    16 cycles (25 grids)
-grid, not committed
-==============================================  =====  ========================
-
-The cycles of a wait are counted in the line budget, which the workload and
-limit_grid runs measure.
+A position waits at the lookup while a word that it needs is neither staged
+nor requested. Near a row switch this happens where dy of an emitter leaves
+the band before the free cycles have fetched the other pair's words, and
+where the emitters of a beam cross rows within a few positions of each other
+with their dx far apart, so that the reads of both pairs exceed one a cycle
+for a while. The positions taken behind a waiting position close up behind
+it, reach the lookup without free cycles between them and can wait in turn.
+The waits are counted in the line budget, which the workload and limit_grid
+runs measure.
 
 ------------------------
 5 Line buffer protocol
@@ -936,8 +924,7 @@ pins, and the clock, reset and scan pins beside the lane channel. The longest
 paths between the levels are the positions from the east edge, about 3.1 mm,
 and the configuration from the north-west pocket, about 3.5 mm (the lengths
 of the first floorplan scaled with the die width). Their budgets
-are in section 3 of the integration notes, and the retiming cycles of section
-4 remain for them.
+are in section 3 of the integration notes.
 
 --------------
 11 Power grid
